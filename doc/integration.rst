@@ -510,6 +510,15 @@ grade.
        and written over the model's, because ``write_timing_model`` leaves
        out every derate. ``make check-views`` compares the top on these
        views with flat timing at each corner (run 023).
+   * - clock insertion, slow, typical and fast
+     - ``<level>_insertion_slow.tsv``, ``_typical.tsv``, ``_fast.tsv``
+     - the same session as each Liberty view: the late arrival of the rising
+       edge at every register and SRAM clock pin, counted from the clock
+       port, as earliest, mean and latest for each clock
+     - the grade's derates and an ideal slew at the clock port. The
+       Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` are
+       the model's underated delays, about 20 ps below these at the slow
+       corner, so the top balances its own registers to this file
    * - netlist without power pins
      - ``<level>.v``
      - the flow's final netlist

@@ -732,29 +732,44 @@ at the eighth point through one BUFx12f beside the trunk, and each tap then
 has a chain of SLVT delay cells (HB4xp67 and BUFx2) and a tree of its own. One
 entry buffer for the pair keeps a load off the forked net. The chain is chosen
 after the tree so that the mean arrival at the tap's registers equals the mean
-partition pin plus the midpoint of the earliest and latest clock paths in the
-partition's slow Liberty view. The top's registers therefore land in the same
-window as the partitions' flops and follow a new partition view without a
-change at the top. The ``rx`` stream inputs get their hold margin on the data
-path, not from the clock.
+partition pin plus the mean flop clock in the partition's insertion view at
+the slow corner, the derated late arrival at each of its register and SRAM
+clock pins. Up to run 028 the target took the midpoint of the clock tree paths
+in the partition's Liberty view, which ``write_timing_model`` writes without
+the derates, and the top's registers came about 20 ps before the partitions'
+flops (run 028: a mean of 531.9 ps against 549.7 ps over the block). The top's
+registers therefore land in the same window as the partitions' flops and
+follow a new partition view without a change at the top. The ``rx`` stream
+inputs get their hold margin on the data path, not from the clock.
 
 The tree builder builds the trees below the taps but clusters no net of
 fewer than about 150 sinks, and the spine's registers lie in a strip 2 um
 high along the row, so a net of its H-tree can reach registers 100 um apart.
 After the tree, the sinks of every such net are cut into runs of at most
-30 um along the row, and every run away from the driver takes a BUFx12f, at
-its centre or, for a run more than 50 um away, half way to it.
+30 um along the row. The run that holds the net's driver stays on it, or else
+the nearest run, to whose centre the driver moves. Every other run gets a copy
+of the driver at its centre, fed from the driver's own input net, so that its
+registers stay at the depth of their neighbours. Runs 027 and 028 gave such a
+run a BUFx12f in series, which put its registers a stage late and spread the
+top's registers over 71 ps (run 028). A copy needs a BUFx12f or stronger on the
+net above, so below a tap's own BUFx6f a run still takes a BUFx12f in series.
 
-The divider flop is the source of ``clk_axi``. Its branch leaves the end of
-the west block's trunk run, so that it scales over the corners as the taps do,
-and takes delay buffers if the AXI registers would land before the core
-registers' mean. Its clock pin belongs to the AXI clock's path and is judged
+The divider flop is the source of ``clk_axi``. Its branch leaves the west
+block's trunk run beside the run's last repeater, so that it scales over the
+corners as the taps do, and one BUFx16f drives the 126 um from there to a
+BUFx6f beside the divider. The divider is an SLVT SDFHx4, and the clock mux's
+NOR2 and AO21 are SLVT x2 cells. Run 028 took the branch from the end of the
+run, through one more buffer, and kept the LVT SDFHx1 that scan gives every
+flop, and its AXI registers landed 184.1 ps after the divider's clock and
+about 90 ps after the core registers' mean. The branch takes delay buffers if
+the AXI registers would land before the core registers' mean. Its clock pin
+belongs to the AXI clock's path and is judged
 with it (715 ps through the divider), not as a register sink. Block-wide skew
 is taken over every register and SRAM that launches or captures data on
 ``clk_core`` or ``clk_axi``, the AXI registers included, and the divider flop
 is reported on its own. ``make clock-insertion-oam_egress`` judges that skew
 on the flat layout, and ``make clock-report-oam_egress`` gives the same window
-at the top, with the partition flops placed by the partition's view.
+at the top, with the partition flops placed by the partition's insertion view.
 
 Inside a partition the tree is built by ``flow/oam_group/clock.tcl`` before
 the tree builder runs, and the tree builder is handed only the clock pin's own

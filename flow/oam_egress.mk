@@ -7,7 +7,8 @@ oam_egress_dir := $(CURDIR)/flow/oam_egress
 PARTITION_VIEWS ?= $(FLOW_BUILD)/oam_group/views
 PARTITION_GDS ?= $(FLOW_BUILD)/oam_group/final.gds
 oam_egress_views := $(PARTITION_VIEWS)/oam_group.lef $(PARTITION_VIEWS)/oam_group_slow.lib \
-	$(PARTITION_VIEWS)/oam_group_fast.lib
+	$(PARTITION_VIEWS)/oam_group_fast.lib $(PARTITION_VIEWS)/oam_group_insertion_slow.tsv \
+	$(PARTITION_VIEWS)/oam_group_insertion_fast.tsv
 
 # Run ORFS on the top with the partition's views
 oam_egress_orfs = $(call orfs,oam_egress) PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(PARTITION_GDS)
@@ -66,7 +67,8 @@ timing-oam_egress: place-oam_egress
 oam_egress_route_threads := $(ROUTE_THREADS)
 oam_egress_cts_hash := $(call stage_hash,oam_egress,Clock,$(oam_egress_place_hash),\
 	$(oam_egress_dir)/clock.tcl $(oam_egress_dir)/post_cts.tcl $(oam_egress_dir)/scan_ports.tcl \
-	$(oam_egress_dir)/clock_balance.tcl $(oam_egress_dir)/hold.tcl)
+	$(oam_egress_dir)/clock_balance.tcl $(oam_egress_dir)/hold.tcl \
+	$(wildcard $(PARTITION_VIEWS)/oam_group_insertion_*.tsv))
 oam_egress_grt_hash := $(call stage_hash,oam_egress,Routing,$(oam_egress_cts_hash),\
 	$(wildcard $(oam_egress_dir)/route.tcl))
 oam_egress_route_hash := $(call stage_hash,oam_egress,Routing,$(oam_egress_grt_hash),)

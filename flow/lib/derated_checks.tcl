@@ -226,3 +226,40 @@ proc apply_checks {lines measured replaced_name largest_name} {
     }
     return $output
 }
+
+# Write the derated clock insertion at the register and SRAM clock pins
+# The model's min and max clock tree paths are the underated delays from the clock port, about 20 ps below what
+# the level above times with the grade at the slow corner (run 028: 132.4 to 174.9 ps in the view, 157 to 194 ps
+# in flat timing). The level above balances its own registers against the partition flops, so it reads this
+# file, which gives the late arrival of the rising edge with the grade's derates, at each clock. The clock port
+# has no driver here, as in the model. Clock gates are left out: they are not registers.
+proc write_insertion {path corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late] || abs($late) > 1e6} {
+            error "derated_checks: no clock arrival at [get_full_name $pin]"
+        }
+        foreach clock [get_property $pin clocks] {
+            dict lappend arrivals [get_full_name $clock] $late
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "derated_checks: no register clock pin has an arrival"
+    }
+    set sink [open $path w]
+    puts $sink "# Clock insertion at the $corner corner: late arrival of the rising edge at each register and SRAM clock"
+    puts $sink "# pin, counted from the clock port with the grade's derates and an ideal port slew (flow/lib/derated_checks.tcl)"
+    puts $sink "clock\tsinks\tearliest_ps\tmean_ps\tlatest_ps"
+    foreach clock [lsort [dict keys $arrivals]] {
+        set values [dict get $arrivals $clock]
+        set line [format "%s\t%d\t%.2f\t%.2f\t%.2f" $clock [llength $values] [tcl::mathfunc::min {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+        puts $sink $line
+        puts "derated_checks: insertion $line"
+    }
+    close $sink
+}

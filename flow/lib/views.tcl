@@ -48,6 +48,7 @@ if {$view_mode ne ""} {
 set model $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $model
 source $::env(PROJECT_DIR)/flow/lib/derated_checks.tcl
+write_insertion $view_dir/${design}_insertion_$corner.tsv $corner
 write_derated_checks $model 2.0
 
 # Write the abstract and the netlists

@@ -235,8 +235,11 @@ puts "clock: [llength $register_pins] registers on [llength $taps] taps"
 
 # Clock the divider from a branch of its own
 # The AXI registers see the divider's clock-to-output, the clock mux and their own tree after the divider's
-# clock, so the divider and the mux's clock input take a branch of their own at the end of the west run, whose
-# delay post_cts.tcl chooses by measurement.
+# clock, and landed about 90 ps after the core registers' mean when the branch left the end of the west run
+# (run 028: divider at 457.1 ps, AXI registers 184.1 ps after it). The branch therefore leaves the west run one
+# repeater earlier, beside its last repeater, so that it still scales over the corners as the taps do, and
+# post_cts.tcl adds delay if it comes early. The branch buffer drives the wire to the divider's leaf alone, about
+# 125 um, which the trunk's rule gives a BUFx16f.
 foreach iterm $divider_pins {
     if {[string match u_clock_divider.* [[$iterm getInst] getName]]} {
         set divider $iterm
@@ -244,18 +247,49 @@ foreach iterm $divider_pins {
         set mux [$iterm getInst]
     }
 }
-set divider_branch [clock_buffer clk_branch_divider BUFx12f_ASAP7_75t_SL $west_x [expr {$trunk_y - 1.0}] $west_net]
+set west_last ""
+foreach iterm [$west_net getITerms] {
+    if {[$iterm isOutputSignal]} { set west_last [$iterm getInst] }
+}
+if {$west_last eq ""} {
+    error "clock: the west run has no repeater"
+}
+set divider_feed [[$west_last findITerm A] getNet]
+if {[llength [$divider_feed getBTerms]] || [string match *INV* [[$west_last getMaster] getName]]} {
+    error "clock: the west run's last repeater [$west_last getName] is not a buffer behind another repeater"
+}
+lassign [$west_last getLocation] x y
+set branch_x [expr {double($x) / $dbu}]
+lassign [[$divider getInst] getLocation] x y
+set leaf_x [expr {double($x) / $dbu}]
+set leaf_y [expr {double($y) / $dbu}]
+set branch_length [expr {abs($branch_x - $leaf_x) + abs($leaf_y - ($trunk_y - 1.0))}]
+if {$branch_length > 130.0} {
+    error [format "clock: the divider branch would run %.1f um, over the 130 um that one repeater drives" \
+        $branch_length]
+}
+puts [format "clock: the divider branch leaves %s at %.1f um and runs %.1f um" [$west_last getName] $branch_x \
+    $branch_length]
+set divider_branch [clock_buffer clk_branch_divider BUFx16f_ASAP7_75t_SL $branch_x [expr {$trunk_y - 1.0}] \
+    $divider_feed]
 
 # Repeat the branch beside the divider
 # The divider stands about 50 um up the strip, and the branch buffer's own load would leave the clock mux with
 # too much slew.
-lassign [[$divider getInst] getLocation] x y
-set divider_leaf [clock_buffer clk_leaf_divider BUFx6f_ASAP7_75t_SL [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}] $divider_branch]
+set divider_leaf [clock_buffer clk_leaf_divider BUFx6f_ASAP7_75t_SL $leaf_x $leaf_y $divider_branch]
 foreach iterm $divider_pins {
     $iterm disconnect
     $iterm connect $divider_leaf
 }
+
+# Make the divider flop the fastest scan flop
+# Its clock-to-output is part of every AXI register's clock. The LVT SDFHx1 that scan gave it takes about 68 ps at
+# the slow corner into its 2.5 fF, the SLVT SDFHx4 about 42 ps. Its function, pins and scan chain stay.
+set divider_master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+if {$divider_master eq "NULL"} {
+    error "clock: SDFHx4_ASAP7_75t_SL is not loaded"
+}
+[$divider getInst] swapMaster $divider_master
 
 # Strengthen the clock mux
 # The divided clock passes a NOR2 and an AO21 that synthesis sized for data. Their x2 SLVT twins keep the AXI

@@ -126,25 +126,41 @@ proc choose_branch_delay {buffer measure} {
     puts [format "clock_balance: %s keeps %d delay buffers, %.1f ps" $buffer {*}$best]
 }
 
-# Return the earliest and the latest path from the partition's clock pin to a flop, from its Liberty view
-proc partition_paths {{corner slow}} {
+# Return the earliest, the mean and the latest partition flop clock, from the partition's insertion view
+# The view gives the derated late arrivals at the partition's register and SRAM clock pins, counted from its
+# clock pin. The Liberty model's clock tree paths are underated and read about 20 ps early at the slow corner.
+proc partition_clock {{corner slow}} {
     set view [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) *oam_group_$corner.lib]
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
-    set paths [lmap {match value} $values {set value}]
-    if {[llength $paths] != 2} {
-        error "clock_balance: $view has [llength $paths] clock tree paths, expected 2"
+    if {$view eq ""} {
+        error "clock_balance: no partition Liberty view at the $corner corner"
     }
-    return [lsort -real $paths]
+    set path [string range $view 0 end-[string length _$corner.lib]]_insertion_$corner.tsv
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set found ""
+    foreach line $lines {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "clk_core"} {
+            set found [lrange $fields 2 4]
+        }
+    }
+    if {[llength $found] != 3 || ![string is double -strict [lindex $found 1]]} {
+        error "clock_balance: $path has no clk_core row"
+    }
+    return $found
 }
 
-# Return the partition's clock insertion
-# The mean of the earliest and the latest path stands for the flops' own mean.
+# Return the earliest and the latest partition flop clock
+proc partition_paths {{corner slow}} {
+    lassign [partition_clock $corner] earliest mean latest
+    return [list $earliest $latest]
+}
+
+# Return the partition's clock insertion, the mean over its flops
 proc partition_insertion {} {
-    lassign [partition_paths] earliest latest
-    return [expr {($earliest + $latest) / 2.0}]
+    lassign [partition_clock] earliest mean latest
+    return $mean
 }
 
 # Return the clock pins of the top's registers below a tap net, through the tree builder's buffers

@@ -65,7 +65,7 @@ foreach pin $partition_pins {
 }
 set first [tcl::mathfunc::min {*}$window]
 set last [tcl::mathfunc::max {*}$window]
-puts [format "clock_report: partition view paths %.1f to %.1f ps" $earliest $latest]
+puts [format "clock_report: partition insertion view %.1f to %.1f ps" $earliest $latest]
 puts [format "clock_report: block-wide window %.1f to %.1f ps, skew %.1f ps over the partition flops, core and AXI\
     registers" $first $last [expr {$last - $first}]]
 set divider [get_pins -quiet -of_objects [get_cells -quiet u_clock_divider.divider*] -filter "name == CLK"]

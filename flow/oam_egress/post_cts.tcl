@@ -11,18 +11,43 @@ set_case_analysis 0 [get_ports test_mode]
 # Split the long nets below the taps
 # The spine's registers lie in a strip 2 um high along the row, and the tree builder, which clusters no net of
 # fewer than about 150 sinks, left one net of partition 5's tree with ten registers over 105 um (121 ps of slew at
-# the far flop, run 026). The sinks of such a net are cut into runs of at most 30 um along the row, and every run
-# but the driver's takes a BUFx12f. A buffer at the run's own centre left up to 100 um of wire ahead of it
-# (126 ps at its input, run 027), so a run more than 50 um from the driver gets its buffer half way. A net counts
+# the far flop, run 026). The sinks of such a net are cut into runs of at most 30 um along the row. A net counts
 # as long when its sinks and driver span more than 40 um, because one net of partition 3's tree drove 13 registers
-# within 6 um from 56 um away (66.8 ps).
+# within 6 um from 56 um away (66.8 ps). The run that holds the driver stays on it, or else the nearest run,
+# and the driver moves to that run's centre (run 029 left it in place, 66.9 ps). Every other run gets a copy of
+# the driver at its own centre, fed from the driver's input net, so that its sinks stay at the depth of their
+# neighbours. A buffer in series, as in runs 027 and 028, put those sinks a stage late and spread the top's
+# registers over 71 ps (run 028: 507.4 to 578.4 ps, the latest behind two such buffers). A copy needs a strong
+# driver on the net above (BUFx12f or more), since it lengthens that net. Where the net above hangs from a
+# weaker cell, such as a tap's BUFx6f, the run takes a BUFx12f in series as before, half way to the driver when
+# it lies more than 50 um away. Leaf nets are split first, so that a net above that their copies lengthen is
+# judged with them.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set split_count 0
+proc split_level {name} {
+    if {[string match clknet_leaf_* $name]} {
+        return 1000
+    }
+    if {[regexp {^clknet_([0-9]+)_} $name -> level]} {
+        return $level
+    }
+    return -1
+}
+proc split_strong {inst} {
+    expr {[regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]}
+}
+set candidates {}
 foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![string match clknet_* $name] || !([string match *clk_tap_* $name] || [string match *clk_axi* $name])} {
-        continue
+    if {[string match clknet_* $name] && ([string match *clk_tap_* $name] || [string match *clk_axi* $name])} {
+        lappend candidates [list [split_level $name] $name]
     }
+}
+set split_count 0
+set cloned_count 0
+set moved_count 0
+foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set net [[ord::get_db_block] findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         continue
@@ -51,25 +76,74 @@ foreach net [[ord::get_db_block] getNets] {
         lappend run $sink
     }
     lappend runs $run
-    foreach run $runs {
-        if {$driver_x >= [lindex $run 0 0] - 15.0 && $driver_x <= [lindex $run end 0] + 15.0} {
-            continue
+    # Keep the run that holds the driver, or else the nearest one
+    set keep -1
+    set nearest ""
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+        set run [lindex $runs $index]
+        set first [lindex $run 0 0]
+        set last [lindex $run end 0]
+        set distance [expr {$driver_x < $first ? $first - $driver_x : ($driver_x > $last ? $driver_x - $last : 0.0)}]
+        if {$distance <= 15.0 && $keep < 0} {
+            set keep $index
         }
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $index $distance]
+        }
+    }
+    set driver_inst [$driver getInst]
+    set parent [[$driver_inst findITerm A] getNet]
+    set parent_driver [expr {$parent eq "NULL" ? "NULL" : [$parent getFirstOutput]}]
+    set clone [expr {$parent_driver ne "NULL" && [string match BUF* [[$driver_inst getMaster] getName]]
+        && [split_strong [$parent_driver getInst]]}]
+    # A driver that stands apart from all its runs moves to the centre of the nearest one
+    if {$clone && $keep < 0} {
+        set keep [lindex $nearest 0]
+        set run [lindex $runs $keep]
         set xs [lmap sink $run {lindex $sink 0}]
         set ys [lmap sink $run {lindex $sink 1}]
         set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
         set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-        if {abs($x - $driver_x) > 50.0} {
-            set x [expr {($x + $driver_x) / 2.0}]
-            set y [expr {($y + $driver_y) / 2.0}]
+        $driver_inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr moved_count
+    }
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+        if {$index == $keep} {
+            continue
         }
-        set pins [lmap sink $run {get_pins "[[[lindex $sink 2] getInst] getName]/[[[lindex $sink 2] getMTerm] getName]"}]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $name] -load_pins $pins -location [list $x $y] \
-            -buffer_name clk_split_$split_count -net_name clk_split_${split_count}_net
+        set run [lindex $runs $index]
+        set xs [lmap sink $run {lindex $sink 0}]
+        set ys [lmap sink $run {lindex $sink 1}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        if {$clone} {
+            set inst [odb::dbInst_create [ord::get_db_block] [$driver_inst getMaster] clk_split_$split_count]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $parent
+            set output [odb::dbNet_create [ord::get_db_block] clk_split_${split_count}_net]
+            $output setSigType CLOCK
+            [$inst findITerm Y] connect $output
+            foreach sink $run {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr cloned_count
+        } else {
+            if {abs($x - $driver_x) > 50.0} {
+                set x [expr {($x + $driver_x) / 2.0}]
+                set y [expr {($y + $driver_y) / 2.0}]
+            }
+            set pins [lmap sink $run {get_pins "[[[lindex $sink 2] getInst] getName]/[[[lindex $sink 2] getMTerm] getName]"}]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $name] -load_pins $pins \
+                -location [list $x $y] -buffer_name clk_split_$split_count -net_name clk_split_${split_count}_net
+        }
         incr split_count
     }
 }
-puts "post_cts: $split_count runs of tap registers split off their tree nets"
+puts "post_cts: $split_count runs of tap registers split off their tree nets, $cloned_count by a copy of the driver;\
+    $moved_count drivers moved to their nearest run"
 
 # Bring the top's registers to the partitions' flops
 # The top's own registers are the reference of every port budget, and the partitions' budgets count from their

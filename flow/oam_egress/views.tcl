@@ -49,6 +49,7 @@ read_sdc $copy
 set model $view_dir/oam_egress_$corner.lib
 write_timing_model -library_name oam_egress_$corner $model
 source $::env(PROJECT_DIR)/flow/lib/derated_checks.tcl
+write_insertion $view_dir/oam_egress_insertion_$corner.tsv $corner
 write_derated_checks $model 2.0 0
 
 # Write the abstract and the netlists

@@ -13,6 +13,16 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   end
 endmodule
 
+// The x4 scan flop, which clocks the top's clock divider, behaves as the x1
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
+endmodule
+
 // Latch the enable while the clock is low
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
