@@ -514,7 +514,9 @@ grade.
      - ``<level>_insertion_slow.tsv``, ``_typical.tsv``, ``_fast.tsv``
      - the same session as each Liberty view: the late arrival of the rising
        edge at every register and SRAM clock pin, counted from the clock
-       port, as earliest, mean and latest for each clock
+       port, as earliest, mean and latest for each clock. The top's file
+       leaves out the partitions, which have their own, and the divider
+       flop, whose clock pin belongs to the AXI clock's path
      - the grade's derates and an ideal slew at the clock port. The
        Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` are
        the model's underated delays, about 20 ps below these at the slow

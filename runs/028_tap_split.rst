@@ -116,9 +116,11 @@ report port's input, where flat timing takes the port reference over every
 register, the partitions' flops included. Latency, pins, SLVT share and
 utilization pass.
 
-The latest partition clock pin sees the clock 369.8 ps late at the slow
-corner on the top's routed layout (369.3 ps in flat timing), inside the
-trunk's 380 ps budget. The abstracts pass
+The partition clock pins see the clock 369.8 to 376.3 ps late at the slow
+corner on the top's routed layout, inside the trunk's 380 ps budget. (This
+record first gave 369.8 ps as the latest pin. It is the earliest, that of
+``u_group7``, which the view check's clock row shows. ``make clock-report-oam_egress`` on this run's final database, run during run 029,
+gives the whole range.) The abstracts pass
 ``check-lef`` and the scan shift simulation passes. The view model check
 still fails on ``rx`` hold at the slow and typical corners, where the top on
 the partition's views reads up to 8.7 ps and 5.4 ps more slack than flat

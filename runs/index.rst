@@ -275,3 +275,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 78.4% of the top's core, partitions included
+   * - 029 the top balanced on the partition's derated insertion (run 027's partition)
+     - top SIGNOFF PASS and flat checks
+     - +24.7 (top), +7.0 (flat)
+     - 0 (top and flat)
+     - +5.8 (top and flat)
+     - 0
+     - 0
+     - 78.2% of the top's core, partitions included

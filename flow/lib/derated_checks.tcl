@@ -232,11 +232,15 @@ proc apply_checks {lines measured replaced_name largest_name} {
 # the level above times with the grade at the slow corner (run 028: 132.4 to 174.9 ps in the view, 157 to 194 ps
 # in flat timing). The level above balances its own registers against the partition flops, so it reads this
 # file, which gives the late arrival of the rising edge with the grade's derates, at each clock. The clock port
-# has no driver here, as in the model. Clock gates are left out: they are not registers.
-proc write_insertion {path corner} {
+# has no driver here, as in the model. Clock gates are left out: they are not registers. A level above gives the
+# masters of its hardened blocks, whose models the timer counts as registers, and a pattern for the clock
+# divider's flop, which is the source of a generated clock and is judged with it.
+proc write_insertion {path corner {skip_masters {}} {skip_pattern ""}} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] in $skip_masters
+            || ($skip_pattern ne "" && [string match $skip_pattern [get_full_name $cell]])} {
             continue
         }
         set late [get_property $pin arrival_max_rise]

@@ -49,7 +49,8 @@ read_sdc $copy
 set model $view_dir/oam_egress_$corner.lib
 write_timing_model -library_name oam_egress_$corner $model
 source $::env(PROJECT_DIR)/flow/lib/derated_checks.tcl
-write_insertion $view_dir/oam_egress_insertion_$corner.tsv $corner
+# The partitions' flops are in their own insertion views, and the divider flop is the AXI clock's source.
+write_insertion $view_dir/oam_egress_insertion_$corner.tsv $corner {oam_group} {u_clock_divider.divider*}
 write_derated_checks $model 2.0 0
 
 # Write the abstract and the netlists
