@@ -9,9 +9,11 @@ place it in the switch chip, what it expects at its pins and which views you
 get. The function and the registers are in the specification (*MTN path OAM
 egress subsystem* and its interface document).
 
-The block is not signed off: the partition is (run 026), and the top misses
-clock slew below its taps. The figures below come from runs 017 and 026, and
-each one names its run. A figure marked
+Both levels pass the sign-off tool (the partition in run 027, the top on it
+in run 029), but the block is not signed off: the partition misses its own
+clock tree budget and trunk share, and the view check misses its tolerance on
+``rx`` hold (see the README's open items). The figures below come from runs
+017 to 029, and each one names its run. A figure marked
 *estimate* rests on the SRAM's typical-only timing model or on a partition
 abstract. The open misses that matter to you are given where they apply.
 
@@ -117,16 +119,16 @@ Clock
 edge. Inside, a balanced trunk runs along the spine on M6 and M7 to the clock
 pin at the centre of each partition's south edge, and each partition has its
 own tree on M5 and M6. The AXI clock comes from a divide-by-2 flop behind the
-``clock_mux`` wrapper, clocked from its own trunk run so that the AXI flops
-land near the mean of the core flops.
+``clock_mux`` wrapper, clocked from a branch of the west block's trunk run so
+that the AXI flops land near the core flops.
 
 The limits at the slow corner are 600 ps from the pin to any flop (715 ps
 through the divider), 100 ps of skew over the block and 80 ps within a
-partition. Run 026 meets the insertion limits and the partition's skew, and
-misses the block-wide skew, because the AXI registers land about 80 ps after
-the core registers.
+partition. Run 029 meets all of them. Its latest core register lands 24.7 ps
+inside 600 ps, short of the 30 ps margin that the plan keeps for your clock
+source and board.
 
-.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 026)
+.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 029)
    :header-rows: 1
 
    * - corner
@@ -137,38 +139,41 @@ the core registers.
      - skew, block
      - skew, one partition
    * - slow
-     - 544.1 to 593.2
-     - 531.3 to 579.2
-     - 651.5
-     - 470.8
-     - 120.2
-     - 37.9
+     - 530.2 to 575.3
+     - 529.7 to 570.7
+     - 600.3
+     - 450.8
+     - 70.6
+     - 36.6
    * - typical
-     - 440.7 to 482.3
-     - 424.6 to 469.7
-     - 512.8
-     - 381.9
-     - 88.2
-     - about 31
+     - 430.3 to 468.0
+     - 425.4 to 455.9
+     - 479.5
+     - 368.5
+     - 54.2
+     - 30.7
    * - fast
-     - 386.9 to 425.8
-     - 369.0 to 412.7
-     - 438.8
-     - 335.6
-     - 69.8
-     - about 29
+     - 378.3 to 413.3
+     - 369.6 to 396.2
+     - 415.7
+     - 325.6
+     - 46.1
+     - 28.8
 
 The block's skew counts every core and AXI register. The divider flop is the
 source of the AXI clock and is judged with the AXI clock's path, not as a
-register. The trunk reaches the partition clock pins at 383.6 to 394.1 ps at
-the slow corner (run 020, the trunk of run 026), and inside a partition alone
-its tree adds 176.7 to 214.6 ps at the slow corner, 139.2 to 170.9 ps at the
-typical corner and 119.3 to 149.2 ps at the fast corner (run 026).
+register. The trunk reaches the partition clock pins at 373.3 to 381.8 ps at
+the slow corner and 271.1 to 277.3 ps at the fast corner (run 029, the top's
+own timing on the partition's views), and in flat timing the partition's
+flops land 156.9 to 193.5 ps after their pin at the slow corner. Timed alone,
+with the BUFx2 driver that its constraints give the clock input, the
+partition's tree adds 171.1 to 207.8 ps at the slow corner (run 027). Each
+level's views include an insertion file for each corner with these arrivals
+(see Hand-off views).
 
-Clock slew is limited to 60 ps on every clock net. In run 026, 90 clock-tree
-pins read over it at the slow corner in flat timing: spine registers on long
-tree nets below the top's taps (121.4 ps worst) and the input of each
-partition's northern trunk root (72.6 ps).
+Clock slew is limited to 60 ps on every clock net. In run 029 every
+clock-tree pin meets it at every corner in flat timing, 59.2 ps at worst (run
+026 had 90 pins over, 121.4 ps at worst).
 
 Port budgets
 ------------
@@ -180,7 +185,7 @@ the tree is built. To use the budgets, you must clock the flops outside the
 block so that they see ``clk`` at that mean arrival. For the AXI ports the
 reference is the AXI clock's own mean arrival.
 
-.. list-table:: Mean clock arrival used as the port reference, in ps (``signoff``, run 017)
+.. list-table:: Mean clock arrival used as the port reference, in ps (``mean_clock_arrival`` on run 029's final top, one corner a session)
    :header-rows: 1
 
    * - clock
@@ -188,13 +193,13 @@ reference is the AXI clock's own mean arrival.
      - typical
      - fast
    * - ``clk_core``
-     - 594.1
-     - 474.4
-     - 411.5
+     - 504.6
+     - 406.4
+     - 354.9
    * - ``clk_axi``
-     - 570.9
-     - 455.1
-     - 393.5
+     - 548.5
+     - 439.3
+     - 381.5
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -279,12 +284,12 @@ and 12 + 2\ *g* to a flop register of partition *g* (run 021).
 Open items
 ~~~~~~~~~~
 
-- Flat timing across the hierarchy meets hold at every port (``rx`` by
-  29.5 ps at the fast corner, run 026), so the ``rx`` hold budget of 50 ps
-  stands. It misses setup by 8.4 ps on ``rpt_out_ready`` and by 2.0 ps on
-  ``rx`` at the slow corner, where flat timing takes its port reference over
-  every register. The top's own sign-off, which takes it over the top's
-  registers, meets both.
+- Flat timing across the hierarchy meets setup and hold at every port in
+  run 029 (``rx`` hold by 19.7 ps and ``rx`` setup by 20.1 ps at their worst
+  corners and modes), so the ``rx`` hold budget of 50 ps stands. Up to run 028 the
+  top's registers sat about 20 ps before the partitions' flops, and flat
+  timing, which takes its port reference over every register, missed setup
+  on ``rpt_out_ready`` by up to 12.2 ps.
 
 Resets
 ------
