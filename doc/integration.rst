@@ -11,8 +11,7 @@ egress subsystem* and its interface document).
 
 Both levels pass the sign-off tool (the partition in run 027, the top on it
 in run 029), but the block is not signed off: the partition misses its own
-clock tree budget and trunk share, and the view check misses its tolerance on
-``rx`` hold (see the README's open items). The figures below come from runs
+clock tree budget and trunk share (see the README's open items). The figures below come from runs
 017 to 029, and each one names its run. A figure marked
 *estimate* rests on the SRAM's typical-only timing model or on a partition
 abstract. The open misses that matter to you are given where they apply.
@@ -128,7 +127,7 @@ partition. Run 029 meets all of them. Its latest core register lands 24.7 ps
 inside 600 ps, short of the 30 ps margin that the plan keeps for your clock
 source and board.
 
-.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 029)
+.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 029, before the flat sessions loaded the nets at the partitions' edges, which moves the partition flops up to 0.4 ps later)
    :header-rows: 1
 
    * - corner

@@ -895,7 +895,8 @@ the partition tree takes what is left of 600 ps, 190 ps.
 Run 029 measures the trunk at 373.3 to 381.8 ps on the routed top, 1.8 ps over
 its share, and the partitions' flops 156.9 to 193.5 ps after their pin in flat
 timing, 3.5 ps over theirs. Every core register lands by 575.3 ps, 24.7 ps
-inside 600 ps, against the 30 ps margin; the AXI registers land by 600.3 ps,
+inside 600 ps (575.7 ps once flat timing loads the nets at the partitions'
+edges), against the 30 ps margin; the AXI registers land by 600.3 ps,
 and the block-wide skew is 70.6 ps. Timed alone, with the BUFx2 driver that
 its constraints give every input, the partition's tree reads 207.8 ps (run
 027), because that driver's delay and slow edge come on top of what the trunk

@@ -187,10 +187,55 @@ Pictures
 ``oam_egress_layout.png`` is this run's top (1 um a pixel, the partitions as
 abstracts, supply nets hidden), drawn by ``scripts/layout_picture.tcl``.
 
+Edge loads in flat timing
+-------------------------
+
+The view check's ``rx`` hold difference was read path by path on
+``u_group0/rx_data[376]`` at the slow corner. The model side drives the
+partition pin with its port buffer into 2.42 fF (31.1 ps), flat timing into
+0.36 fF (25.0 ps), and the 6 ps difference in data arrival is the difference
+in hold slack (68.8 against 63.3 ps). The top's SPEF holds 0.27 fF of wire on
+that net and the partition's SPEF 1.64 fF, and ``report_net`` in the flat
+session shows no wire capacitance on it at all: a net at the edge has its
+driver in one file and its loads in the other, and the timer annotates
+neither part. The model's pin capacitance (2.15 fF) holds the partition's part,
+so the model was the more complete of the two.
+
+``scripts/signoff/boundary_caps.py`` now sums both parts of each of the 9,568
+nets at the edge of the eight copies (19.0 pF of wire in all), and both flat
+sessions (``flat_session.tcl`` and the view check's flat role) add the sum to
+the net as a lumped load, without the wire's resistance. It fails on a SPEF
+with no net and on a top whose nets reach no copy. Run again on this run's
+databases (``reports/oam_egress_checks_run029_edge_loads.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner unless named
+     - edge nets bare
+     - edge nets loaded
+   * - view check, ``rx`` hold, model minus flat
+     - up to 8.63 ps (FAIL)
+     - -4.96 ps (PASS at every corner)
+   * - flat ``rx`` stream setup / hold
+     - 20.1 / 53.9 ps
+     - 16.1 / 56.4 ps
+   * - flat ``tx`` stream setup / hold
+     - 339.7 / 94.9 ps
+     - 328.6 / 101.3 ps
+   * - flat setup / hold at the fast corner
+     - +7.0 / +5.8 ps
+     - +7.0 / +5.8 ps
+   * - latest core register
+     - 575.3 ps
+     - 575.7 ps
+
+Flat timing, clock insertion and skew (70.6 ps) and clock slew still pass.
+
 Open
 ----
 
 - The plan's 30 ps insertion margin (24.7 ps), with the trunk 1.8 ps over its
   380 ps share and the partition's flops up to 193.5 ps after their pin.
 - The partition's own tree budget and trunk share, unchanged from run 027.
-- The view model check's ``rx`` hold tolerance.
+- The view model check's ``rx`` hold tolerance, until the edge loads above.

@@ -60,6 +60,8 @@ if {$role eq "flat"} {
     foreach copy $copies {
         read_spef -reduce -path $copy $block_spef
     }
+    source [file join $project scripts signoff boundary_loads.tcl]
+    add_boundary_loads $project [setting CHECK_SPEF] $block_spef $copies $out/boundary_caps_${mode}_$corner.tsv
 }
 progress "parasitics read"
 

@@ -67,6 +67,11 @@ set block_spef [expr {[llength $copies] ? [need_file [setting CHECK_BLOCK_SPEF]]
 foreach copy [lsort -dictionary $copies] {
     read_spef -reduce -path $copy $block_spef
 }
+if {[llength $copies]} {
+    source [file join $project scripts signoff boundary_loads.tcl]
+    add_boundary_loads $project [setting CHECK_SPEF] $block_spef [lsort -dictionary $copies] \
+        $out/boundary_caps_${mode}_$corner.tsv
+}
 progress "parasitics read for $top and [llength $copies] copies of $block"
 
 # Read the constraints of the mode

@@ -18,11 +18,12 @@ latency of 8 cycles. The target is ASAP7 at 1.0 GHz with the long-life grade
 The partition `oam_group` (run 027, flow of commit 28a6cb2) and the top
 `oam_egress` on it (run 029, flow of commit f1dded6) each pass every
 `signoff` check, and both are recorded in `runs/signoff.csv`. The block is not
-signed off, because three of the project's checks still miss: the
+signed off, because two of the project's checks still miss: the
 partition's tree budget (207.8 ps against 190 ps) and trunk share (89.9%
-against 90%), and the view model check's `rx` hold tolerance (8.6 ps against
-5 ps). These stand in `signoff/pending`. Flat timing, clock insertion and
-block-wide skew (70.6 ps), and clock slew pass across the hierarchy. The
+against 90%). These stand in `signoff/pending`. Flat timing, clock insertion
+and block-wide skew (70.6 ps), clock slew and the check of the partition's
+timing views against flat timing pass across the hierarchy, the last since
+the flat sessions load the nets at the partitions' edges with their wire. The
 figures below name their run and commit; see [Status](#status).
 
 ## Targets and results
@@ -42,11 +43,12 @@ grade.
 | partition utilization, SLVT share, trunk on M5 and M6 | 52% start, 32% SLVT at most, 90% trunk | 52.3% to 62.6%, 6.1% SLVT, trunk 89.9% (90.5% in run 026) | run 027, 28a6cb2 |
 | top `signoff` | SIGNOFF PASS | PASS, every check (run 028: PASS) | run 029, f1dded6 |
 | top setup / hold after routing | 0 or better | +24.7 ps, no ECO swap needed / +5.8 ps in the flow, met in `signoff` (run 028: +5.6 ps after 13 swaps) | run 029, f1dded6 |
-| block insertion, flat | 600 ps (715 ps through the divider), 30 ps margin planned | core registers 529.7 to 575.3 ps, 24.7 ps margin (top registers up to 570.7 ps, partition flops up to 575.3 ps); AXI registers up to 600.3 ps (run 028: 578.4 and 643.0 ps) | run 029, f1dded6 |
+| block insertion, flat | 600 ps (715 ps through the divider), 30 ps margin planned | core registers 529.7 to 575.7 ps, 24.3 ps margin (top registers up to 570.7 ps, partition flops up to 575.7 ps); AXI registers up to 600.3 ps (run 028: 578.4 and 643.0 ps) | run 029, f1dded6; checks with edge loads |
 | block-wide skew, flat | 100 ps | 70.6 ps with the AXI registers (run 028: 135.6 ps) | run 029, f1dded6 |
 | trunk to the partition pins, routed | 380 ps budget | 373.3 to 381.8 ps, 1.8 ps over (run 028: 369.8 to 376.3 ps; run 020: 383.6 to 394.1 ps with trunk F) | run 029, f1dded6 |
 | clock slew, flat, both levels | 60 ps | met, 59.2 ps worst (run 026: 90 pins over, 121.4 ps) | run 029, f1dded6 |
-| flat timing across the hierarchy | 0 or better | met: setup +7.0 ps, hold +5.8 ps at the fast corner (run 028: setup -12.2 ps on the report port input) | run 029, f1dded6 |
+| flat timing across the hierarchy | 0 or better | met: setup +7.0 ps, hold +5.8 ps at the fast corner (run 028: setup -12.2 ps on the report port input) | run 029, f1dded6; checks with edge loads |
+| timing views against flat timing, every partition edge path, each corner | 5 ps (inputs, clocks), 20 ps (outputs, control) | met: `rx` hold -4.96 ps, control setup 14.21 ps at worst (8.63 ps on `rx` hold before the edge loads) | run 029, f1dded6; checks with edge loads |
 | top trunk on M6 and M7, SLVT share | 90%, 32% | 93.4%, 6.2% with every partition copy (7.7% of the top's own cells) | run 029, f1dded6 |
 | port-to-port latency | 8 cycles | exactly 8 | run 026; `make ci` |
 | scan shift through every chain | every chain flushes | both levels pass | runs 027 and 029 |
@@ -88,19 +90,17 @@ Closed:
   `make check-lef` checks both abstracts (run 023).
 
 Open:
-- Insertion margin: every core register lands by 575.3 ps, 24.7 ps inside
+- Insertion margin: every core register lands by 575.7 ps, 24.3 ps inside
   600 ps, against the plan's 30 ps margin. The partition tree and the trunk
   each miss their share: the trunk reaches the latest partition pin at
   381.8 ps against 380 ps (the divider's new branch runs beside the pin run's
-  first segment, which gained 1.2 fF), and the partition's flops land up to
-  193.5 ps after their pin in flat timing (run 029).
+  first segment, which gained 1.2 fF; read from the loads, not tested), and
+  the partition's flops land up to about 194 ps after their pin in flat
+  timing (run 029).
 - Partition clock tree: timed alone, with the BUFx2 driver that its
   constraints give the clock input, its latest register lands at 207.8 ps
   against the 190 ps budget, and 89.9% of its trunk lies on M5 and M6
   against 90% (run 027).
-- The view model check: the top timed on the partition's views reads `rx`
-  hold up to 8.6 ps more optimistic than flat timing at the slow corner,
-  against its 5 ps tolerance (both readings meet hold, run 029).
 - Release 1.0 has not been cut: `make signoff` has not run on a clean
   checkout of the present flow. Runs 026 to 028 built each level stage by
   stage in folders of their own.
@@ -119,8 +119,10 @@ Open:
   2,236,963 basic OAM blocks and about 36 million cycles; the scan shift
   simulation has zero delay and checks the flush, not captured values; flat
   timing takes its port reference from every register, the partitions'
-  included, and leaves the top's wire off the nets that a partition drives
-  (9,368 partly annotated drivers, run 023); the seven sliced stage
+  included, and gives the 9,568 nets at the partitions' edges, which neither
+  SPEF file annotates there, their wire capacitance as a lumped load without
+  its resistance, so a long net at the edge reads a few ps fast (run 029);
+  the seven sliced stage
   registers repeat one gate-and-slice pattern that a module could hold, and
   the stage-3 forwarding select repeats in the sink's state, its counters and
   the source (`duplicates` lists both); the
