@@ -283,3 +283,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 78.2% of the top's core, partitions included
+   * - 030 make signoff from a clean checkout of 56faa6d
+     - both levels SIGNOFF PASS; netlists and DEF equal runs 027 and 028
+     - +6.9 (partition), +5.6 (top)
+     - 0
+     - +8.1 (partition), +6.9 (top)
+     - 0
+     - 0
+     - as runs 027 and 028
