@@ -291,3 +291,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - as runs 027 and 028
+   * - 031 release 1.0: make signoff from a clean checkout of c05895b
+     - both levels SIGNOFF PASS and ``--release`` PASS; layouts equal runs 027 and 029
+     - +6.9 (partition), +24.7 (top)
+     - 0
+     - +8.1 (partition), +5.8 (top)
+     - 0
+     - 0
+     - as runs 027 and 029

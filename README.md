@@ -26,6 +26,24 @@ timing views against flat timing pass across the hierarchy, the last since
 the flat sessions load the nets at the partitions' edges with their wire. The
 figures below name their run and commit; see [Status](#status).
 
+## Release 1.0
+
+Release 1.0 is commit c05895b. One `make signoff` from a clean checkout of
+it (run 031, `runs/031_release_1_0.rst`) rebuilt both levels from the
+committed files, byte for byte the layouts of runs 027 (partition) and 029
+(top), and `signoff run --release` said SIGNOFF PASS at both levels:
+
+| level | `signoff` in `make signoff` | `signoff --release` | setup / hold | power, typical corner |
+|---|---|---|---|---|
+| `oam_group` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | +6.9 / +8.1 ps | 57.1 mW |
+| `oam_egress` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | +24.7 / +5.8 ps | 463.7 mW |
+
+The project's own checks of the partition in that run miss as in run 027
+(clock insertion 207.8 ps against its 190 ps tree budget, trunk share 89.9%
+against 90%), and its clock slew, latency and scan shift pass. The top's flat
+checks of the run were still running when this was written; run 029 passed
+them on the same layout.
+
 ## Targets and results
 
 Figures come from the runs and commits named in each row; `runs/` holds their
@@ -88,6 +106,9 @@ Closed:
 - `make views` builds the hand-off views of both levels; `make check-views`
   compares the top on the partition's views with flat timing, and
   `make check-lef` checks both abstracts (run 023).
+- Release 1.0 (commit c05895b, run 031): a clean `make signoff` signs off
+  both levels with `signoff --release`, and rebuilds the stage-by-stage
+  layouts byte for byte, as run 030 did for commit 56faa6d.
 
 Open:
 - Insertion margin: every core register lands by 575.7 ps, 24.3 ps inside
@@ -101,9 +122,6 @@ Open:
   constraints give the clock input, its latest register lands at 207.8 ps
   against the 190 ps budget, and 89.9% of its trunk lies on M5 and M6
   against 90% (run 027).
-- Release 1.0 has not been cut: `make signoff` has not run on a clean
-  checkout of the present flow. Runs 026 to 028 built each level stage by
-  stage in folders of their own.
 - Known weaknesses: the premise of the multicycle exception on the AXI
   output forcing is checked by an assertion in every top bench run, overlaps
   of one to three cycles included, and not by a proof (run 021); three
