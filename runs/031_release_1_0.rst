@@ -4,7 +4,7 @@ Run 031: release 1.0, make signoff from a clean checkout of commit c05895b
 Release 1.0 is commit c05895b. This run is one ``make signoff`` in a fresh
 clone of that commit, with an empty build folder, at the flow's own thread
 counts (4 up to the clock tree, 8 for routing, 8 for ``signoff``), started at
-14:17. ``signoff run --release`` then ran at both levels on
+14:17 and ended at 17:13. ``signoff run --release`` then ran at both levels on
 the same build, the partition's beside the top's build and the top's beside
 its project checks.
 
@@ -19,6 +19,10 @@ Result
     == signoff step passed: scan-oam_group (59 s)
     SIGNOFF PASS oam_egress: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     == signoff step passed: signoff-oam_egress (4694 s)
+    == signoff step passed: checks-oam_egress (2245 s)
+    == signoff step passed: scan-oam_egress (297 s)
+    == signoff step passed: reset-x (3 s)
+    signoff: 6 passed, 1 failed
 
 Both levels rebuilt from the committed files equal the stage-by-stage builds:
 the partition's final netlist and DEF are byte for byte those of run 027, and
@@ -56,8 +60,27 @@ Project checks
 The partition's checks: clock insertion FAIL (207.8 ps at
 ``u_insert.stage5_block[53]``, against 190 ps), the layout figures FAIL on the
 trunk share (89.9% of 4,000.2 um on M5 and M6), clock slew PASS, latency PASS,
-scan shift PASS. The top's checks were still running when this record was
-first written.
+scan shift PASS.
+
+The top's checks all pass, with the figures of run 029 after the edge loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, slow corner unless named
+     - release 1.0
+   * - flat timing
+     - setup +7.0 ps, hold +5.8 ps at the fast corner
+   * - clock insertion and skew
+     - core registers 529.7 to 575.7 ps, AXI registers up to 600.3 ps, block-wide skew 70.6 ps
+   * - clock slew
+     - no pin over 60 ps
+   * - layout figures
+     - trunk 93.4% on M6 and M7, SLVT and pins pass
+   * - view check against flat timing
+     - PASS at every corner (``rx`` hold -4.96 ps at worst)
+   * - abstracts, scan shift, latency, four-state reset
+     - PASS
 
 Open at release 1.0
 -------------------

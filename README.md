@@ -38,11 +38,17 @@ committed files, byte for byte the layouts of runs 027 (partition) and 029
 | `oam_group` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | +6.9 / +8.1 ps | 57.1 mW |
 | `oam_egress` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | +24.7 / +5.8 ps | 463.7 mW |
 
-The project's own checks of the partition in that run miss as in run 027
-(clock insertion 207.8 ps against its 190 ps tree budget, trunk share 89.9%
-against 90%), and its clock slew, latency and scan shift pass. The top's flat
-checks of the run were still running when this was written; run 029 passed
-them on the same layout.
+The run's closing line was `signoff: 6 passed, 1 failed`. Every project
+check of the top passed: flat timing (setup +7.0 ps, hold +5.8 ps), clock
+insertion and block-wide skew (every core register by 575.7 ps, AXI
+registers by 600.3 ps, skew 70.6 ps), clock slew, latency, layout figures
+(trunk 93.4% on M6 and M7), the view check against flat timing at every
+corner, both abstracts and the scan shift. The failed step is the
+partition's own checks, which miss as in run 027: clock insertion 207.8 ps
+against its 190 ps tree budget, and trunk share 89.9% against 90%; its clock
+slew, latency and scan shift pass. So both levels are signed off by
+`signoff`, and the block is not signed off until those two rows of
+`signoff/pending` close.
 
 ## Targets and results
 
