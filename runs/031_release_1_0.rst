@@ -100,8 +100,9 @@ Hand-off views
 names the same stages): GDS, LEF, Liberty and insertion files for the slow,
 typical and fast corners, the netlists with and without power pins, SPEF for
 each corner, SDC for each mode and the grade script, in
-``build/<level>/views/``. The partition's trunk layer report is
-``build/oam_group/checks/layout/trunk_layers.rpt``.
+``build/<level>/views/``. ``make views``, run afterwards in the same
+checkout, rebuilt no stage, added the trunk layer report of each level to its
+views and passed ``check-lef`` on both abstracts.
 
 The reports of ``signoff --release`` are
 ``reports/oam_group_signoff_release_1_0.txt`` and

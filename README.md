@@ -93,7 +93,7 @@ Closed:
   spine and the AXI forcing fix, run 021) are listed with their reasons in
   the plan's RTL freeze section.
 - Self-checking benches for both levels, with mutants and coverage above the
-  bars, in CI. `make ci` (through `.ci/run`, with an empty home) passed on a clean clone at commit 57f909c.
+  bars, in CI. `make ci` (through `.ci/run`, with an empty home) passed on clean clones at commits ff593aa, 846e3a2 and 4d0cc26.
 - The partition: SIGNOFF PASS (runs 026 and 027), with a clock tree built by script
   (five cells from the pin to every register, SLVT clock gates, run 019), an
   ECO stage on the routed database (flavour swaps only, run 022), and
