@@ -557,3 +557,157 @@ grade.
      - ``build/<level>/checks/layout/trunk_layers.rpt``
      - ``make checks-<level>`` on the final database
      - the trunk is every clock net above the leaf nets
+
+Known weaknesses
+----------------
+
+The weaknesses below are known in release 1.1 (run 033). None of them fails a
+check, but each one limits what a check or a figure shows. The insertion
+margin, which does fail, is given under *Clock*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - effect
+     - what would close it
+   * - The 2-cycle multicycle exception from the AXI forcing flops
+       (``u_axi_slave.ready_allowed`` and ``valid_allowed``) to the AXI pins
+       rests on a premise that the assertion
+       ``forcing_two_cycles_before_axi_edge`` checks in every top bench run.
+       No proof covers it. The ``overlap`` run overlaps both resets by one,
+       two and three core cycles at each divider phase and in both orders.
+       Before the fix the premise broke for an overlap of one core cycle
+       (run 012) and for one of two cycles (run 021).
+     - A reset sequence that the bench does not produce could let a forcing
+       flop change one core cycle before an AXI edge. Sign-off times these
+       paths with the exception, so it would not report that.
+     - A formal proof of the assertion over every reset sequence and
+       divider phase would close it.
+   * - The lost reset of the partition's ``u_source.state_forward1_taken``
+       survives as a mutant in the control draw and has no test (run 021).
+     - The partition scores 95% (19 of 20) on control mutants. The flop is
+       reloaded every cycle, and the value that it takes in reset only
+       selects the forwarded state for the stage-4 slot of the first cycle
+       after the reset, which never holds a valid word or a diagnostic read.
+       No bench run can show it.
+     - A sequential equivalence proof of the mutant against the RTL at the
+       partition's ports would close it.
+   * - The lost reset of the top's ``u_reg_bridge.bus_write`` survives as a
+       mutant and has no test (run 021).
+     - It is one of the two survivors behind the top's score of 93.3% (28 of
+       30). The flop is read only beside the request's valid flag, which the
+       next request sets together with it, so no bench run can show it. It
+       was proved equivalent on the frozen RTL, but the proof did not finish
+       on the pipelined spine.
+     - An equivalence proof that finishes on the pipelined spine would close
+       it.
+   * - Bit 25 of a partition's REI count stuck at 0 survives as a mutant in
+       the top's draw and has no test (run 021).
+     - It shows only after 2^25 counts on one path, which takes at least
+       2,236,963 basic OAM blocks with REI 15, about 36 million cycles at the
+       least spacing. No bench run is that long, so the bench does not check
+       that bit of ``REI_COUNT``.
+     - A bench run of that length on one path would catch it. It must run
+       outside CI because of its length.
+   * - The scan shift simulation (``make scan-oam_group`` and
+       ``scan-oam_egress``) runs with zero delay and checks that every chain
+       flushes, not the values that a capture loads.
+     - It shows that every chain of the final netlists is connected and
+       shifts. Shift timing rests on sign-off's shift mode alone, and capture
+       is neither simulated nor timed (see *Test*).
+     - A simulation of the final netlists with delays from the layout that
+       captures and compares values, for example with ATPG patterns, would
+       close it.
+   * - Flat timing takes its port reference from the mean arrival at every
+       register, the partitions' flops included, while sign-off takes it from
+       the top's own registers (runs 028 and 029).
+     - Flat port slacks differ from sign-off's by the offset between the two
+       means. In run 028 the top's registers sat about 20 ps before the
+       partitions' flops, and flat setup missed on ``rpt_out_ready`` by up to
+       12.2 ps. Since run 029 the top's registers are balanced to the block's
+       mean, and flat timing meets setup and hold.
+     - The flat sessions should take the port reference from the top's own
+       registers, as sign-off does.
+   * - Neither SPEF file annotates the 9,568 nets at the partitions' edges,
+       so flat timing adds the wire capacitance of both files to each of them
+       as a lumped load, without its resistance (run 029).
+     - A long net at a partition edge reads a few ps fast in flat timing and
+       on the flat side of the view check.
+     - Each edge net needs both parts of its parasitics with their
+       resistance, from stitched SPEF files or a flat extraction of the
+       block.
+   * - The seven sliced stage registers (``g_stage1_gate`` to
+       ``g_stage7_gate``) repeat one pattern of a clock gate and its slice of
+       flops, which a module could hold. ``duplicates`` lists it.
+     - The function and the figures are not affected, but a change to the
+       pattern must be made in seven places.
+     - One module can hold the gated slice. That is an RTL change after the
+       freeze, so both levels must then be rebuilt and signed off.
+   * - The stage-3 forwarding select repeats in the sink's state, in its
+       counters and in the source. ``duplicates`` lists it.
+     - The function and the figures are not affected, but a change to the
+       forwarding must be made in three places.
+     - One module can hold the select, with the same rebuild as in the row
+       above.
+   * - The flow's stage stamps hash the project's inputs and settings, but
+       not the installed tools or the platform's files.
+     - An update of the tools or of the ASAP7 platform restarts no stage, so
+       a build folder can hold stages built by different versions. Start
+       from an empty build folder after such an update.
+     - The first stage's hash should also cover the tools' versions and the
+       platform files.
+   * - The top's views stage also depends on the date of one script
+       (``flow/lib/derated_checks.tcl``).
+     - A fresh checkout that reuses a build folder gives the script a newer
+       date than the stage's stamp, so make redoes the stage even where every
+       stamp matches.
+     - The stage's hash should cover the script in place of its date.
+   * - The rule in the partition's clock script that moves the northern root
+       towards the pin is a fixed distance (74 um) tuned to this placement
+       (run 024).
+     - After a new placement the rule may move the wrong root or none, and
+       the slew at the root's input can again exceed 60 ps, as it did before
+       the rule (72.6 ps in run 026).
+     - The root's position should be derived on each placement from the
+       slew or the wire length to the pin buffer.
+   * - A change to a flow file while a build of the same folder runs makes
+       the next make of that folder rebuild from the changed stage (run 026).
+     - At the top this can cost hours. In run 026 a change to the top's clock
+       scripts during the build restarted its clock tree. Build from a
+       checkout that is not edited while make runs.
+     - Each stage should run from a copy of the flow files taken when make
+       starts.
+   * - The global router gives some partition clock nets guides below M5
+       unless they carry a non-default rule, for a reason not traced (run
+       032).
+     - The partition's trunk share rests on the triple-spacing rule on its
+       95 trunk nets. Without it run 027 had 89.9% against the 90% target,
+       and with it run 033 has 91.5%.
+     - The cause must be traced, so that the router holds every clock net to
+       M5 and M6 without the rule.
+   * - The output net of ``g_stage2_gate[0]`` still takes about 70 um of M2 to
+       M4 guides, which come from the incremental global route after timing
+       repair (run 032).
+     - That wire counts against the partition's trunk share, which is 1.5
+       points above its target.
+     - The incremental route after repair must be traced and held to M5 and
+       M6 for this net.
+   * - ``signoff`` holds the nets under the trunk rule to the LEF's spacing,
+       not the rule's (run 033).
+     - Only the router keeps the triple spacing, so a trunk net routed closer
+       would still pass. The rule keeps coupling off the trunk and brought
+       every partition register about 10 ps earlier (run 032), which the
+       partition's insertion figure includes.
+     - A project check should measure the routed trunk nets against the
+       rule's spacing.
+   * - The partition's tree figure counts from its clock pin with the 25.0 ps
+       edge of the BUFx2 that its constraints put on the pin (runs 032 and
+       033).
+     - The figure (187.4 ps against the 190 ps tree budget) bounds a placed
+       copy only while the trunk gives that copy's pin a sharper edge. In run
+       033 the trunk gives 10.3 to 11.0 ps, and the top's insertion check
+       (commit 65338db) judges each copy's pin edge against 25.0 ps.
+     - Inside this block the top's check closes it. If you place the
+       partition under another clock tree, hold its pin's edge to 25 ps or
+       time the partition again with your edge.

@@ -139,44 +139,8 @@ Open:
   the west block's tap then read 60.2 to 60.9 ps of clock slew against
   60 ps, for a reason not traced, so the change was taken back and the flow
   stands at release 1.1.
-- Known weaknesses: the premise of the multicycle exception on the AXI
-  output forcing is checked by an assertion in every top bench run, overlaps
-  of one to three cycles included, and not by a proof (run 021); three
-  mutants survive the RTL checks of run 021 and have no test, because none
-  can show in a bench run: the lost reset of the partition's
-  `u_source.state_forward1_taken`, which is reloaded every cycle and only
-  selects the forwarded state for the stage-4 slot of the first cycle after a
-  reset, which never holds a valid word; the lost reset of the top's
-  `u_reg_bridge.bus_write`, which is read only beside a valid flag that the
-  next request sets together with it (proved equivalent on the frozen RTL,
-  undecided on the pipelined spine); and bit 25 of a partition's REI count
-  stuck at 0, which shows only after 2^25 counts on one path, at least
-  2,236,963 basic OAM blocks and about 36 million cycles; the scan shift
-  simulation has zero delay and checks the flush, not captured values; flat
-  timing takes its port reference from every register, the partitions'
-  included, and gives the 9,568 nets at the partitions' edges, which neither
-  SPEF file annotates there, their wire capacitance as a lumped load without
-  its resistance, so a long net at the edge reads a few ps fast (run 029);
-  the seven sliced stage
-  registers repeat one gate-and-slice pattern that a module could hold, and
-  the stage-3 forwarding select repeats in the sink's state, its counters and
-  the source (`duplicates` lists both); the
-  flow's stage stamps hash the project's inputs and settings but not the
-  installed tools or the platform's files, so a tool update does not restart
-  a stage, and the top's views stage also depends on the date of one script,
-  so a fresh checkout redoes it; the rule that moves the partition's
-  northern root towards the pin is a fixed distance tuned to this placement
-  (run 024); a change to a flow file while a build of the same folder runs
-  makes the next make of that folder rebuild from the changed stage; the
-  global router leaves some partition clock nets off the clock layers M5 and
-  M6 unless they carry a non-default rule, for a reason not traced, and one
-  gate's output (`g_stage2_gate[0]`) still takes about 70 um of M2 to M4
-  guides after the incremental route that follows timing repair (run 032);
-  `signoff` holds the nets under the trunk rule to the LEF's spacing, not the
-  rule's, so only the router keeps the triple spacing; the partition's tree
-  figure counts from its pin with the BUFx2's 25 ps edge, which bounds a copy
-  only while the trunk gives that copy's pin a sharper edge (10.3 to 11.0 ps
-  in run 033, judged by the top's insertion check).
+- Known weaknesses are listed, each with its effect and what would close
+  it, in the integration guide, *Known weaknesses*.
 
 ## Using the repository
 
