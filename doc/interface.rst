@@ -76,7 +76,7 @@ Every port of ``oam_group`` is synchronous to ``clk``.
    * - ``alarm``
      - out
      - 1
-     - any pending bit of any path is set
+     - a pending change of any path is set (see *Alarm*)
    * - ``pm_tick``
      - in
      - 1
@@ -220,9 +220,9 @@ Offsets are bytes within the partition. *p* is the path number.
      - [31:0] bits [63:32] of the state word
    * - ``0x01C``
      - ``ALARM_STATUS``
-     - RO
+     - RO, RW
      - 0
-     - [0] the ``alarm`` output
+     - [0] the ``alarm`` output (RO), [8] APS alarm enable (RW)
    * - ``0x400 + 4p``
      - ``PATH_STATUS``
      - RO, W1C
@@ -254,6 +254,66 @@ Offsets are bytes within the partition. *p* is the path number.
        [11:8] incoming REI, [12] incoming RDI
 
 Bits not named read as 0 and ignore writes.
+
+Alarm
+~~~~~
+
+The partition's ``alarm`` output is a register. At the end of every cycle it
+takes 1 if, after that edge, any path has one of its AIS, LOOAM, RDI or CSF
+change bits (``PATH_STATUS`` [7:4]) set, or has its APS change bit
+(``PATH_STATUS`` [8]) set while the APS alarm enable (``ALARM_STATUS`` [8]) is
+1 during the cycle. Otherwise it takes 0. APS bytes change on every protection
+switch, so by default an APS change sets its pending bit but does not raise the
+alarm. The enable does not change ``PATH_STATUS``: an APS change still sets
+bit [8], and a write of 1 still clears it. The enable is a configuration flop,
+so a partition reset clears it.
+
+In the table, a request is taken by partition *g* in cycle *t*, and a change
+"shows" in the first cycle in which the output or a read returns the new value.
+A read of ``ALARM_STATUS`` taken in cycle *u* returns ``alarm`` and the enable
+as they are during cycle *u+1*. ``IRQ_STATUS`` bit *g* changes only if the
+partition's ``alarm`` changes, and ``irq`` only if ``IRQ_STATUS & IRQ_MASK``
+then changes between zero and not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request in cycle *t*
+     - enable or pending bit
+     - ``alarm``
+     - ``IRQ_STATUS`` bit *g*
+     - ``irq``
+   * - write of ``ALARM_STATUS`` [8]
+     - end of *t+1*
+     - *t+3*
+     - *t+12*
+     - the first cycle from *t+14* on with ``axi_phase`` 1
+   * - write 1 to clear a ``PATH_STATUS`` pending bit
+     - end of *t+1*
+     - *t+2*
+     - *t+11*
+     - the first cycle from *t+13* on with ``axi_phase`` 1
+
+``alarm`` changes only if the write changes the result above: an enable write
+changes it while only APS change bits are pending, and a clear while the
+cleared bit is the last one that counts. A pending set and a write 1 to clear
+of the same bit at one edge leave the bit set (see *Commands that meet*), and
+an APS change at the edge where an enable write takes effect counts with the
+enable's old value for one cycle. A read of ``ALARM_STATUS`` taken in the
+first cycle in which the partition may take a request after either write
+(*t+2*) returns the new ``alarm``.
+
+The AXI clock rises at the core edges that end the cycles with ``axi_phase``
+0. At the end of every core cycle with ``axi_phase`` 1, a core flop takes
+whether ``IRQ_STATUS & IRQ_MASK`` is not zero, and the AXI flop that drives
+``irq`` takes that flop at the next AXI edge, one core cycle later. An
+``IRQ_STATUS`` value that lasts only one cycle with ``axi_phase`` 0 therefore
+never shows on ``irq``.
+
+Software that needs release 1.1's alarm writes 1 to bit [8] of
+``ALARM_STATUS`` in every partition after each core reset. A driver can tell
+the releases apart by writing that bit and reading it back, because release
+1.1 reads it as 0.
 
 Diagnostic reads
 ~~~~~~~~~~~~~~~~

@@ -1100,3 +1100,146 @@ The RTL has changed after the freeze as follows (run 021).
        The new ``overlap`` testbench run fires the new assertion on the
        frozen RTL, which also fails for an overlap of two cycles that begins
        with the AXI clock high (run 021).
+
+APS alarm enable ECO
+--------------------
+
+Release 1.2 changes the partition's alarm as the interface specification
+describes under *Alarm*: an APS change raises ``alarm`` only while the new APS
+alarm enable (``ALARM_STATUS`` [8]) is 1. Release 1.1's RTL, benches,
+constraints and flow scripts stay as they are, so that ``make`` rebuilds its
+databases unchanged. The RTL and test change is a patch in ``eco/``, which
+``make`` applies to a copy of the sources, and the layout change is a scripted
+stage on the partition's final database (``flow/oam_group/aps_eco.tcl``). The
+top forwards partition offsets unchanged, so its RTL and database stay as
+release 1.1's, and only its GDS is streamed again with the new partition.
+
+Logic change
+~~~~~~~~~~~~
+
+Three registers of the partition get a new next state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.1
+     - release 1.2
+   * - ``u_status.alarm``
+     - OR of all 320 next pending bits
+     - OR of the 256 AIS, LOOAM, RDI and CSF next bits, OR the enable AND
+       the old term
+   * - ``u_regs.reg_rsp_rdata[8]``
+     - 0 for a read of ``ALARM_STATUS``
+     - the enable for a read of ``ALARM_STATUS``
+   * - ``u_regs.cfg_aps_alarm_enable``
+     - (none)
+     - new scan flop, loaded by a write of ``ALARM_STATUS``, cleared by reset
+
+Each pending flop's D pin carries that bit's next state with the reset
+applied, so the D nets of the 256 ``pending_q[3:0]`` flops are exactly the
+terms of the new OR. The old alarm term, the OR of all 320 bits, stays as it
+is and is gated by the enable, because the enable passes all bits and the
+change bits are in both terms. The old read data bit is 0 for
+``ALARM_STATUS``, so the new read term is ORed onto the flop's D net. The
+register block's flops have only QN, and the decode of offset 0x01C reads the
+QN nets of ``request_addr[11:2]``. Like every register write and read of
+release 1.1, both new terms are qualified by ``request_valid``, which is set
+only for a request that the partition has taken, and by ``request_write``.
+The read term is the AND of the decoded read (NOR2 of the decode and
+``request_valid``), ``request_write`` low, the enable and the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - OR of the change bits: one OR4 per path, then 16, 4 and 1 OR4
+     - 85
+   * - alarm next state (AO21)
+     - 1
+   * - decode of ``ALARM_STATUS`` (AND4, AND3, NOR3, NAND3)
+     - 4
+   * - enable next state (OR3, INV, AOI22, AND2) and the enable (INV)
+     - 5
+   * - read data bit 8 (NOR2, AND4, OR2)
+     - 3
+   * - enable flop (SDFHx1)
+     - 1
+   * - total
+     - 99
+
+No existing cell is removed. 275 existing nets gain a pin: the 256 D nets, the
+QN nets of ten address flops and of the valid, write and write data bit 8
+flops, one copy of the reset, the D nets of the alarm and read data flops, and
+the clock leaf, scan enable and scan input nets of the chain position. 99 nets
+are new, one for each new cell's output.
+
+Layout change
+~~~~~~~~~~~~~
+
+The stage starts from release 1.1's final database, after its flavour-swap
+ECO. Each new cell starts at the mean of the cells that it connects, the OR4
+of a path beside that path's pending flops, and every OR4 above joins four
+neighbouring outputs, so that the tree follows the layout. The fill cells are
+taken out, every other cell is locked, and the detailed placer legalizes the
+new cells alone. No existing cell moves. Fill that no new cell overlaps goes
+back under its own name, and new fill closes the gaps.
+
+The enable flop joins the scan chain just ahead of the nearest plain flop of
+the register block, on that flop's clock leaf net and scan enable net, so the
+chain grows by one flop and the clock tree gains one sink. The script traces
+that leaf back to the clock pin and stops if a clock gate lies on the way,
+because the enable must see every edge. Like every scan flop here, the new
+flop has only QN, so the chain gains one inversion, and the scan shift
+simulation traces the chains' lengths and polarity from the final netlist.
+Hold on the new scan input and on the one after it is timed in the shift mode
+by sign-off. The nets that gain
+a pin lose their wires. Incremental global routing and detailed routing route
+them and the new nets, and every other wire stays as it was. Antennas are
+repaired on the new wiring. The flavour-swap rounds of the base ECO stage then
+run on the result, and the finishing stage writes the final database, GDS and
+views of the changed partition.
+
+The top's database, netlist and parasitics stay as release 1.1's. Its GDS is
+streamed again with the new partition, and its timing views are written again
+from the same database on the new partition's Liberty, because the paths of
+the streams pass through the partition.
+
+The changed design has its own sign-off configurations
+(``signoff/oam_group_eco.toml`` and ``signoff/oam_egress_eco.toml``). Each
+includes the same limits, compares equivalence with the patched RTL's
+synthesis and the RTL check with the patched RTL, and has a ``[frozen]``
+table that starts from release 1.1's final database. The partition keeps its
+ports, pins, pin order and outline. Its clock tree gains a sink and its
+netlist gains logic, so those kinds are not kept. The top keeps everything.
+
+The goals of the partition's ECO follow from the cone above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``cells_removed``
+     - at most 708
+     - no logic cell is removed. A fill cell goes when a new cell overlaps
+       it, and each such fill cell shares at least one site with a new cell.
+       The new cells cover 708 sites (SDFHx1 25, each OR4x1 7, the rest 3 to
+       11)
+   * - ``cells_added``
+     - at most 297
+     - the 99 new cells, and new fill in the gaps that they leave, at most
+       one piece on each side of each new cell
+   * - ``nets_rerouted``
+     - at most 561
+     - the 275 nets that gain a pin and the 99 new nets, and half as many
+       again for wires that the detailed router moves beside them to clear
+       its own violations
+
+A repair cell (an antenna diode or a hold buffer) would come on top of the
+cells added and fail the goal, so that it is seen.
