@@ -11,7 +11,10 @@ runs 019 and 020 (the scripted partition tree, the rebuilt trunk and the
 insertion budget) was read the same way, and its findings are under
 `Clock plan review`_. The partition tree's budget counted from the clock pin
 (run 032) was read against the requirements and the changed clock sections,
-and its findings are under `Pin reference review`_.
+and its findings are under `Pin reference review`_. The APS alarm enable of
+release 1.2 (the interface's new text and the plan's ECO section) was read
+against the requirements before its ECO script was written, and its findings
+are under `APS alarm enable review`_.
 
 First review
 ------------
@@ -348,3 +351,103 @@ Pin reference review
        so the block's limit less the margin is judged, and the trunk's
        arrival at each copy's pin is reported beside its share.
      - ``make clock-insertion-oam_egress`` (the split table)
+
+APS alarm enable review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A-1
+     - ``IRQ_MASK`` is 0x03 and partitions 0 and 1 both have an AIS change
+       pending. A clear in partition 0 drops ``IRQ_STATUS`` bit 0, yet the
+       table gave an ``irq`` change. A one-cycle ``IRQ_STATUS`` value in a
+       cycle with ``axi_phase`` 0 never reaches ``irq``, which the text did
+       not say.
+     - medium
+     - ``irq`` changes only if ``IRQ_STATUS & IRQ_MASK`` changes between
+       zero and not zero, and the text gives the sampling and says that a
+       one-cycle value with ``axi_phase`` 0 is never seen.
+     - ``oam_egress_tb`` run ``aps_alarm`` (two partitions under the mask,
+       one-cycle values)
+   * - A-2
+     - A pending set and a write 1 to clear of the same bit at one edge: the
+       Alarm section did not say which wins.
+     - medium
+     - The section points to *Commands that meet*: the bit stays set.
+     - ``oam_group_tb`` runs ``meets`` and ``aps_alarm`` (bits 4 and 8, the
+       enable at 0 and 1)
+   * - A-3
+     - "copied into the AXI domain" left open which core edges are AXI
+       edges, and a literal reading put ``irq`` one AXI cycle late.
+     - low
+     - The section states that the AXI clock rises at the core edges that
+       end cycles with ``axi_phase`` 0.
+     - ``oam_egress_tb`` run ``aps_alarm`` (both phases)
+   * - A-4
+     - If the enable flop were put on a gated leaf, a write of 1 with no
+       other traffic would be lost and the reset missed.
+     - medium
+     - The ECO script traces the chosen leaf to the clock pin and stops at a
+       clock gate.
+     - ``aps_eco.tcl``; ``oam_group_tb`` run ``aps_alarm`` on the final
+       netlist (write, read back, reset with the enable at 1)
+   * - A-5
+     - The plan did not name the strobe of the new terms, so a request
+       ignored while a counter read is unanswered could seem to load the
+       enable or change bit 8 of the counter response.
+     - medium
+     - The plan names ``request_valid``, set only for a taken request, and
+       every input of the read term.
+     - ``oam_group_tb`` run ``aps_alarm`` (write and read of
+       ``ALARM_STATUS`` while a counter read waits)
+   * - A-6
+     - The new OR reads the pending flops' D pins. If synthesis had reduced a
+       gated flop's D to its set term, an AIS bit held without events would
+       drop ``alarm``.
+     - medium
+     - Equivalence with the patched RTL's synthesis and the RTL check on the
+       final netlist prove the alarm's next state.
+     - ``signoff`` equiv and rtl on ``oam_group_eco``; ``oam_group_tb`` run
+       ``aps_alarm`` (a long idle stretch with one bit pending) on the final
+       netlist
+   * - A-7
+     - The goals were left to the run record, so no goal could fail before
+       the run, and repair cells had no bound.
+     - medium
+     - The plan gives the goals and their derivation, and a repair cell fails
+       the cells added.
+     - ``signoff`` frozen on ``oam_group_eco``
+   * - A-8
+     - The plan counted 100 new nets for 99 new cells.
+     - low
+     - 99 new nets, one for each new cell's output.
+     - the ECO run record
+   * - A-9
+     - The scan effects were not stated: a chain grows by one inverting
+       flop, and hold on the new scan inputs was not addressed.
+     - medium
+     - The plan states them. The scan shift simulation traces lengths and
+       polarity from the final netlist, and sign-off times the shift mode.
+     - ``make scan-eco-oam_group``, ``make scan-eco-oam_egress``;
+       ``signoff`` timing on ``oam_group_eco``
+   * - A-10
+     - The top's timing views depend on the partition's Liberty through the
+       streams, so keeping every top file would hand off a stale model.
+     - medium
+     - The top's views are written again from release 1.1's database on the
+       changed partition's Liberty, and the top's checks run on the changed
+       partition.
+     - ``make checks-eco-oam_egress`` (flat timing, clock slew, view check)
+   * - A-11
+     - The integration notes did not say how a driver can tell the releases
+       apart, since ``BLOCK_ID`` is unchanged.
+     - low
+     - The interface says to write bit 8 and read it back.
+     - ``oam_group_tb`` run ``aps_alarm`` (read back of bit 8)

@@ -282,6 +282,21 @@ interface specification bounds it at 64 core cycles to a top register or a
 partition's flop register. The bench measures 8 core cycles to a top register
 and 12 + 2\ *g* to a flop register of partition *g* (run 021).
 
+Alarm and interrupt
+~~~~~~~~~~~~~~~~~~~
+
+The default changed in release 1.2. In release 1.1 every pending change bit of
+a path, the APS change included, set the partition's alarm and so
+``IRQ_STATUS`` and ``irq``. In release 1.2 an APS change still sets its
+pending bit (``PATH_STATUS`` [8]) but raises the alarm only while the APS
+alarm enable, bit [8] of the partition's ``ALARM_STATUS``, is 1, and the
+enable is 0 after reset. To keep release 1.1's behaviour, write 0x100 to
+``ALARM_STATUS`` of every partition you use (AXI address 0x801C + 0x1000 *g*)
+after every core reset, because a core reset clears the enable. The bit reads
+back as 0 in release 1.1, which tells a driver which release it runs on. The
+interface specification (*Alarm*) gives the exact cycles at ``alarm``,
+``ALARM_STATUS``, ``IRQ_STATUS`` and ``irq``.
+
 Open items
 ~~~~~~~~~~
 
