@@ -139,10 +139,12 @@ check-views: $(foreach role,model flat,$(foreach corner,$(CHECK_CORNERS),$(VIEWS
 		$(VIEWS_OUTPUT_TOLERANCE) $(VIEWS_JUDGED) $(CHECK_CORNERS) | tee $(VIEWS_OUT)/compare.log
 
 # Check the abstracts of both levels
+LEF_GROUP ?= $(FLOW_BUILD)/oam_group/views/oam_group.lef
+LEF_TOP ?= $(FLOW_BUILD)/oam_egress/views/oam_egress.lef
 .PHONY: check-lef
 check-lef:
-	tclsh $(CURDIR)/scripts/check_lef.tcl $(FLOW_BUILD)/oam_group/views/oam_group.lef partition
-	tclsh $(CURDIR)/scripts/check_lef.tcl $(FLOW_BUILD)/oam_egress/views/oam_egress.lef top
+	tclsh $(CURDIR)/scripts/check_lef.tcl $(LEF_GROUP) partition
+	tclsh $(CURDIR)/scripts/check_lef.tcl $(LEF_TOP) top
 
 # Report the layout figures
 # The top's SLVT share counts every partition copy from the partition's own figures.
