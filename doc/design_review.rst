@@ -375,7 +375,10 @@ APS alarm enable review
        zero and not zero, and the text gives the sampling and says that a
        one-cycle value with ``axi_phase`` 0 is never seen.
      - ``oam_egress_tb`` run ``aps_alarm`` (two partitions under the mask,
-       one-cycle values)
+       a clear of one leaves ``irq`` at 1). The one-cycle value is not in a
+       committed test: the interface leaves open when a write reaches a
+       partition, so the top bench cannot meet it with a word. It was shown
+       at both phases only in a scratch bench that reads inside the design.
    * - A-2
      - A pending set and a write 1 to clear of the same bit at one edge: the
        Alarm section did not say which wins.
