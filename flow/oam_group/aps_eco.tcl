@@ -309,6 +309,11 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
+set padded {}
+foreach inst $added {
+    lappend padded [$inst getName]
+}
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 set status [dict create]
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0} {
@@ -328,14 +333,18 @@ foreach inst $added {
 }
 
 # Route the changed nets
-# Nets that gained or lost a pin lose their wires and are routed again, and the new nets are routed for the first
-# time. Every other wire stays as the router left it.
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# The global router routes the nets that gained a pin and the new nets, and keeps every other net's guides. The
+# detailed router then routes every signal net again from its guides. On this block the detailed router did not
+# clear its own violations when it kept the other nets' wires: 810 stayed with only the changed nets freed, and
+# 2,249 with the nets of the cells beside the new ones freed as well.
+set freed_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed_nets
     }
 }
+puts "aps_eco: [dict size $touched] changed nets; $freed_nets signal nets lose their wires and keep their guides"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
     -verbose 1]
@@ -389,37 +398,57 @@ if {![design_is_routed]} {
 }
 
 # Fill the free sites again
-# Fill cells that no new cell overlaps go back under their own names, and new fill closes the gaps that are left.
+# Fill cells that no new cell overlaps go back under their own names. Where a new cell overlaps one, the sites of
+# it that are left free get one-site fillers of the same flavour, so that no other fill changes.
 set boxes {}
 foreach inst $added {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set restored 0
+set gap_fill 0
 foreach entry $fill {
     lassign $entry name master_name location orient
     set master [$db findMaster $master_name]
     lassign $location x y
     set x_end [expr {$x + [$master getWidth]}]
     set y_end [expr {$y + [$master getHeight]}]
-    set free 1
+    set covered {}
     foreach box $boxes {
         lassign $box box_x box_y box_x_end box_y_end
         if {$x < $box_x_end && $box_x < $x_end && $y < $box_y_end && $box_y < $y_end} {
-            set free 0
-            break
+            lappend covered [list $box_x $box_x_end]
         }
     }
-    if {$free} {
+    if {![llength $covered]} {
         set inst [odb::dbInst_create $block $master $name]
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         incr restored
+        continue
+    }
+    regexp {_(SL|L|R)$} $master_name -> fill_flavour
+    set filler [$db findMaster FILLERxp5_ASAP7_75t_$fill_flavour]
+    for {set site $x} {$site < $x_end} {incr site $site_width} {
+        set free 1
+        foreach span $covered {
+            if {$site >= [lindex $span 0] && $site < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            set inst [odb::dbInst_create $block $filler ${tag}_FILLER_$gap_fill]
+            $inst setOrient $orient
+            $inst setLocation $site $y
+            $inst setPlacementStatus PLACED
+            incr gap_fill
+        }
     }
 }
-puts "aps_eco: $restored of [llength $fill] fill cells restored"
-filler_placement -prefix ${tag}_FILLER_ $::env(FILL_CELLS)
+puts "aps_eco: [llength $fill] fill cells, $restored restored, $gap_fill one-site fillers in the gaps"
 global_connect
 check_placement
 puts "aps_eco: [llength [$block getInsts]] instances, [expr {[llength [$block getInsts]] - $start_insts}] more than at the start with fill"
