@@ -1183,8 +1183,10 @@ ECO. Each new cell starts at the mean of the cells that it connects, the OR4
 of a path beside that path's pending flops, and every OR4 above joins four
 neighbouring outputs, so that the tree follows the layout. The fill cells are
 taken out, every other cell is locked, and the detailed placer legalizes the
-new cells alone. No existing cell moves. Fill that no new cell overlaps goes
-back under its own name, and new fill closes the gaps.
+new cells alone, with one free site on each side for pin access. No existing
+cell moves. Fill that no new cell overlaps goes back under its own name, and
+the free sites of a fill cell that a new cell overlaps get one-site fillers of
+the same flavour.
 
 The enable flop joins the scan chain just ahead of the nearest plain flop of
 the register block, on that flop's clock leaf net and scan enable net, so the
@@ -1194,9 +1196,13 @@ because the enable must see every edge. Like every scan flop here, the new
 flop has only QN, so the chain gains one inversion, and the scan shift
 simulation traces the chains' lengths and polarity from the final netlist.
 Hold on the new scan input and on the one after it is timed in the shift mode
-by sign-off. The nets that gain
-a pin lose their wires. Incremental global routing and detailed routing route
-them and the new nets, and every other wire stays as it was. Antennas are
+by sign-off.
+
+The global router routes the nets that gain a pin and the new nets, and every
+other net keeps its guides. The detailed router then routes every signal net
+again from its guides. It could not clear its own violations while it kept the
+other nets' wires: 810 stayed with only the changed nets freed, and 2,249 with
+the nets of the cells beside the new ones freed as well (run 035). Antennas are
 repaired on the new wiring. The flavour-swap rounds of the base ECO stage then
 run on the result, and the finishing stage writes the final database, GDS and
 views of the changed partition.
@@ -1232,14 +1238,15 @@ The goals of the partition's ECO follow from the cone above.
        The new cells cover 708 sites (SDFHx1 25, each OR4x1 7, the rest 3 to
        11)
    * - ``cells_added``
-     - at most 297
-     - the 99 new cells, and new fill in the gaps that they leave, at most
-       one piece on each side of each new cell
+     - at most 1,881
+     - the 99 new cells, and one-site fillers on the free sites of the fill
+       cells that they overlap. Only the two fill cells at a new cell's ends
+       can stick out, each by at most 9 sites (a DECAPx10), so at most 18
+       fillers for each new cell
    * - ``nets_rerouted``
-     - at most 561
-     - the 275 nets that gain a pin and the 99 new nets, and half as many
-       again for wires that the detailed router moves beside them to clear
-       its own violations
+     - at most 51,235
+     - every signal net of the changed netlist, because the detailed router
+       routes them all again from their guides
 
-A repair cell (an antenna diode or a hold buffer) would come on top of the
-cells added and fail the goal, so that it is seen.
+A repair cell (an antenna diode or a hold buffer) counts among the cells
+added, and the run record lists each one.

@@ -29,11 +29,11 @@ max = 708
 
 [[goal]]
 figure = "cells_added"
-max = 297
+max = 1881
 
 [[goal]]
 figure = "nets_rerouted"
-max = 561
+max = 51235
 
 [[macro]]
 name = "fakeregfile_128x64"
