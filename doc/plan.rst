@@ -1137,26 +1137,32 @@ Three registers of the partition get a new next state.
      - new scan flop, loaded by a write of ``ALARM_STATUS``, cleared by reset
 
 Each pending flop's D pin carries that bit's next state with the reset
-applied, so the D nets of the 256 ``pending_q[3:0]`` flops are exactly the
-terms of the new OR. The old alarm term, the OR of all 320 bits, stays as it
-is and is gated by the enable, because the enable passes all bits and the
-change bits are in both terms. The old read data bit is 0 for
-``ALARM_STATUS``, so the new read term is ORed onto the flop's D net. The
-register block's flops have only QN, and the decode of offset 0x01C reads the
-QN nets of ``request_addr[11:2]``. Like every register write and read of
-release 1.1, both new terms are qualified by ``request_valid``, which is set
-only for a request that the partition has taken, and by ``request_write``.
-The read term is the AND of the decoded read (NOR2 of the decode and
-``request_valid``), ``request_write`` low, the enable and the reset.
+applied. Where the pin's driver is an AND2 with a copy of the reset, the new
+OR takes the AND2's other input, the next state itself, so that the reset's
+late arrival at the partition pin (350 ps after the clock) stays off the new
+tree, and the reset is applied once where the tree meets the old term. The
+old alarm term, the OR of all 320 bits with the reset applied, stays as it is
+and is gated by the enable, because the change bits are in both terms:
+``alarm`` takes (reset AND changes) OR (enable AND old term). The old read
+data bit is 0 for ``ALARM_STATUS``, so the new read term is ORed onto the
+flop's D net. The register block's flops have only QN, and the decode of
+offset 0x01C reads the QN nets of ``request_addr[11:2]``. Those nets and the
+valid and write QN nets also carry the decode of the pending clears, which is
+close to a critical path, so each new gate that reads them sits beside the
+flops that drive them. Like every register write and read of release 1.1,
+both new terms are qualified by ``request_valid``, which is set only for a
+request that the partition has taken, and by ``request_write``. The read term
+is the AND of the decoded read (NOR2 of the decode and ``request_valid``),
+``request_write`` low, the enable and the reset.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cells
-   * - OR of the change bits: one OR4 per path, then 16, 4 and 1 OR4
+   * - OR of the change bits: one OR4x1 per path, then 16, 4 and 1 OR4x2
      - 85
-   * - alarm next state (AO21)
+   * - alarm next state (AO22)
      - 1
    * - decode of ``ALARM_STATUS`` (AND4, AND3, NOR3, NAND3)
      - 4
@@ -1169,10 +1175,11 @@ The read term is the AND of the decoded read (NOR2 of the decode and
    * - total
      - 99
 
-No existing cell is removed. 275 existing nets gain a pin: the 256 D nets, the
-QN nets of ten address flops and of the valid, write and write data bit 8
-flops, one copy of the reset, the D nets of the alarm and read data flops, and
-the clock leaf, scan enable and scan input nets of the chain position. 99 nets
+No existing cell is removed. About 276 existing nets gain a pin: the 256 next
+state nets, the QN nets of ten address flops and of the valid, write and write
+data bit 8 flops, two copies of the reset, the D nets of the alarm and read
+data flops, and the clock leaf, scan enable and scan input nets of the chain
+position. 99 nets
 are new, one for each new cell's output.
 
 Layout change
@@ -1232,11 +1239,11 @@ The goals of the partition's ECO follow from the cone above.
      - 0
      - every start cell is locked while the new cells are placed
    * - ``cells_removed``
-     - at most 708
+     - at most 738
      - no logic cell is removed. A fill cell goes when a new cell overlaps
        it, and each such fill cell shares at least one site with a new cell.
-       The new cells cover 708 sites (SDFHx1 25, each OR4x1 7, the rest 3 to
-       11)
+       The new cells cover 738 sites (SDFHx1 25, OR4x1 7 and OR4x2 8 each,
+       the rest 3 to 11)
    * - ``cells_added``
      - at most 1,881
      - the 99 new cells, and one-site fillers on the free sites of the fill

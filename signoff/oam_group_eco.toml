@@ -25,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 708
+max = 738
 
 [[goal]]
 figure = "cells_added"

@@ -43,20 +43,23 @@ proc centroid {points} {
 }
 
 # Make a cell at a point, with its pins on the given nets
-# The output pin gets a new net of the cell's name. New cells are placed at the mean of what they connect and
-# are legalized together at the end.
+# The output pin gets a new net named after the cell, with a suffix, because a netlist reader refuses a net and a
+# cell of one name. New cells start at a given point and are legalized together at the end.
 set added {}
-proc add_cell {name type pins point} {
+proc add_cell {name type pins point {cell_flavour ""}} {
     global block db flavour added tag
-    set master [$db findMaster ${type}_ASAP7_75t_$flavour]
+    if {$cell_flavour eq ""} {
+        set cell_flavour $flavour
+    }
+    set master [$db findMaster ${type}_ASAP7_75t_$cell_flavour]
     if {$master eq "NULL"} {
-        error "aps_eco: no master ${type}_ASAP7_75t_$flavour"
+        error "aps_eco: no master ${type}_ASAP7_75t_$cell_flavour"
     }
     set inst [odb::dbInst_create $block $master ${tag}_$name]
     dict for {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }
-    set output [odb::dbNet_create $block ${tag}_$name]
+    set output [odb::dbNet_create $block ${tag}_${name}_out]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
@@ -85,8 +88,11 @@ set valid_flop [find_inst {u_regs.request_valid$_SDFF_PN0_}]
 set write_flop [find_inst {u_regs.request_write$_SDFFE_PN0P_}]
 set wdata_flop [find_inst {u_regs.request_wdata[8]$_SDFFE_PN0P_}]
 set address_bits {}
+set address_points {}
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
-    dict set address_bits $bit [pin_net [find_inst "u_regs.request_addr\[$bit\]\$_SDFFE_PN0P_"] QN]
+    set flop [find_inst "u_regs.request_addr\[$bit\]\$_SDFFE_PN0P_"]
+    dict set address_bits $bit [pin_net $flop QN]
+    dict set address_points $bit [inst_center $flop]
 }
 set valid_n [pin_net $valid_flop QN]
 set write_n [pin_net $write_flop QN]
@@ -115,22 +121,28 @@ while {[llength $frontier]} {
     }
     set frontier $next
 }
-set data_point [inst_center $data_flop]
-set reset_net ""
-set best ""
-foreach net $reset_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
+proc nearest_reset {reset_nets point} {
+    set nearest ""
+    set best ""
+    foreach net $reset_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_point [inst_center [$driver getInst]]
+        set distance [expr {abs([lindex $driver_point 0] - [lindex $point 0]) \
+            + abs([lindex $driver_point 1] - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $net
+        }
     }
-    set point [inst_center [$driver getInst]]
-    set distance [expr {abs([lindex $point 0] - [lindex $data_point 0]) + abs([lindex $point 1] - [lindex $data_point 1])}]
-    if {$best eq "" || $distance < $best} {
-        set best $distance
-        set reset_net $net
-    }
+    return $nearest
 }
-puts "aps_eco: [llength $reset_nets] reset nets, the new gates take [$reset_net getName]"
+set reset_net [nearest_reset $reset_nets [inst_center $data_flop]]
+set alarm_reset [nearest_reset $reset_nets [inst_center $alarm_flop]]
+puts "aps_eco: [llength $reset_nets] reset nets, the register logic takes [$reset_net getName] and the alarm\
+    [$alarm_reset getName]"
 
 # Find the new register's clock and its place in a scan chain
 # The enable register joins the chain just ahead of the nearest plain register of the register block, on that
@@ -192,21 +204,34 @@ foreach net [list $clock_net $shift_in $shift_enable] {
 
 # Decode ALARM_STATUS
 # The register block's flops have only QN. Offset 0x01C is word 7 of the global region, so address bits [11:5]
-# are 0 and bits [4:2] are 1.
+# are 0 and bits [4:2] are 1. The address and control nets also carry the pending clear's decode, which is close
+# to a critical path, so each gate that reads them sits beside the flops that drive them.
+proc bits_point {points bits} {
+    set list {}
+    foreach bit $bits {
+        lappend list [dict get $points $bit]
+    }
+    return [centroid $list]
+}
+set high_point [bits_point $address_points {11 10 9 8}]
+set middle_point [bits_point $address_points {7 6 5}]
+set low_point [bits_point $address_points {4 3 2}]
+set select_point [centroid [list $high_point $middle_point $low_point]]
 set high [add_cell decode_high AND4x1 [dict create A [dict get $address_bits 11] B [dict get $address_bits 10] \
-    C [dict get $address_bits 9] D [dict get $address_bits 8]] $enable_point]
+    C [dict get $address_bits 9] D [dict get $address_bits 8]] $high_point]
 set middle [add_cell decode_middle AND3x1 [dict create A [dict get $address_bits 7] B [dict get $address_bits 6] \
-    C [dict get $address_bits 5]] $enable_point]
+    C [dict get $address_bits 5]] $middle_point]
 set low [add_cell decode_low NOR3x1 [dict create A [dict get $address_bits 4] B [dict get $address_bits 3] \
-    C [dict get $address_bits 2]] $enable_point]
-set select_n [add_cell decode_select_n NAND3x1 [dict create A $high B $middle C $low] $enable_point]
+    C [dict get $address_bits 2]] $low_point]
+set select_n [add_cell decode_select_n NAND3x1 [dict create A $high B $middle C $low] $select_point]
 foreach bit [dict keys $address_bits] {
     dict set touched [[dict get $address_bits $bit] getName] [dict get $address_bits $bit]
 }
 
 # Load the enable on a write of ALARM_STATUS
-set write_select_n [add_cell write_select_n OR3x1 [dict create A $select_n B $valid_n C $write_n] $enable_point]
-set write_select [add_cell write_select INVx1 [dict create A $write_select_n] $enable_point]
+set control_point [centroid [list $select_point [inst_center $valid_flop] [inst_center $write_flop]]]
+set write_select_n [add_cell write_select_n OR3x1 [dict create A $select_n B $valid_n C $write_n] $control_point]
+set write_select [add_cell write_select INVx1 [dict create A $write_select_n] $control_point]
 set enable_hold [add_cell enable_next_n AOI22x1 [dict create A1 $write_select A2 $wdata_n B1 $write_select_n \
     B2 $enable_n] $enable_point]
 set enable_next [add_cell enable_next AND2x2 [dict create A $enable_hold B $reset_net] $enable_point]
@@ -219,30 +244,50 @@ foreach net [list $valid_n $write_n $wdata_n $reset_net] {
 # Read the enable in bit 8 of ALARM_STATUS
 # The old read data bit is 0 for this offset, so the new term is ORed in.
 set data_old [pin_net $data_flop D]
-set read_select [add_cell read_select NOR2x1 [dict create A $select_n B $valid_n] [inst_center $data_flop]]
+set read_select [add_cell read_select NOR2x1 [dict create A $select_n B $valid_n] $control_point]
 set read_term [add_cell read_term AND4x1 [dict create A $read_select B $write_n C $enable D $reset_net] \
-    [inst_center $data_flop]]
+    $control_point]
 [$data_flop findITerm D] disconnect
 set data_new [add_cell read_data OR2x2 [dict create A $data_old B $read_term] [inst_center $data_flop]]
 [$data_flop findITerm D] connect $data_new
 dict set touched [$data_old getName] $data_old
 
 # Collect the next pending bits
-# Each pending flop's D pin carries its next state with the reset applied, so these nets are exactly the terms
-# of the RTL's alarm.
+# Each pending flop's D pin carries its next state with the reset applied. Where the D pin's driver is an AND2
+# with a copy of the reset, the tree takes the AND2's other input, the next state itself, so that the reset's
+# late arrival at the partition pin stays off the tree. The reset is applied once, where the tree meets the old
+# alarm term.
+set reset_set [dict create]
+foreach net $reset_nets {
+    dict set reset_set [$net getName] 1
+}
 set change_bits {}
+set before_reset 0
 for {set path 0} {$path < 64} {incr path} {
     set nets {}
     set points {}
     foreach bit {0 1 2 3} {
         set flop [find_inst "u_status.g_path\[$path\].pending_q\[$bit\]\$_SDFF_PN0_"]
         set net [pin_net $flop D]
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match "AND2*" [[$driver getMaster] getName]]} {
+            set first [pin_net $driver A]
+            set second [pin_net $driver B]
+            if {[dict exists $reset_set [$first getName]]} {
+                set net $second
+                incr before_reset
+            } elseif {[dict exists $reset_set [$second getName]]} {
+                set net $first
+                incr before_reset
+            }
+        }
         lappend nets $net
         lappend points [inst_center $flop]
         dict set touched [$net getName] $net
     }
     lappend change_bits [list $nets [centroid $points]]
 }
+puts "aps_eco: $before_reset of 256 change bits taken ahead of their reset gate"
 
 # Build the OR of the AIS, LOOAM, RDI and CSF change bits
 # One OR4 takes a path's four bits, beside that path's flops.
@@ -251,7 +296,7 @@ set items {}
 foreach entry $change_bits {
     lassign $entry nets point
     set pins [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]]
-    set out [add_cell change_or_${level}_[llength $items] OR4x1 $pins $point]
+    set out [add_cell change_or_${level}_[llength $items] OR4x1 $pins $point SL]
     lappend items [list $out $point]
 }
 
@@ -279,7 +324,7 @@ while {[llength $items] > 1} {
                 lappend points [lindex $entry 1]
             }
             set point [centroid $points]
-            set out [add_cell change_or_${level}_[llength $next] OR4x1 $pins $point]
+            set out [add_cell change_or_${level}_[llength $next] OR4x2 $pins $point SL]
             lappend next [list $out $point]
         }
     }
@@ -288,11 +333,13 @@ while {[llength $items] > 1} {
 set change_any [lindex $items 0 0]
 
 # Let the old alarm term through only while the enable is 1
-# The old term is the OR of every pending bit, so alarm = changes | (enable & all pending).
+# The old term is the OR of every pending bit with the reset applied, so alarm = (reset & changes) | (enable &
+# all pending).
 set alarm_old [pin_net $alarm_flop D]
 [$alarm_flop findITerm D] disconnect
-set alarm_new [add_cell alarm_next AO21x1 [dict create A1 $enable A2 $alarm_old B $change_any] \
-    [inst_center $alarm_flop]]
+set alarm_new [add_cell alarm_next AO22x1 [dict create A1 $enable A2 $alarm_old B1 $alarm_reset B2 $change_any] \
+    [inst_center $alarm_flop] SL]
+dict set touched [$alarm_reset getName] $alarm_reset
 [$alarm_flop findITerm D] connect $alarm_new
 dict set touched [$alarm_old getName] $alarm_old
 puts "aps_eco: [llength $added] cells added, [dict size $touched] existing nets take new pins"
