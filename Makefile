@@ -100,9 +100,12 @@ signoff-oam_egress: views-oam_egress
 # Build the hand-off views of both levels
 # The trunk layer report of each level comes from its layout check on the final database. The report is
 # handed off whatever that check's verdict, which the level's project checks judge, but a missing report fails.
-# views builds the changed design's views and views-base release 1.1's.
+# views builds the changed design's views and views-base release 1.1's. The top is built by a make of its own
+# once the partition's views exist, because the top's stage stamps hash those views, and a stamp named before
+# they exist would send every later make back to the top's synthesis.
 .PHONY: views views-base
-views: eco-views-oam_group eco-views-oam_egress
+views: eco-views-oam_group
+	$(MAKE) --no-print-directory eco-views-oam_egress
 	rm -f $(eco_group_work)/eco_checks/layout/trunk_layers.rpt $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt
 	-$(MAKE) --no-print-directory layout-oam_group $(eco_group_checks)
 	-$(MAKE) --no-print-directory layout-oam_egress $(eco_top_checks)
@@ -110,7 +113,8 @@ views: eco-views-oam_group eco-views-oam_egress
 	cp $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt $(eco_top_views)/oam_egress_trunk_layers.rpt
 	$(MAKE) --no-print-directory check-lef $(eco_top_checks)
 
-views-base: routed-views-oam_group views-oam_egress
+views-base: routed-views-oam_group
+	$(MAKE) --no-print-directory views-oam_egress
 	rm -f $(CHECK_GROUP_OUT)/layout/trunk_layers.rpt $(CHECK_TOP_OUT)/layout/trunk_layers.rpt
 	-$(MAKE) --no-print-directory layout-oam_group
 	-$(MAKE) --no-print-directory layout-oam_egress
