@@ -1149,7 +1149,9 @@ flop's D net. The register block's flops have only QN, and the decode of
 offset 0x01C reads the QN nets of ``request_addr[11:2]``. Those nets and the
 valid and write QN nets also carry the decode of the pending clears, which is
 close to a critical path, so each new gate that reads them sits beside the
-flops that drive them. Like every register write and read of release 1.1,
+flops that drive them. The enable flop and its next-state gates sit beside
+the write data flop, about 60 um from the request flops, and strong drivers
+(INVx3, BUFx4f) take the select, the enable and the read term across. Like every register write and read of release 1.1,
 both new terms are qualified by ``request_valid``, which is set only for a
 request that the partition has taken, and by ``request_write``. The read term
 is the AND of the decoded read (NOR2 of the decode and ``request_valid``),
@@ -1166,20 +1168,20 @@ is the AND of the decoded read (NOR2 of the decode and ``request_valid``),
      - 1
    * - decode of ``ALARM_STATUS`` (AND4, AND3, NOR3, NAND3)
      - 4
-   * - enable next state (OR3, INV, AOI22, AND2) and the enable (INV)
-     - 5
-   * - read data bit 8 (NOR2, AND4, OR2)
-     - 3
+   * - enable next state (OR3, two INV, AOI22, AND2) and the enable (INV)
+     - 6
+   * - read data bit 8 (NOR2, AND4, BUF, OR2)
+     - 4
    * - enable flop (SDFHx1)
      - 1
    * - total
-     - 99
+     - 101
 
-No existing cell is removed. About 276 existing nets gain a pin: the 256 next
+No existing cell is removed. 277 existing nets gain a pin: the 256 next
 state nets, the QN nets of ten address flops and of the valid, write and write
-data bit 8 flops, two copies of the reset, the D nets of the alarm and read
+data bit 8 flops, three copies of the reset, the D nets of the alarm and read
 data flops, and the clock leaf, scan enable and scan input nets of the chain
-position. 99 nets
+position. 101 nets
 are new, one for each new cell's output.
 
 Layout change
@@ -1239,19 +1241,19 @@ The goals of the partition's ECO follow from the cone above.
      - 0
      - every start cell is locked while the new cells are placed
    * - ``cells_removed``
-     - at most 738
+     - at most 747
      - no logic cell is removed. A fill cell goes when a new cell overlaps
        it, and each such fill cell shares at least one site with a new cell.
-       The new cells cover 738 sites (SDFHx1 25, OR4x1 7 and OR4x2 8 each,
+       The new cells cover 747 sites (SDFHx1 25, OR4x1 7 and OR4x2 8 each,
        the rest 3 to 11)
    * - ``cells_added``
-     - at most 1,881
-     - the 99 new cells, and one-site fillers on the free sites of the fill
+     - at most 1,919
+     - the 101 new cells, and one-site fillers on the free sites of the fill
        cells that they overlap. Only the two fill cells at a new cell's ends
        can stick out, each by at most 9 sites (a DECAPx10), so at most 18
        fillers for each new cell
    * - ``nets_rerouted``
-     - at most 51,235
+     - at most 51,237
      - every signal net of the changed netlist, because the detailed router
        routes them all again from their guides
 

@@ -12,11 +12,11 @@ odb = "build/oam_group/eco_final.odb"
 gds = "build/oam_group/eco_final.gds"
 
 # The netlist and the clock tree are left out of keep: the ECO adds logic and a register, which is a new sink on
-# one leaf of the tree, and routes the nets that gain pins again, so the layers are not kept either.
+# one leaf of the tree, and routes every signal net again from its guides, so the layers are not kept either.
 [frozen]
 start = "build/oam_group/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a logic ECO adds 99 cells, one of them a scan flop on a clock leaf, and reroutes the nets that gain pins"
+reason = "a logic ECO adds 101 cells, one of them a scan flop on a clock leaf, and routes the signal nets again"
 
 # Goals of the ECO, derived from its cone in the plan's ECO section
 [[goal]]
@@ -25,15 +25,15 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 738
+max = 747
 
 [[goal]]
 figure = "cells_added"
-max = 1881
+max = 1919
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51235
+max = 51237
 
 [[macro]]
 name = "fakeregfile_128x64"

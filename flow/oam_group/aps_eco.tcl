@@ -139,15 +139,20 @@ proc nearest_reset {reset_nets point} {
     }
     return $nearest
 }
-set reset_net [nearest_reset $reset_nets [inst_center $data_flop]]
+# The register logic sits beside the request flops, whose address and control QN nets it reads.
+set address_centre [centroid [dict values $address_points]]
+set control_point [centroid [list $address_centre [inst_center $valid_flop] [inst_center $write_flop]]]
+set reset_net [nearest_reset $reset_nets $control_point]
+set enable_reset [nearest_reset $reset_nets [inst_center $wdata_flop]]
 set alarm_reset [nearest_reset $reset_nets [inst_center $alarm_flop]]
 puts "aps_eco: [llength $reset_nets] reset nets, the register logic takes [$reset_net getName] and the alarm\
     [$alarm_reset getName]"
 
 # Find the new register's clock and its place in a scan chain
-# The enable register joins the chain just ahead of the nearest plain register of the register block, on that
-# register's clock net, so that the shift path stays on one leaf of the tree.
-set enable_point [centroid [list [inst_center $wdata_flop] [inst_center $alarm_flop] [inst_center $data_flop]]]
+# The enable register and its next-state gates sit beside the write data flop, whose QN net also carries the
+# pending clear mask. The register joins the chain just ahead of the nearest plain register of the register
+# block, on that register's clock net, so that the shift path stays on one leaf of the tree.
+set enable_point [inst_center $wdata_flop]
 set successor ""
 set best ""
 foreach inst [$block getInsts] {
@@ -229,15 +234,17 @@ foreach bit [dict keys $address_bits] {
 }
 
 # Load the enable on a write of ALARM_STATUS
-set control_point [centroid [list $select_point [inst_center $valid_flop] [inst_center $write_flop]]]
+# The decode is at the request flops and the enable beside the write data flop, so one strong inverter drives the
+# select between them, and a local inverter makes its complement.
 set write_select_n [add_cell write_select_n OR3x1 [dict create A $select_n B $valid_n C $write_n] $control_point]
-set write_select [add_cell write_select INVx1 [dict create A $write_select_n] $control_point]
-set enable_hold [add_cell enable_next_n AOI22x1 [dict create A1 $write_select A2 $wdata_n B1 $write_select_n \
+set write_select [add_cell write_select INVx3 [dict create A $write_select_n] $control_point]
+set write_hold [add_cell write_hold INVx1 [dict create A $write_select] $enable_point]
+set enable_hold [add_cell enable_next_n AOI22x1 [dict create A1 $write_select A2 $wdata_n B1 $write_hold \
     B2 $enable_n] $enable_point]
-set enable_next [add_cell enable_next AND2x2 [dict create A $enable_hold B $reset_net] $enable_point]
+set enable_next [add_cell enable_next AND2x2 [dict create A $enable_hold B $enable_reset] $enable_point]
 [$enable_flop findITerm D] connect $enable_next
-set enable [add_cell enable INVx1 [dict create A $enable_n] $enable_point]
-foreach net [list $valid_n $write_n $wdata_n $reset_net] {
+set enable [add_cell enable INVx3 [dict create A $enable_n] $enable_point]
+foreach net [list $valid_n $write_n $wdata_n $reset_net $enable_reset] {
     dict set touched [$net getName] $net
 }
 
@@ -247,8 +254,9 @@ set data_old [pin_net $data_flop D]
 set read_select [add_cell read_select NOR2x1 [dict create A $select_n B $valid_n] $control_point]
 set read_term [add_cell read_term AND4x1 [dict create A $read_select B $write_n C $enable D $reset_net] \
     $control_point]
+set read_drive [add_cell read_drive BUFx4f [dict create A $read_term] $control_point]
 [$data_flop findITerm D] disconnect
-set data_new [add_cell read_data OR2x2 [dict create A $data_old B $read_term] [inst_center $data_flop]]
+set data_new [add_cell read_data OR2x2 [dict create A $data_old B $read_drive] [inst_center $data_flop]]
 [$data_flop findITerm D] connect $data_new
 dict set touched [$data_old getName] $data_old
 
