@@ -576,7 +576,7 @@ grade.
 Known weaknesses
 ----------------
 
-The weaknesses below are known in release 1.1 (run 033). None of them fails a
+The weaknesses below are known in release 1.2 (runs 033 and 035). None of them fails a
 check, but each one limits what a check or a figure shows. The insertion
 margin, which does fail, is given under *Clock*.
 
@@ -726,3 +726,32 @@ margin, which does fail, is given under *Clock*.
      - Inside this block the top's check closes it. If you place the
        partition under another clock tree, hold its pin's edge to 25 ps or
        time the partition again with your edge.
+   * - The partition's routed-views stage and the ECO's views stage depend
+       on the dates of ``views.tcl`` and ``derated_checks.tcl``, as the top's
+       views stage does.
+     - A fresh checkout writes those views again, which costs time but
+       changes no content.
+     - Hash the two scripts' contents into the stages' stamps.
+   * - The one-cycle ``IRQ_STATUS`` value of the interface's *Alarm* section
+       has no committed test (run 035).
+     - The top bench cannot meet a register write with a word at an exact
+       cycle, because the interface leaves open when a write reaches a
+       partition. A scratch bench that read inside the design showed both
+       phases as the interface gives them.
+     - Fix the request latency in the interface, or give the top bench a
+       mode that pins it.
+   * - The ECO's detailed route routes every signal net again from its
+       guides (run 035).
+     - With the other nets' wires kept, the detailed router stopped at 810
+       or 2,249 violations, so the changed partition's wiring differs from
+       release 1.1's everywhere, though no cell but the new ones moved.
+       ``nets_rerouted`` is bounded by every signal net.
+     - A router that repairs around kept wires, or a metal ECO with spare
+       cells placed before routing.
+   * - The ECO finds the next pending bits by structure: the input of each
+       pending flop's reset AND2 that is not a copy of the reset (run 035).
+     - On another netlist the bits could sit behind a different gate. The
+       script then takes the D net, which is still exact but puts the
+       reset's late arrival on the new tree.
+     - Equivalence with the patched RTL's synthesis and the RTL check prove
+       the result in either case.
