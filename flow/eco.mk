@@ -79,7 +79,7 @@ $(oam_egress_stamps)/eco_gds.$(eco_top_hash): $(oam_egress_stamps)/final.$(oam_e
 		$(oam_group_stamps)/aps_eco.$(eco_group_hash)
 	@echo "flow: GDS of oam_egress with the changed oam_group"
 	@rm -f $(@D)/eco_gds.*
-	rm -rf $(eco_top_results) && mkdir -p $(eco_top_results)
+	rm -rf $(eco_top_results) && mkdir -p $(eco_top_results) $(oam_egress_work)/logs/asap7/oam_egress/eco
 	cp $(foreach suffix,odb def v sdc spef,$(oam_egress_results)/6_final.$(suffix)) $(eco_top_results)/
 	$(eco_top_orfs) NUM_CORES=$(ROUTE_THREADS) do-gds
 	cp $(eco_top_results)/6_final.odb $(oam_egress_work)/eco_final.odb
