@@ -388,29 +388,36 @@ so their order and length change with each layout. Take them from the final
 netlists, which ``make scan-oam_egress`` traces into
 ``build/oam_egress/scan/chains.json``.
 
-.. list-table:: Chain lengths in flops (run 017 placement)
+.. list-table:: Chain lengths in flops (release 1.2, run 035)
    :header-rows: 1
 
    * - chain
      - each partition
      - top segment
      - total
-   * - 0, 1, 2, 4, 5, 6
+   * - 0
+     - 963
+     - 278
+     - 7,982
+   * - 1, 3, 4, 6
      - 962
-     - 215
-     - 7,911
-   * - 3
+     - 278
+     - 7,974
+   * - 2, 5
      - 962
-     - 216
-     - 7,912
+     - 279
+     - 7,975
    * - 7
      - 963
-     - 216
-     - 7,920
+     - 279
+     - 7,983
+
+The release 1.2 ECO put its enable flop into chain 0 of the partition, so
+that chain is one flop longer in each copy than in release 1.1.
 
 Every link runs from a flop's QN to the next SI, so a chain with an odd
 number of flops delivers the complement of what you shift in. At 100 MHz the
-longest chain loads in 79.2 us. A chain never ends on a synchronizer's first
+longest chain loads in 79.8 us. A chain never ends on a synchronizer's first
 stage, and the top's segments end beside the scan pins, so ``scan_out`` is
 driven from the west block. The scan shift simulation (make ``scan-oam_group``
 and ``scan-oam_egress``) checks that every chain flushes, with zero delay.

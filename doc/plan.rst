@@ -958,6 +958,32 @@ three 2 um straps under its own 40 um bump grid, offset by half a pitch from
 the other rail's. The 2% static drop is shared as 0.4% inside a partition and
 1.6% at the top, with 3 mW taken for each SRAM.
 
+The partition's power in release 1.2 (run 035, typical corner, the bench's
+sustained workload) is 57.06 mW, of which 34.06 mW is the four SRAMs and
+about 23 mW the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - power
+   * - SRAMs (an estimate, see below)
+     - 34.06 mW
+   * - clock network
+     - 5.07 mW
+   * - registers
+     - 10.58 mW
+   * - combinational logic
+     - 7.36 mW
+   * - total
+     - 57.06 mW
+
+The SRAM share is an estimate. Each SRAM counts 5.5 mW from its Liberty
+model, which is a placeholder for a compiled memory, and the 3 mW that the
+specification gives each SRAM, which the limits add to each macro. The logic
+alone takes about 23 mW, against the 25 mW first assumed for the partition.
+Leakage, 0.62 mW, is included in the shares.
+
 Sizes and margins
 -----------------
 
