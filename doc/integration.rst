@@ -9,13 +9,18 @@ place it in the switch chip, what it expects at its pins and which views you
 get. The function and the registers are in the specification (*MTN path OAM
 egress subsystem* and its interface document).
 
-Both levels pass the sign-off tool in release 1.1 (run 033), and every
-project check of that release passes. One check added after it, which holds
-the block's clock insertion to the plan's 30 ps margin, misses by 2.2 ps on
-the top's own registers (see the README's open items). The figures below
-come from runs 017 to 033, and each one names its run. A figure marked
-*estimate* rests on the SRAM's typical-only timing model or on a partition
-abstract. The open misses that matter to you are given where they apply.
+Release 1.2 changes one register bit and the alarm rule of the partition (see
+*Alarm and interrupt* below). Its partition is release 1.1's final layout
+with 101 cells added by a scripted ECO, and its top is release 1.1's layout
+streamed again with the changed partition, so every placement, pin and
+outline figure below holds for both releases. Both levels of release 1.2 pass
+the sign-off tool (run 035), as both of release 1.1 did (run 033), and every
+project check passes but one, which holds the block's clock insertion to the
+plan's 30 ps margin and misses by 2.2 ps on the top's own registers (see the
+README's open items). The figures below come from runs 017 to 035, and each
+one names its run. A figure marked *estimate* rests on the SRAM's
+typical-only timing model or on a partition abstract. The open misses that
+matter to you are given where they apply.
 
 Placement
 ---------
@@ -506,11 +511,12 @@ least 90% of the trunk length must lie on them. Run 026 has 94.4% of
 Hand-off views
 --------------
 
-``make views`` builds both levels. ``make routed-views-oam_group`` writes
-the partition's views into ``build/oam_group/views/`` and
-``make views-oam_egress`` the top's into
+``make views`` builds release 1.2's views of both levels into
+``build/oam_group/eco_views/`` and ``build/oam_egress/eco_views/``, and
+``make views-base`` release 1.1's into ``build/oam_group/views/`` and
 ``build/oam_egress/views/``. The top's views are built on the partition's, so
-the partition must be built first. Every timing view carries the long-life
+the partition must be built first. Release 1.2's top views come from release
+1.1's top database, with the changed partition's Liberty and GDS. Every timing view carries the long-life
 grade.
 
 .. list-table::

@@ -779,6 +779,27 @@ is reported on its own. ``make clock-insertion-oam_egress`` judges that skew
 on the flat layout, and ``make clock-report-oam_egress`` gives the same window
 at the top, with the partition flops placed by the partition's insertion view.
 
+``signoff`` reports a different figure, ``clock_skew_ns``, for the top: 110.0
+ps at the slow corner in release 1.2 (run 035). Its logs give each of the
+top's own register clock pins for ``clk_core`` and ``clk_axi`` (the
+partitions' flops are not among them). On ``clk_core`` the 2,138 pins lie
+from 414.5 ps, the divider flop ``u_clock_divider.divider``, to 524.5 ps,
+``u_reg_spine.g_slice[1].forward_report_q[27]``, with a mean of 499.3 ps, and
+the 110.0 ps is that span. The divider takes its clock one repeater early on
+purpose, as described above. The project's check judges the divider on its
+own, and without it the top's core registers span 477.1 to 524.5 ps
+(47.4 ps). The 89 ``clk_axi`` pins lie from 544.3 to 546.8 ps (mean 545.7 ps).
+The project's figure, 77.9 ps in release 1.2 as in release 1.1, spans every
+register of both clocks over the whole block, the partitions' flops included,
+but not the divider. The two also read the arrivals differently. At each of
+the top's registers the command's arrival is the midpoint of the early and
+late arrivals that the project's flat session writes (502.4 ps at
+``_10167_/CLK``, midway between 456.3 and 548.5 ps), where the project's check
+takes the late arrival with the grade's late derate, so its arrivals lie 35.5
+to 50.2 ps above the command's (572.2 ps against 524.5 ps at
+``forward_report_q[27]``). The 100 ps limit on block-wide skew is judged by
+the project's check.
+
 Inside a partition the tree is built by ``flow/oam_group/clock.tcl`` before
 the tree builder runs, and the tree builder is handed only the clock pin's own
 net, which it leaves alone. Every register and SRAM clock pin sits exactly

@@ -136,3 +136,80 @@ The frozen check keeps ports, pins, pin order and outline, and all four
 passed. The partition's project checks all passed on the changed database:
 clock insertion, slew, layout figures, latency, and the scan shift
 simulation of all eight chains (chain 0 now 963 flops).
+
+Top
+---
+
+The top's database, netlist and parasitics are release 1.1's. The ECO
+variant streamed its GDS again with the changed partition and wrote its views
+again on the changed partition's Liberty. Its first record run stopped on the
+frozen check, which refuses a start that is the final layout itself (the
+changed top's database is a copy of release 1.1's), so the configuration
+starts from release 1.1's final DEF, and the check then kept every kind and
+every layer (26 items)::
+
+    ERROR frozen       0 of 1 items passed, 5 s
+            error run: frozen.start is the final layout itself
+    SIGNOFF PASS oam_egress_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The levels check read the partition's passing run. Setup +15.3 ps and hold
++7.6 ps, 463.3 mW and 1.116% of IR drop are release 1.1's, and the frozen
+figures are all 0. The record run wrote the configuration's 15 figures to
+``runs/signoff.csv``. ``signoff`` gives the top a ``clock_skew_ns`` of 110.0
+ps, which the plan's clock section takes apart (the divider flop at 414.5 ps
+against the top's latest core register at 524.5 ps, each the midpoint of its
+early and late arrival).
+
+A make of the ECO's top views in the same build folder first started the top
+again from synthesis, because the top's stamps had been named in the first
+make of this folder, before the partition's views existed, and the hash of
+the top's synthesis reads those views. The rebuild was stopped after
+placement, the stamps of the later stages were renamed to the hashes that the
+committed files give, and the clock tree, routed and final databases of the
+first build were kept. The rebuilt synthesis, floorplan and placement were
+not compared with the first build's. ``make views`` now builds the top in a
+make of its own (commit b295dca).
+
+Project checks on the changed design
+------------------------------------
+
+Every check passed but the insertion margin, which stands in
+``signoff/pending`` as in release 1.1 (``reports/checks_run035.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 033 (release 1.1)
+     - run 035 (release 1.2)
+   * - flat setup / hold
+     - +7.7 / +7.6 ps
+     - +6.1 / +7.6 ps (setup on the partition's alarm path)
+   * - core registers, flat, slow corner
+     - 519.1 to 572.2 ps (partition flops by 565.2 ps)
+     - 519.1 to 572.2 ps (partition flops by 565.5 ps), margin FAIL by 2.2 ps
+   * - AXI registers, block-wide skew
+     - up to 597.1 ps, 77.9 ps
+     - up to 597.1 ps, 77.9 ps
+   * - flat clock slew
+     - 57.8 ps
+     - 57.8 ps
+   * - view check, worst model less flat
+     - ``rx`` setup +4.45 and hold -4.54 ps, control setup +13.72 and hold
+       -5.47 ps
+     - ``rx`` setup +4.45 and hold -4.56 ps, control setup +13.72 and hold
+       -5.48 ps
+   * - top trunk on M6 and M7, SLVT share
+     - 93.6%, 6.2%
+     - 93.6%, 6.5% with every partition copy
+   * - latency, abstracts, scan shift, four-state reset
+     - PASS
+     - PASS (the reset check on the patched RTL; chain 0 is 7,982 flops)
+
+Not run
+-------
+
+One ``make signoff`` from a clean checkout, which would build release 1.1's
+databases, apply the ECO and sign off in one run, was not run: this record
+comes from one build folder, stage by stage, with the corrections above
+between stages. @@TOPRELEASE_RECORD@@

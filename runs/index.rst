@@ -323,3 +323,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - as run 033
+   * - 035 release 1.2, the APS alarm enable ECO on release 1.1's partition (stage by stage)
+     - partition ECO routed, signoff of both ECO configurations, project checks
+     - +6.1 (partition, after 121 ECO swaps; -49.0 before)
+     - 0
+     - +8.4 (partition)
+     - 0
+     - 0
+     - 6,759.3 um2 of partition cells (release 1.1: 6,748.4)
