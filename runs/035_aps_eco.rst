@@ -212,6 +212,7 @@ Not run
 One ``make signoff`` from a clean checkout, which would build release 1.1's
 databases, apply the ECO and sign off in one run, was not run: this record
 comes from one build folder, stage by stage, with the corrections above
-between stages. ``signoff --release`` passed on the partition's ECO configuration
-(``reports/oam_group_eco_signoff_release_1_2.txt``) and was not run on the
-top's.
+between stages. ``signoff --release`` passed on both ECO configurations, each in a
+run of its own after the record runs (partition 30 checks, top 31,
+``reports/oam_group_eco_signoff_release_1_2.txt`` and
+``reports/oam_egress_eco_signoff_release_1_2.txt``).

@@ -20,8 +20,8 @@ bit 8 of its `ALARM_STATUS` is 1 (the interface specification, *Alarm*). The
 RTL and test change is a patch in `eco/` that make applies to a copy of the
 sources; the layout change adds 101 cells to release 1.1's final partition
 database and moves none, and the top keeps release 1.1's database.
-Both ECO configurations say SIGNOFF PASS with every goal met (partition 29
-checks with `--record` and 30 with `--release`, top 30 with `--record`), and
+Both ECO configurations say SIGNOFF PASS with every goal met, and
+`signoff --release` passes at both levels (partition 30 checks, top 31), and
 every project check passes on the changed design but one, the block's
 insertion margin, which the frozen top keeps from release 1.1 (27.8 ps
 against 30 ps). These figures come from run 035, a stage-by-stage build in
@@ -43,7 +43,7 @@ arrivals at the slow corner with the grade.
 | partition IR drop | 0.4% | 0.272% | run 035 |
 | partition clock insertion from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 151.3 to 187.6 ps, 36.3 ps, 56.1 ps | run 035 |
 | partition trunk on M5 and M6, SLVT share | 90%, at most 32% | 91.7%, 6.4% | run 035 |
-| top `signoff` on `signoff/oam_egress_eco.toml`, on the changed partition's views, GDS and run (frozen: every kind and layer against release 1.1) | SIGNOFF PASS | PASS, 30 checks with `--record`; frozen: 0 cells added, removed, moved or resized, 0 nets rerouted; `--release` not yet run | run 035 |
+| top `signoff` on `signoff/oam_egress_eco.toml`, on the changed partition's views, GDS and run (frozen: every kind and layer against release 1.1) | SIGNOFF PASS | PASS, 30 checks with `--record`, and `--release` PASS, 31 checks; frozen: 0 cells added, removed, moved or resized, 0 nets rerouted | run 035 |
 | top setup / hold | 0 or better | +15.3 / +7.6 ps, release 1.1's layout | run 035 |
 | top IR drop | 1.6% | 1.116% | run 035 |
 | flat timing across the hierarchy | 0 or better | setup +6.1 ps (the partition's alarm path), hold +7.6 ps | run 035 |
@@ -81,7 +81,7 @@ Open:
   taps late (runs 033 to 035). Release 1.2 keeps release 1.1's top database
   and clock tree, so the row stays open.
 - One `make signoff` from a clean checkout of release 1.2, which rebuilds
-  release 1.1 and applies the ECO in one run, has not been run. `signoff --release` on the top's ECO configuration has not been run either.
+  release 1.1 and applies the ECO in one run, has not been run.
 - The one-cycle `IRQ_STATUS` value of the interface's *Alarm* section has no
   committed test (run 035).
 - Known weaknesses, each with its effect and what would close it, are in the
