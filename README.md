@@ -65,7 +65,9 @@ Closed:
 - Specification, interface, design review (with the review of the ECO),
   integration guide and Python reference model; RTL of both levels at full
   size (eight partitions of 64 paths, 32 SRAMs) with self-checking benches,
-  mutants and coverage in CI.
+  mutants and coverage in CI. `make ci` (through `.ci/run`, with an empty
+  home) passed on a clean clone at commit 3de9502, in 27 minutes beside a
+  sign-off run.
 - Release 1.1 (commit 941c416, run 033): one clean `make signoff` signed off
   both levels, and `signoff --release` passed at both.
 - Release 1.2 (run 035): the APS alarm enable, specified in the interface and the
