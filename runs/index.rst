@@ -331,3 +331,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 6,759.3 um2 of partition cells (release 1.1: 6,748.4)
+   * - 036 release 1.1's figures recorded (run 035's build folder)
+     - both base configurations SIGNOFF PASS; the top's 15 figures written to runs/signoff.csv
+     - +7.7 (partition), +15.3 (top)
+     - 0
+     - +8.0 (partition), +7.6 (top)
+     - 0
+     - 0
+     - as run 033
