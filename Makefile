@@ -101,11 +101,11 @@ signoff-oam_egress: views-oam_egress
 # The trunk layer report of each level comes from its layout check on the final database. The report is
 # handed off whatever that check's verdict, which the level's project checks judge, but a missing report fails.
 # views builds the changed design's views and views-base release 1.1's. The top is built by a make of its own
-# once the partition's views exist, because the top's stage stamps hash those views, and a stamp named before
-# they exist would send every later make back to the top's synthesis.
+# once the partition's views exist (eco-top-inputs, in flow/eco.mk, for the changed design), because the top's
+# stage stamps hash those views, and a stamp named before they exist would send every later make back to the
+# top's synthesis.
 .PHONY: views views-base
-views: eco-views-oam_group
-	$(MAKE) --no-print-directory eco-views-oam_egress
+views: eco-top-inputs
 	rm -f $(eco_group_work)/eco_checks/layout/trunk_layers.rpt $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt
 	-$(MAKE) --no-print-directory layout-oam_group $(eco_group_checks)
 	-$(MAKE) --no-print-directory layout-oam_egress $(eco_top_checks)

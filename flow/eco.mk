@@ -131,19 +131,28 @@ eco_top_checks = $(eco_group_checks) CHECK_TOP_ODB=$(oam_egress_work)/eco_final.
 signoff-eco-oam_group: eco-views-oam_group eco-synth-oam_group
 	$(SIGNOFF) run signoff/oam_group_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/oam_group_eco
 
-signoff-eco-oam_egress: eco-views-oam_egress eco-synth-oam_group
+# The top's release 1.1 build reads the partition's release 1.1 views, and its stage stamps hash them when make
+# starts, so a make of its own builds the partition's views before the make that builds the top. The
+# partition's ECO steps build only the changed partition's views: a clean make signoff of commit 26c9ed6 (run
+# 037) stopped at the top's synthesis without this step.
+.PHONY: eco-top-inputs
+eco-top-inputs:
+	$(MAKE) --no-print-directory routed-views-oam_group eco-views-oam_group eco-synth-oam_group
+	$(MAKE) --no-print-directory eco-views-oam_egress final-oam_egress
+
+signoff-eco-oam_egress: eco-top-inputs
 	$(SIGNOFF) run signoff/oam_egress_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/oam_egress_eco
 
 checks-eco-oam_group: eco-views-oam_group
 	$(MAKE) --no-print-directory -k checks-oam_group $(eco_group_checks)
 
-checks-eco-oam_egress: eco-views-oam_egress
+checks-eco-oam_egress: eco-top-inputs
 	$(MAKE) --no-print-directory -k checks-oam_egress $(eco_top_checks)
 
 scan-eco-oam_group: eco-oam_group
 	$(MAKE) --no-print-directory scan-oam_group SCAN_GROUP_NETLIST=$(eco_group_results)/6_final.v \
 		SCAN_GROUP_OUT=$(eco_group_work)/eco_scan
 
-scan-eco-oam_egress: eco-oam_group final-oam_egress
+scan-eco-oam_egress: eco-top-inputs
 	$(MAKE) --no-print-directory scan-oam_egress SCAN_GROUP_NETLIST=$(eco_group_results)/6_final.v \
 		SCAN_TOP_OUT=$(oam_egress_work)/eco_scan
