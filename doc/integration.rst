@@ -14,7 +14,9 @@ Release 1.2 changes one register bit and the alarm rule of the partition (see
 with 101 cells added by a scripted ECO, and its top is release 1.1's layout
 streamed again with the changed partition, so every placement, pin and
 outline figure below holds for both releases. Both levels of release 1.2 pass
-the sign-off tool (run 035), as both of release 1.1 did (run 033), and every
+the sign-off tool (run 035 stage by stage, and run 037, one clean
+``make signoff`` that rebuilt the same databases byte for byte), as both of
+release 1.1 did (run 033), and every
 project check passes but one, which holds the block's clock insertion to the
 plan's 30 ps margin and misses by 2.2 ps on the top's own registers (see the
 README's open items). The figures below come from runs 017 to 035, and each
@@ -515,7 +517,8 @@ Hand-off views
 ``build/oam_group/eco_views/`` and ``build/oam_egress/eco_views/``, and
 ``make views-base`` release 1.1's into ``build/oam_group/views/`` and
 ``build/oam_egress/views/``. The top's views are built on the partition's, so
-the partition must be built first. Release 1.2's top views come from release
+make builds the partition's views first, in a make of their own (release 1.1's
+top reads release 1.1's partition views in either case). Release 1.2's top views come from release
 1.1's top database, with the changed partition's Liberty and GDS. Every timing view carries the long-life
 grade.
 

@@ -339,3 +339,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - as run 033
+   * - 037 release 1.2: make signoff from a clean checkout of c5d7301
+     - both ECO configurations SIGNOFF PASS, and ``--release``; every project check PASS but the insertion margin (listed)
+     - +6.1 (partition), +15.3 (top), +6.1 (flat)
+     - 0
+     - +8.4 (partition), +7.6 (top and flat)
+     - 0
+     - 0
+     - as run 035 (byte-identical databases)

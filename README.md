@@ -24,40 +24,41 @@ Both ECO configurations say SIGNOFF PASS with every goal met, and
 `signoff --release` passes at both levels (partition 30 checks, top 31), and
 every project check passes on the changed design but one, the block's
 insertion margin, which the frozen top keeps from release 1.1 (27.8 ps
-against 30 ps). These figures come from run 035, a stage-by-stage build in
-one build folder of the inputs at commit d1d905a. One `make signoff` from a
-clean checkout of release 1.2 has not been run yet.
+against 30 ps). These figures come from run 037, one `make signoff` from a
+clean checkout of commit c5d7301, which rebuilt release 1.1's databases,
+applied the ECO and signed off both levels in one run; its databases are byte
+for byte those of run 035, the stage-by-stage build of the same ECO.
 
 ## Targets and results
 
-Figures are release 1.2's (run 035, stage by stage in one build folder at
-commit d1d905a) unless a row names another run. Insertion and skew are late
+Figures are release 1.2's, from run 037 (`make signoff` from a clean
+checkout of commit c5d7301), unless a row names another run. Insertion and skew are late
 arrivals at the slow corner with the grade.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition `signoff` on `signoff/oam_group_eco.toml` (setup, hold, routing, DRC, LVS, equiv, rtl, gate simulation, frozen, goals, power, IR, clocks, slew, bench, coverage, mutants) | SIGNOFF PASS | PASS, 29 checks with `--record`, and `--release` PASS, 30 checks | run 035 |
-| partition setup / hold | 0 or better | +6.1 / +8.4 ps (release 1.1: +7.7 / +8.0 ps) | run 035 |
-| ECO against release 1.1's partition (frozen: ports, pins, pin order, outline) | 0 cells moved; at most 1,919 added, 747 removed, 51,237 nets rerouted | 0 moved, 101 added, 0 removed, 120 resized, 31,968 nets rerouted | run 035 |
-| partition power, typical corner, bench workload | about 25 mW planned | 57.06 mW: SRAMs 34.06 (estimate: 5.5 mW each from a placeholder Liberty, plus the specification's 3 mW each), clock 5.07, registers 10.58, logic 7.36 | run 035 |
-| partition IR drop | 0.4% | 0.272% | run 035 |
-| partition clock insertion from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 151.3 to 187.6 ps, 36.3 ps, 56.1 ps | run 035 |
-| partition trunk on M5 and M6, SLVT share | 90%, at most 32% | 91.7%, 6.4% | run 035 |
-| top `signoff` on `signoff/oam_egress_eco.toml`, on the changed partition's views, GDS and run (frozen: every kind and layer against release 1.1) | SIGNOFF PASS | PASS, 30 checks with `--record`, and `--release` PASS, 31 checks; frozen: 0 cells added, removed, moved or resized, 0 nets rerouted | run 035 |
-| top setup / hold | 0 or better | +15.3 / +7.6 ps, release 1.1's layout | run 035 |
-| top IR drop | 1.6% | 1.116% | run 035 |
-| flat timing across the hierarchy | 0 or better | setup +6.1 ps (the partition's alarm path), hold +7.6 ps | run 035 |
-| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps margin | core registers 519.1 to 572.2 ps, so the margin check fails by 2.2 ps on the top's own registers (every partition flop by 565.5 ps); AXI registers up to 597.1 ps | run 035 |
-| block-wide skew, flat | 100 ps | 77.9 ps with the AXI registers | run 035 |
-| clock slew, flat, both levels | 60 ps | met, 57.8 ps worst | run 035 |
-| top trunk on M6 and M7, SLVT share | 90%, 32% | 93.6%, 6.5% with every partition copy | run 035 |
-| scan shift through every chain | every chain flushes | both levels pass; chain 0 is one flop longer in each partition | run 035 |
-| port-to-port latency | 8 cycles | exactly 8 at both levels | run 035 |
-| throughput (`bench_words_per_cycle`) | at least 1.0 | 1.000 at both levels | run 035 |
-| coverage, lines and branches, patched RTL | 90% | partition 100% and 100%, top 99.35% and 97.27% | run 035 |
-| mutants, patched RTL (30 and 20 drawn) | 26 of 30, 14 of 20 | partition 100% and 95% (control), top 93.3% and 100% (control) | run 035 |
-| partition size | `PATHS` nearest 25,000 cells, 64 to 128 | 35,907 cells synthesized at `PATHS` = 64 (no value reaches 25,000) | run 035 |
-| outlines | 114.37 by 114.21 um partition, 1,016.8 by 135.8 um top | 13,062 um2 and 138,087 um2 | run 035 |
+| partition `signoff` on `signoff/oam_group_eco.toml` (setup, hold, routing, DRC, LVS, equiv, rtl, gate simulation, frozen, goals, power, IR, clocks, slew, bench, coverage, mutants) | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS, 30 checks | run 037 |
+| partition setup / hold | 0 or better | +6.1 / +8.4 ps (release 1.1: +7.7 / +8.0 ps) | run 037 |
+| ECO against release 1.1's partition (frozen: ports, pins, pin order, outline) | 0 cells moved; at most 1,919 added, 747 removed, 51,237 nets rerouted | 0 moved, 101 added, 0 removed, 120 resized, 31,968 nets rerouted | run 037 |
+| partition power, typical corner, bench workload | about 25 mW planned | 57.06 mW: SRAMs 34.06 (estimate: 5.5 mW each from a placeholder Liberty, plus the specification's 3 mW each), clock 5.07, registers 10.58, logic 7.36 | run 037 |
+| partition IR drop | 0.4% | 0.272% | run 037 |
+| partition clock insertion from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 151.3 to 187.6 ps, 36.3 ps, 56.1 ps | run 037 |
+| partition trunk on M5 and M6, SLVT share | 90%, at most 32% | 91.7%, 6.4% | run 037 |
+| top `signoff` on `signoff/oam_egress_eco.toml`, on the changed partition's views, GDS and run (frozen: every kind and layer against release 1.1) | SIGNOFF PASS | PASS, 31 checks, and `--release` PASS, 31 checks; frozen: 0 cells added, removed, moved or resized, 0 nets rerouted | run 037 |
+| top setup / hold | 0 or better | +15.3 / +7.6 ps, release 1.1's layout | run 037 |
+| top IR drop | 1.6% | 1.116% | run 037 |
+| flat timing across the hierarchy | 0 or better | setup +6.1 ps (the partition's alarm path), hold +7.6 ps | run 037 |
+| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps margin | core registers 519.1 to 572.2 ps, so the margin check fails by 2.2 ps on the top's own registers (every partition flop by 565.5 ps); AXI registers up to 597.1 ps | run 037 |
+| block-wide skew, flat | 100 ps | 77.9 ps with the AXI registers | run 037 |
+| clock slew, flat, both levels | 60 ps | met, 57.8 ps worst | run 037 |
+| top trunk on M6 and M7, SLVT share | 90%, 32% | 93.6%, 6.5% with every partition copy | run 037 |
+| scan shift through every chain | every chain flushes | both levels pass; chain 0 is one flop longer in each partition | run 037 |
+| port-to-port latency | 8 cycles | exactly 8 at both levels | run 037 |
+| throughput (`bench_words_per_cycle`) | at least 1.0 | 1.000 at both levels | run 037 |
+| coverage, lines and branches, patched RTL | 90% | partition 100% and 100%, top 99.35% and 97.27% | run 037 |
+| mutants, patched RTL (30 and 20 drawn) | 26 of 30, 14 of 20 | partition 100% and 95% (control), top 93.3% and 100% (control) | run 037 |
+| partition size | `PATHS` nearest 25,000 cells, 64 to 128 | 35,907 cells synthesized at `PATHS` = 64 (no value reaches 25,000) | run 037 |
+| outlines | 114.37 by 114.21 um partition, 1,016.8 by 135.8 um top | 13,062 um2 and 138,087 um2 | run 037 |
 
 ## Status
 
@@ -66,24 +67,26 @@ Closed:
   integration guide and Python reference model; RTL of both levels at full
   size (eight partitions of 64 paths, 32 SRAMs) with self-checking benches,
   mutants and coverage in CI. `make ci` (through `.ci/run`, with an empty
-  home) passed on a clean clone at commit 3de9502, in 27 minutes beside a
-  sign-off run.
+  home) passed on a clean clone at commit c5d7301, in 21 minutes at 6
+  threads beside a sign-off run.
 - Release 1.1 (commit 941c416, run 033): one clean `make signoff` signed off
   both levels, and `signoff --release` passed at both.
-- Release 1.2 (run 035): the APS alarm enable, specified in the interface and the
-  plan, reviewed (A-1 to A-11 in the design review), tested at both levels in
-  the patched benches, and applied as a scripted ECO that adds 101 cells and
-  moves none; SIGNOFF PASS on both ECO configurations, with release 1.1's
-  top kept whole by the frozen check.
+- Release 1.2 (commit c5d7301, run 037): the APS alarm enable, specified in
+  the interface and the plan, reviewed (A-1 to A-11 in the design review),
+  tested at both levels in the patched benches, and applied as a scripted ECO
+  that adds 101 cells and moves none. One clean `make signoff` gave SIGNOFF
+  PASS on both ECO configurations, with release 1.1's top kept whole by the
+  frozen check, and `signoff --release` passed at both levels on that build.
+  The runner's closing line is `signoff: 6 passed, 1 failed`: the failed
+  step is the top's project checks, whose one failed check is the insertion
+  margin below.
 
 Open:
 - Insertion margin (`signoff/pending`): the latest core register lands at
   572.2 ps in flat timing, 27.8 ps inside 600 ps against the plan's 30 ps
   margin, on the tap beside partition 1, where the tap balancer left three
-  taps late (runs 033 to 035). Release 1.2 keeps release 1.1's top database
+  taps late (runs 033 to 037). Release 1.2 keeps release 1.1's top database
   and clock tree, so the row stays open.
-- One `make signoff` from a clean checkout of release 1.2, which rebuilds
-  release 1.1 and applies the ECO in one run, has not been run.
 - The one-cycle `IRQ_STATUS` value of the interface's *Alarm* section has no
   committed test (run 035).
 - Known weaknesses, each with its effect and what would close it, are in the
