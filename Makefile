@@ -12,8 +12,6 @@ include flow/flow.mk
 -include flow/oam_egress.mk
 include flow/scan.mk
 include flow/checks.mk
-include flow/eco_source.mk
-include flow/eco.mk
 
 # Regenerate the test vectors
 vectors:
@@ -23,7 +21,7 @@ vectors:
 # Run the landing checks
 # Each step runs on its own, so that one failure does not hide the others, and the runner prints one closing line.
 CI_THREADS ?= 12
-CI_STEPS := ci-bench-oam_group ci-bench-oam_egress ci-bench-eco-oam_group ci-bench-eco-oam_egress reset-x \
+CI_STEPS := ci-bench-oam_group ci-bench-oam_egress reset-x \
 	ci-flow-oam_group ci-early-oam_group ci-early-oam_egress
 
 ci:
@@ -31,15 +29,6 @@ ci:
 
 ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-$*
-
-# Run the benches of the ECO's patched copy
-# The top's mutants take about ten minutes, more than the landing's budget leaves, and the partition's copy
-# already mutates the modules that the ECO changes, so the top's copy runs without them.
-ci_eco_checks_oam_group := lock,design,bench,coverage,mutants
-ci_eco_checks_oam_egress := lock,design,bench,coverage
-ci-bench-eco-%: eco-source
-	$(SIGNOFF) run signoff/$*_eco.toml -D eco_source=$(patsubst $(CURDIR)/%,%,$(ECO_SRC)) -j $(CI_THREADS) \
-		--only $(ci_eco_checks_$*) --out $(FLOW_BUILD)/signoff/ci-bench-eco-$*
 
 ci-flow-oam_group: place-oam_group check-oam_group check-supplies-oam_group
 
@@ -56,7 +45,6 @@ ci-early-oam_egress: views-oam_group synth-oam_egress
 # Four-state reset check of the top in Icarus
 # Both resets are held for their minimum length from power-up with every other input low, and no control
 # output may be unknown once the resets have acted.
-# reset-x-eco runs it on the patched RTL.
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_X_SRC ?= $(CURDIR)
 RESET_X_OUT ?= $(FLOW_BUILD)/reset_x
@@ -70,26 +58,16 @@ reset-x:
 	vvp -n $(RESET_X_OUT)/reset_x.vvp | tee $(RESET_X_OUT)/run.log
 	grep -q "^reset_x: PASS" $(RESET_X_OUT)/run.log
 
-.PHONY: reset-x-eco
-reset-x-eco:
-	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory reset-x RESET_X_SRC=$(ECO_SRC) RESET_X_OUT=$(FLOW_BUILD)/eco/reset_x
-
-# Build both levels, apply the ECO and sign off the changed design
-# The partition's whole run must come first, because the top's levels check reads its verdict. Every step runs
-# even after a failure, and the runner prints one closing line. signoff-base does the same for release 1.1.
+# Build both levels and sign them off
+# The partition's whole run must come first, because the top's levels check reads its verdict, and each step is a
+# make of its own, so that the top's stage stamps hash the partition views that the partition's steps built.
+# Every step runs even after a failure, and the runner prints one closing line.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS := signoff-eco-oam_group checks-eco-oam_group scan-eco-oam_group signoff-eco-oam_egress \
-	checks-eco-oam_egress scan-eco-oam_egress reset-x-eco
-BASE_SIGNOFF_STEPS := signoff-oam_group checks-oam_group scan-oam_group signoff-oam_egress checks-oam_egress \
+SIGNOFF_STEPS := signoff-oam_group checks-oam_group scan-oam_group signoff-oam_egress checks-oam_egress \
 	scan-oam_egress reset-x
 
-.PHONY: signoff-base
 signoff:
 	RUN_LABEL=signoff bash scripts/run_ci.sh $(SIGNOFF_STEPS)
-
-signoff-base:
-	RUN_LABEL=signoff-base bash scripts/run_ci.sh $(BASE_SIGNOFF_STEPS)
 
 signoff-oam_group: routed-views-oam_group
 	$(SIGNOFF) run signoff/oam_group.toml -j $(SIGNOFF_THREADS) --out build/signoff/oam_group
@@ -100,20 +78,10 @@ signoff-oam_egress: views-oam_egress
 # Build the hand-off views of both levels
 # The trunk layer report of each level comes from its layout check on the final database. The report is
 # handed off whatever that check's verdict, which the level's project checks judge, but a missing report fails.
-# views builds the changed design's views and views-base release 1.1's. The top is built by a make of its own
-# once the partition's views exist (eco-top-inputs, in flow/eco.mk, for the changed design), because the top's
-# stage stamps hash those views, and a stamp named before they exist would send every later make back to the
-# top's synthesis.
-.PHONY: views views-base
-views: eco-top-inputs
-	rm -f $(eco_group_work)/eco_checks/layout/trunk_layers.rpt $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt
-	-$(MAKE) --no-print-directory layout-oam_group $(eco_group_checks)
-	-$(MAKE) --no-print-directory layout-oam_egress $(eco_top_checks)
-	cp $(eco_group_work)/eco_checks/layout/trunk_layers.rpt $(eco_group_views)/oam_group_trunk_layers.rpt
-	cp $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt $(eco_top_views)/oam_egress_trunk_layers.rpt
-	$(MAKE) --no-print-directory check-lef $(eco_top_checks)
-
-views-base: routed-views-oam_group
+# The top is built by a make of its own once the partition's views exist, because the top's stage stamps hash
+# those views, and a stamp named before they exist would send every later make back to the top's synthesis.
+.PHONY: views
+views: routed-views-oam_group
 	$(MAKE) --no-print-directory views-oam_egress
 	rm -f $(CHECK_GROUP_OUT)/layout/trunk_layers.rpt $(CHECK_TOP_OUT)/layout/trunk_layers.rpt
 	-$(MAKE) --no-print-directory layout-oam_group

@@ -65,7 +65,8 @@
       "+test=reports",
       "+test=irq",
       "+test=pm",
-      "+test=overlap"
+      "+test=overlap",
+      "+test=aps_alarm"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,7 +47,8 @@
       "+test=diag",
       "+test=registers",
       "+test=reset",
-      "+test=meets"
+      "+test=meets",
+      "+test=aps_alarm"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,6 +38,7 @@ class Timing:
     divider_delay: int = 0        # extra cycles that the divider stays held
     stretch: int = 4              # AXI reset stretch after release
     alarm_delay: int = 2          # partition alarm to IRQ_STATUS
+    irq_request: bool = False     # irq passes a core copy taken at the core edges that are not AXI rising edges
     tick_delay: int = 0           # tick counter wrap to partition 0's pm_tick
     merge: str = "buffered"       # outgoing report merge: buffered or granted
     merge_throttle: int = 1       # the merge moves a report every this many cycles
@@ -105,6 +106,7 @@ class OamEgress:
         self.generation = 0
         self.inbox = None
         self.irq_flop = 0
+        self.irq_request = 0
 
         # Bridge and spine, in the core domain
         self.crossing = []
@@ -387,6 +389,8 @@ class OamEgress:
         # AXI edge at the end of this cycle
         held_next = self._held_after()
         next_divider = 0 if held_next else 1 - self.divider
+        irq_wanted = 1 if self.irq_status() & self.irq_mask else 0
+        irq_source = self.irq_request if t.irq_request else irq_wanted
         if next_divider == 1 and self.divider == 0:
             if stretch:
                 self.slave_state = "idle"
@@ -415,7 +419,9 @@ class OamEgress:
                         self.slave_state = "idle"
                 if (offering and self.slave_state == "idle") or (not offering and t.turn_in_busy):
                     self.turn ^= 1
-                self.irq_flop = 1 if self.irq_status() & self.irq_mask else 0
+                self.irq_flop = irq_source
+        if self.divider or self._held() or (core_reset and self._axi_reset()):
+            self.irq_request = 0 if core_reset else irq_wanted
         self.divider = next_divider
 
     def _accept(self, write, addr, wdata):

@@ -162,6 +162,7 @@ class OamGroup:
         self.defects = [0] * paths
         self.pending = [0] * paths
         self.pending_mask = 0
+        self.change_mask = 0
         self.flags = [0] * paths
         self.out_rei = [0] * paths
         self.out_rdi = [0] * paths
@@ -171,6 +172,7 @@ class OamGroup:
         self.source_enable = [0] * paths
         self.src_interval = SRC_INTERVAL_RESET
         self.looam_limit = LOOAM_LIMIT_RESET
+        self.aps_alarm_enable = 0
         self.tag_errors = 0
         self.diag_path = 0
         self.diag_select = 0
@@ -190,6 +192,13 @@ class OamGroup:
         self.rpt_rdi = 0
         self.pointer = 0
         self.alarm = 0
+
+    # Set a path's pending bits and the masks of paths with any pending bit and with a defect change pending
+    def _set_pending(self, p, value):
+        bit = 1 << p
+        self.pending[p] = value
+        self.pending_mask = self.pending_mask | bit if value else self.pending_mask & ~bit
+        self.change_mask = self.change_mask | bit if value & ~APS_PENDING else self.change_mask & ~bit
 
     def _log(self, kind, path, detail=None):
         self.events.append((self.cycle, kind, path, detail))
@@ -419,7 +428,7 @@ class OamGroup:
                 return self.diag_data & MASK32
             if a == DIAG_DATA_HI:
                 return self.diag_data >> 32
-            return self.alarm
+            return self.alarm | self.aps_alarm_enable << 8
         if a < 0x400 or a >= 0xE00:
             return None
         if a < 0x600:
@@ -447,6 +456,8 @@ class OamGroup:
                 self.src_interval = data & 0x3FF
             elif a == LOOAM_LIMIT:
                 self.looam_limit = data & 0x3FF
+            elif a == ALARM_STATUS:
+                self.aps_alarm_enable = (data >> 8) & 1
             elif a == DIAG_CTRL:
                 self.diag_path = data & 0x7F
                 self.diag_select = (data >> 8) & 1
@@ -502,6 +513,7 @@ class OamGroup:
         cycle = self.cycle
         pipe = self.pipe
         events = self.events
+        aps_alarm_enable = self.aps_alarm_enable
         commands = {}
         response = None
 
@@ -634,11 +646,7 @@ class OamGroup:
                     self._log("w1c_meets_set", p)
                 pending &= ~clear[1] | back.pending_set
                 clear = None
-            self.pending[p] = pending
-            if pending:
-                self.pending_mask |= 1 << p
-            else:
-                self.pending_mask &= ~(1 << p)
+            self._set_pending(p, pending)
             if back.rei_increment:
                 rei = self.out_rei[p] + back.rei_increment
                 self.out_rei[p] = rei if rei < REI_LIMIT else REI_LIMIT
@@ -659,9 +667,7 @@ class OamGroup:
                     self._log("tick_meets_defect_clear", p)
         if clear is not None:
             p, bits = clear
-            self.pending[p] &= ~bits
-            if not self.pending[p]:
-                self.pending_mask &= ~(1 << p)
+            self._set_pending(p, self.pending[p] & ~bits)
 
         # Incoming report
         if get("rpt_in_valid", 0):
@@ -720,4 +726,5 @@ class OamGroup:
             elif events is not None:
                 self._log("request_ignored", None)
         self.rsp = response if response is not None else (0, 0, 0, 0)
-        self.alarm = 1 if self.pending_mask else 0
+        # An APS change raises the alarm only while the enable was set during this cycle
+        self.alarm = 1 if (self.pending_mask if aps_alarm_enable else self.change_mask) else 0

@@ -2,6 +2,8 @@
 """oam_egress test case generator"""
 
 import argparse
+import dataclasses
+import functools
 import os
 import random
 import sys
@@ -84,6 +86,9 @@ VARIANTS = {
 FLOP_LIMIT = 64
 COUNTER_LIMIT = 64 + 1030
 
+# A partition's alarm that changes in cycle c reaches IRQ_STATUS in cycle c+9 (interface, top timing)
+IRQ_STATUS_DELAY = 9
+
 
 def mix(key):
     z = (key + 0x9E3779B97F4A7C15) & MASK64
@@ -143,7 +148,7 @@ def with_b2b3(lane, b2b3):
 class Entry:
     """One AXI transaction of the bench's master."""
 
-    def __init__(self, issue, write, addr, wdata, ready_delay, limit, note):
+    def __init__(self, issue, write, addr, wdata, ready_delay, limit, note, expect=None):
         self.issue = issue
         self.write = write
         self.addr = addr
@@ -151,6 +156,7 @@ class Entry:
         self.ready_delay = ready_delay
         self.limit = limit
         self.note = note
+        self.expect = expect
 
 
 class Case:
@@ -173,6 +179,9 @@ class Case:
         self.trackers = [dict() for _ in range(GROUPS)]
         self.since_basic = [dict() for _ in range(GROUPS)]
         self.tracking_from = 0
+        self.exact_alarm = False
+        self.exact_irq = []
+        self.held_irq = []
 
     @property
     def now(self):
@@ -199,8 +208,8 @@ class Case:
     def sync(self):
         self.sync_next = True
 
-    def read(self, addr, ready_delay=0, limit=FLOP_LIMIT, note=""):
-        self.entries.append(Entry(self.now, 0, addr, 0, ready_delay, limit, note))
+    def read(self, addr, ready_delay=0, limit=FLOP_LIMIT, note="", expect=None):
+        self.entries.append(Entry(self.now, 0, addr, 0, ready_delay, limit, note, expect))
 
     def write(self, addr, data, ready_delay=0, limit=FLOP_LIMIT, note=""):
         self.entries.append(Entry(self.now, 1, addr, data, ready_delay, limit, note))
@@ -548,6 +557,9 @@ def combine(case, results):
                 if latency is not None and latency > entry.limit:
                     raise ValueError(f"{case.name}: model latency {latency} over the limit "
                                      f"for entry {i} under {name}")
+        if entry.expect is not None and outcomes != [("done", OKAY, entry.expect)]:
+            raise ValueError(f"{case.name}: AXI entry {i} ({entry.note}) has outcomes {outcomes}, "
+                             f"expected {entry.expect:#x}")
         expected.append(outcomes)
 
     irq = [0] * n
@@ -558,6 +570,20 @@ def combine(case, results):
             continue
         if all(fast[u] == fast[t] for u in range(max(0, t - 26), min(n, t + 3))):
             irq[t] = 2 | fast[t]
+
+    # Check irq in every line of a window whose alarms change only by words
+    for first, last, _ in case.exact_irq:
+        for t in range(first, last):
+            if len({results[name].irq[t] for name in names}) != 1:
+                raise ValueError(f"{case.name}: irq at line {t} depends on timing inside an exact window")
+            irq[t] = 2 | fast[t]
+
+    # Check irq in every line of a window in which it must hold its value, register traffic included
+    for first, last, value in case.held_irq:
+        for t in range(first, last):
+            if any(results[name].irq[t] != value for name in names):
+                raise ValueError(f"{case.name}: irq at line {t} leaves {value} inside a held window")
+            irq[t] = 2 | value
     return base, expected, irq
 
 
@@ -659,6 +685,17 @@ def encode_stream(case, base):
 
 def hexline(value, digits):
     return format(value, f"0{digits}x")
+
+
+# Print where irq changes in each exact window, against the alarm that the window's last word changes
+def show_exact(case, result):
+    for first, last, word in case.exact_irq:
+        alarm = word + 5
+        changes = [t for t in range(first + 1, last) if result.irq[t] != result.irq[t - 1]]
+        phase = 1 - (alarm + 9 - first) % 2
+        shown = ", ".join(f"line {t} (c+{t - alarm})" for t in changes) or "none"
+        print(f"  {case.name}: words to line {word}, alarm from line c = {alarm}, axi_phase {phase} in c+9: "
+              f"irq changes at {shown}")
 
 
 def write_case(case, results, out_dir, verbose=False):
@@ -1509,6 +1546,143 @@ def case_pm():
     return case
 
 
+def case_aps_alarm():
+    case = Case("aps_alarm", 112, "APS alarm enable, IRQ_STATUS and irq at exact cycles")
+    case.exact_alarm = True
+    rng = case.rng
+    power_up(case)
+
+    def aps_words(g, path, value):
+        for _ in range(3):
+            case.tick({g: {"path": path, "kinds": kinds_with(rng, APS), "aps": value}})
+
+    def fault_words(g, path):
+        for _ in range(3):
+            case.tick({g: {"path": path, "kinds": kinds_with(rng, FAULT)}})
+
+    # Start each window at a sync point, which ends at an AXI edge, so the offset sets the AXI phase of the words
+    def window(offset, *events, expect=None):
+        case.read(A_IRQ_STATUS)
+        case.sync()
+        first = case.now
+        case.idle(offset)
+        for words in events:
+            words()
+        last_word = case.now - 1
+        case.idle(30)
+        case.exact_irq.append((first, case.now, last_word))
+        case.read(A_IRQ_STATUS, expect=expect)
+
+    def settle():
+        case.sync()
+        case.idle(30)
+
+    # Reset values, and the bits that read 0
+    for g in range(GROUPS):
+        case.read(partition_address(g, ALARM_STATUS), note="reset value")
+    case.write(partition_address(2, ALARM_STATUS), 0xFFFFFFFF)
+    case.read(partition_address(2, ALARM_STATUS), note="enable and alarm read back")
+    case.write(partition_address(2, ALARM_STATUS), 0xFFFFFEFF)
+    case.read(partition_address(2, ALARM_STATUS))
+    for g in (1, 3, 5, 7):
+        case.write(partition_address(g, ALARM_STATUS), 0x100)
+    case.write(A_IRQ_MASK, 0xFF)
+    settle()
+
+    # APS changes with the enable at 0 leave IRQ_STATUS and irq at 0
+    window(4, *[functools.partial(aps_words, g, 10 + g, 0x1234) for g in (0, 2, 4, 6)])
+    for g in (0, 2, 4, 6):
+        case.read(partition_address(g, PATH_STATUS(10 + g)))
+        case.read(partition_address(g, ALARM_STATUS))
+
+    # APS changes with the enable at 1, ending at either AXI phase, in the nearest and the farthest partition
+    for offset, g in ((4, 1), (5, 7), (5, 3), (6, 5)):
+        window(offset, functools.partial(aps_words, g, 20 + g, 0x8001))
+        case.read(partition_address(g, ALARM_STATUS))
+        case.write(partition_address(g, PATH_STATUS(20 + g)), 0x100, note="write 1 to clear, enable at 1")
+        settle()
+
+    # AIS changes with the enable at 0, as in release 1.1
+    for offset, g in ((4, 0), (5, 6)):
+        window(offset, functools.partial(fault_words, g, 30 + g))
+        case.read(partition_address(g, PATH_STATUS(30 + g)))
+        case.write(partition_address(g, PATH_STATUS(30 + g)), 0x010)
+        settle()
+    case.read(partition_address(0, PATH_STATUS(10)))
+
+    # The enable set and cleared while an APS change is pending, then a write 1 to clear with the enable at 1
+    case.write(partition_address(0, ALARM_STATUS), 0x100, note="enable set, APS pending")
+    settle()
+    case.read(A_IRQ_STATUS)
+    case.read(partition_address(0, ALARM_STATUS))
+    case.write(partition_address(0, ALARM_STATUS), 0, note="enable cleared, only APS pending")
+    settle()
+    case.read(A_IRQ_STATUS)
+    case.write(partition_address(0, ALARM_STATUS), 0x100)
+    settle()
+    case.write(partition_address(0, PATH_STATUS(10)), 0x100, note="write 1 to clear, enable at 1")
+    settle()
+    case.read(A_IRQ_STATUS)
+    case.read(partition_address(0, PATH_STATUS(10)))
+    settle()
+
+    # A core reset in mid-traffic clears every enable
+    groups = list(range(GROUPS))
+    paths = group_paths(rng, 6)
+    case.traffic(40, groups, paths, idle=0.05, extra=0.2)
+    case.pins(core=0)
+    case.traffic(32, groups, paths, idle=0.05, extra=0.2)
+    case.pins(core=1)
+    case.read(partition_address(3, ALARM_STATUS), note="first access after the core reset")
+    case.traffic(20, groups, paths, idle=0.05)
+    case.idle(12)
+    for g in (1, 5, 7):
+        case.read(partition_address(g, ALARM_STATUS))
+    case.write(A_IRQ_MASK, 0xFF)
+    settle()
+    window(4, functools.partial(aps_words, 3, 40, 0x00FF), functools.partial(aps_words, 7, 41, 0x00FF))
+    case.read(partition_address(3, PATH_STATUS(40)))
+    case.write(partition_address(3, ALARM_STATUS), 0x100, note="enable set after the reset")
+    settle()
+    case.read(A_IRQ_STATUS)
+
+    # irq holds while a second partition in IRQ_MASK keeps its alarm
+    def clean_words(g, path):
+        for _ in range(3):
+            case.tick({g: {"path": path, "kinds": [DATA] * LANES}})
+
+    # The write completes inside the window, because the bench only stalls at a sync point
+    def held(addr, data, note):
+        first = case.now
+        case.write(addr, data, note=note)
+        case.idle(120)
+        case.held_irq.append((first, case.now, 1))
+
+    case.write(partition_address(3, PATH_STATUS(40)), 0x100)
+    case.write(partition_address(7, PATH_STATUS(41)), 0x100)
+    case.write(partition_address(5, ALARM_STATUS), 0x100)
+    case.write(A_IRQ_MASK, 0x21)
+    case.write(partition_address(3, ALARM_STATUS), 0)
+    settle()
+    case.read(A_IRQ_STATUS, expect=0)
+    window(4, functools.partial(fault_words, 0, 50), functools.partial(fault_words, 2, 52),
+           functools.partial(aps_words, 5, 51, 0x5151), expect=0x25)
+    held(partition_address(0, PATH_STATUS(50)), 0x010, "write 1 to clear, partition 5 holds irq")
+    case.read(A_IRQ_STATUS, expect=0x24, note="partition 0 cleared")
+    window(5, functools.partial(clean_words, 0, 50), expect=0x25)
+    held(partition_address(5, ALARM_STATUS), 0, "enable cleared, partition 0 holds irq")
+    case.read(A_IRQ_STATUS, expect=0x05, note="partition 5 cleared")
+    case.write(partition_address(0, PATH_STATUS(50)), 0x010, note="last alarm in IRQ_MASK cleared")
+    settle()
+    case.read(A_IRQ_STATUS, expect=0x04)
+    case.write(partition_address(2, PATH_STATUS(52)), 0x010)
+    case.write(partition_address(5, PATH_STATUS(51)), 0x100)
+    settle()
+    case.read(A_IRQ_STATUS, expect=0)
+    finish(case)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regs": case_regs,
@@ -1521,6 +1695,7 @@ CASES = {
     "irq": case_irq,
     "pm": case_pm,
     "overlap": case_overlap,
+    "aps_alarm": case_aps_alarm,
 }
 
 
@@ -1537,8 +1712,11 @@ def main():
         case = CASES[name]()
         results = {}
         for variant, timing in VARIANTS.items():
+            if case.exact_alarm:
+                timing = dataclasses.replace(timing, alarm_delay=IRQ_STATUS_DELAY, irq_request=True)
             results[variant] = simulate(case, timing)
         write_case(case, results, args.out, args.verbose)
+        show_exact(case, results["fast"])
         print(f"{name}: done in {time.time() - started:.1f} s", flush=True)
 
 

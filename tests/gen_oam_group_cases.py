@@ -1992,6 +1992,376 @@ def sweep_sender(run):
     run.quiet(10)
 
 
+def test_aps_alarm(run):
+    start(run)
+    rng = run.rng
+    fault = local_fault_block()
+
+    def alarm(c):
+        return run.rows[c][2]["alarm"]
+
+    # Check that alarm holds its old value up to cycle first - 1 and the new one from cycle first
+    def edge(first, value, what):
+        if alarm(first - 1) == value or alarm(first) != value:
+            raise AssertionError(f"{run.name}: {what}: alarm is {alarm(first - 1)}, {alarm(first)} in cycles "
+                                 f"{first - 1} and {first}, expected {1 - value}, {value}")
+
+    # Three words with one APS value make it the accepted one, at the write-back of the third
+    def aps_change(p, value):
+        for _ in range(3):
+            lanes = run.data_lanes()
+            lanes[rng.randrange(LANES)] = aps_block(value, run.spare())
+            last = run.send(p, lanes)
+        return last
+
+    def fault_words(p, faulty=True):
+        for _ in range(3):
+            lanes = run.data_lanes()
+            if faulty:
+                lanes[rng.randrange(LANES)] = fault
+            last = run.send(p, lanes)
+        return last
+
+    # Write, then read back in the cycle of the write's response
+    def write_and_read(addr, data, back=ALARM_STATUS):
+        t = run.model.cycle
+        run.scheduled[t + 2] = {"req": (0, back, 0)}
+        run.write(addr, data)
+        run.cycles(2)
+        response = run.rows[t + 4][2]
+        if not response["reg_rsp_valid"] or response["reg_rsp_error"]:
+            raise AssertionError(f"{run.name}: no read response in cycle {t + 4}")
+        return t, response["reg_rsp_rdata"]
+
+    def enable(value, what):
+        t, data = write_and_read(ALARM_STATUS, value << 8)
+        run.quiet(2)
+        if data >> 8 != value:
+            raise AssertionError(f"{run.name}: {what}: ALARM_STATUS reads {data:#x}")
+        return t, data
+
+    def clear(p, bits):
+        t, data = write_and_read(status(p), bits)
+        run.quiet(2)
+        return t, data
+
+    run.phase("ALARM_STATUS reset value")
+    run.read(ALARM_STATUS, expect=0)
+
+    run.phase("enable bit, other bits read 0")
+    run.write(ALARM_STATUS, 0xFFFFFFFF)
+    run.read(ALARM_STATUS, expect=0x100)
+    run.write(ALARM_STATUS | 3, 0xFFFFFEFF)
+    run.read(ALARM_STATUS | 1, expect=0)
+    run.write(ALARM_STATUS | 2, 0x100)
+    run.read(ALARM_STATUS, expect=0x100)
+    for addr in (GROUP_INFO, TAG_ERRORS, DIAG_DATA_LO, DIAG_DATA_HI, status(5), config(5), report(5)):
+        run.write(addr, 0)
+    run.read(ALARM_STATUS, expect=0x100)
+    run.write(ALARM_STATUS, 0)
+    for addr in (GROUP_INFO, TAG_ERRORS, DIAG_DATA_HI, LOOAM_LIMIT, status(6), report(6)):
+        run.write(addr, 0xFFFFFFFF)
+    run.request(0, ALARM_STATUS, 0x100)
+    run.read(ALARM_STATUS, expect=0)
+    run.write(LOOAM_LIMIT, 768)
+
+    # Tick with a write's data still held, which clocks every path's row, and clear path by path, each read first,
+    # so that neither reaches another path's pending bits and the alarm falls at the last clear
+    run.phase("APS changes on every path")
+    order = list(range(PATHS))
+    rng.shuffle(order)
+    first = run.model.cycle
+    for p in order:
+        aps_change(p, 0x5A00 | p)
+    run.quiet(8)
+    if any(alarm(c) for c in range(first, run.model.cycle)):
+        raise AssertionError(f"{run.name}: an APS change raised the alarm with the enable at 0")
+    t, _ = enable(1, "enable set on every path")
+    edge(t + 3, 1, "enable set on every path")
+    run.write(ALARM_STATUS, 0x100)
+    run.cycle(tick=1)
+    run.quiet(3)
+    run.read_paths(status)
+    rng.shuffle(order)
+    for p in order:
+        run.read(status(p), expect=0x100)
+        t, _ = clear(p, 0x100)
+    edge(t + 2, 0, "last path cleared")
+    enable(0, "enable cleared")
+
+    run.phase("APS change, enable at 0")
+    n = aps_change(12, 0x1234)
+    run.quiet(8)
+    if any(alarm(c) for c in range(n, run.model.cycle)):
+        raise AssertionError(f"{run.name}: an APS change raised the alarm with the enable at 0")
+    run.read(status(12), expect=0x100)
+    run.read(ALARM_STATUS, expect=0)
+
+    run.phase("enable set while APS is pending")
+    t, data = enable(1, "enable set")
+    edge(t + 3, 1, "enable set")
+    if data != 0x101:
+        raise AssertionError(f"{run.name}: ALARM_STATUS reads {data:#x} in the first cycle of the alarm")
+    print(f"  {run.name}: enable write in cycle {t}: alarm from cycle {t + 3}")
+
+    run.phase("enable cleared, only APS pending")
+    t, data = enable(0, "enable cleared")
+    edge(t + 3, 0, "enable cleared")
+    if data != 0:
+        raise AssertionError(f"{run.name}: ALARM_STATUS reads {data:#x} after the alarm fell")
+
+    run.phase("write 1 to clear, enable at 1")
+    t, _ = enable(1, "enable set again")
+    edge(t + 3, 1, "enable set again")
+    t, data = clear(12, 0x100)
+    edge(t + 2, 0, "write 1 to clear")
+    if data != 0x100:
+        raise AssertionError(f"{run.name}: ALARM_STATUS reads {data:#x} after the clear")
+    print(f"  {run.name}: write 1 to clear in cycle {t}: alarm from cycle {t + 2}")
+    run.read(status(12), expect=0)
+
+    run.phase("APS change, enable at 1")
+    first = run.model.cycle
+    run.scheduled[first + 5] = {"req": (0, ALARM_STATUS, 0)}
+    n = aps_change(40, 0x8001)
+    run.quiet(8)
+    edge(n + 5, 1, "APS change")
+    print(f"  {run.name}: APS change by the word of cycle {n}: alarm from cycle {n + 5}")
+    t, _ = clear(40, 0x1F0)
+    edge(t + 2, 0, "write 1 to clear")
+    first = run.model.cycle
+    run.scheduled[first + 6] = {"req": (0, ALARM_STATUS, 0)}
+    n = aps_change(41, 0x00FF)
+    run.quiet(8)
+    edge(n + 5, 1, "APS change")
+    clear(41, 0x100)
+
+    run.phase("AIS change, enable at 0")
+    enable(0, "enable cleared")
+    first = run.model.cycle
+    run.scheduled[first + 6] = {"req": (0, ALARM_STATUS, 0)}
+    n = fault_words(50)
+    run.quiet(8)
+    edge(n + 5, 1, "AIS raised")
+    run.read(status(50))
+    clear(50, 0x100)
+    run.read(ALARM_STATUS, expect=1)
+    t, _ = clear(50, 0x010)
+    edge(t + 2, 0, "AIS change cleared")
+    n = fault_words(50, faulty=False)
+    run.quiet(8)
+    edge(n + 5, 1, "AIS cleared")
+    clear(50, 0x010)
+
+    run.phase("APS and AIS on one path")
+    for _ in range(3):
+        lanes = run.data_lanes()
+        slots = rng.sample(range(LANES), 2)
+        lanes[slots[0]] = fault
+        lanes[slots[1]] = aps_block(0x0A50, run.spare())
+        n = run.send(60, lanes)
+    run.quiet(8)
+    edge(n + 5, 1, "AIS and APS raised")
+    run.read(status(60))
+    t, _ = clear(60, 0x010)
+    edge(t + 2, 0, "AIS change cleared, APS left")
+    run.read(status(60), expect=0x2101)
+    t, _ = enable(1, "enable set")
+    edge(t + 3, 1, "enable set")
+    clear(60, 0x0EF)
+    run.read(ALARM_STATUS, expect=0x101)
+    t, _ = clear(60, 0x100)
+    edge(t + 2, 0, "APS change cleared")
+
+    # The write's edge takes the enable's old value, so the alarm follows the enable one cycle later
+    run.phase("enable written at an APS change")
+    enable(0, "enable cleared")
+    n = run.model.cycle + 2
+    run.scheduled[n + 3] = {"req": (1, ALARM_STATUS, 0x100)}
+    aps_change(7, 0x1234)
+    run.quiet(8)
+    edge(n + 6, 1, "enable set at the APS change")
+    clear(7, 0x100)
+    n = run.model.cycle + 2
+    run.scheduled[n + 3] = {"req": (1, ALARM_STATUS, 0)}
+    aps_change(8, 0x4321)
+    run.quiet(8)
+    edge(n + 5, 1, "enable cleared at the APS change")
+    edge(n + 6, 0, "enable cleared at the APS change")
+    run.read(status(8), expect=0x100)
+    clear(8, 0x100)
+
+    run.phase("core reset clears the enable")
+    enable(1, "enable set")
+    traffic = RandomTraffic(run, paths=range(16), oam_rate=0.3, fault_rate=0.0, basic_rate=0.2, idle_rate=0.05)
+    traffic.aps_values = [0x1234, 0x2345]
+    run.traffic = traffic
+    run.cycles(60)
+    aps_change(5, 0x2345)
+    run.cycles(60)
+    if not run.model.pending_mask:
+        raise AssertionError(f"{run.name}: no pending bit before the reset")
+    run.reset()
+    run.traffic = None
+
+    run.phase("access in the first cycle after it")
+    run.cycle(word=(3, run.data_lanes()), req=(0, ALARM_STATUS, 0), rpt=(3, 2, 1))
+    run.cycle()
+    out = run.cycle()
+    if not out["reg_rsp_valid"] or out["reg_rsp_rdata"] != 0:
+        raise AssertionError(f"{run.name}: ALARM_STATUS after the reset reads {out['reg_rsp_rdata']:#x}")
+    n = aps_change(3, 0x2222)
+    run.quiet(8)
+    if any(alarm(c) for c in range(n, run.model.cycle)):
+        raise AssertionError(f"{run.name}: the enable outlived the reset")
+    run.read(status(3), expect=0x100)
+
+    run.phase("one-cycle reset, write right after")
+    enable(1, "enable set")
+    run.reset(length=1, tick=0)
+    run.cycle(word=(9, run.data_lanes()), req=(1, ALARM_STATUS, 0x100))
+    run.cycles(3)
+    n = aps_change(9, 0x3333)
+    run.quiet(8)
+    edge(n + 5, 1, "APS change after the reset")
+    run.read(ALARM_STATUS, expect=0x101)
+    run.read(status(3), expect=0)
+    clear(9, 0x100)
+
+    # Alarm held at one value over a span of cycles
+    def steady(first, last, value, what):
+        wrong = [c for c in range(first, last) if alarm(c) != value]
+        if wrong:
+            raise AssertionError(f"{run.name}: {what}: alarm is {1 - value} in cycle {wrong[0]}, "
+                                 f"expected {value} from cycle {first} to {last - 1}")
+
+    # Requests in a counter read's wait are ignored, so neither the enable nor the response moves
+    def counter_wait(counter, expected, write_data, level, what):
+        busy_paths = range(40, 48)
+        count = 10
+        value = run.model.aps_alarm_enable
+        t = run.model.cycle
+        run.scheduled[t + 1] = {"req": (1, ALARM_STATUS, write_data)}
+        run.scheduled[t + 3] = {"req": (1, ALARM_STATUS, write_data)}
+        run.scheduled[t + 6] = {"req": (0, ALARM_STATUS, 0)}
+        run.scheduled[t + count + 3] = {"req": (1, ALARM_STATUS, write_data)}
+        run.scheduled[t + count + 4] = {"req": (0, ALARM_STATUS, 0)}
+        for k in range(count):
+            lanes = run.data_lanes()
+            lanes[rng.randrange(LANES - 1)] = Basic(rei=rng.randrange(16))
+            run.cycle(word=(rng.choice(busy_paths), lanes), req=(0, counter, 0) if k == 0 else None)
+        run.quiet(8)
+        ignored = sorted(e[0] for e in run.events("request_ignored") if e[0] >= t)
+        if ignored != [t + 1, t + 3, t + 6, t + count + 3]:
+            raise AssertionError(f"{run.name}: {what}: requests ignored in cycles {ignored}")
+        taken = [e for e in run.model.events if e[1] == "counter_read" and e[0] > t]
+        if [e[3] for e in taken] != [count + 1]:
+            raise AssertionError(f"{run.name}: {what}: counter read taken after {taken}")
+        response = run.rows[t + count + 4][2]
+        if not response["reg_rsp_valid"] or response["reg_rsp_rdata"] != expected:
+            raise AssertionError(f"{run.name}: {what}: counter reads {response['reg_rsp_rdata']:#x}, "
+                                 f"expected {expected:#x}")
+        response = run.rows[t + count + 6][2]
+        if not response["reg_rsp_valid"] or response["reg_rsp_rdata"] >> 8 != value:
+            raise AssertionError(f"{run.name}: {what}: ALARM_STATUS reads {response['reg_rsp_rdata']:#x}")
+        steady(t, run.model.cycle, level, what)
+        print(f"  {run.name}: {what}: counter read in cycle {t}, requests ignored in cycles {ignored}, "
+              f"response {expected:#x} in cycle {t + count + 4}")
+
+    run.phase("counter read waits, enable at 1")
+    if run.model.pending_mask or not run.model.aps_alarm_enable:
+        raise AssertionError(f"{run.name}: pending bits or enable left over")
+    n = aps_change(30, 0x4411)
+    run.send(31, [Basic()] + run.data_lanes()[1:])
+    run.send(31, [Basic(errors=0x07)] + run.data_lanes()[1:])
+    for _ in range(18):
+        run.send(32, [Basic(rei=15)] + run.data_lanes()[1:])
+    run.quiet(8)
+    edge(n + 5, 1, "APS change before the counter reads")
+    bip, _ = run.model.counters(31)
+    _, rei = run.model.counters(32)
+    if bip >> 8 & 1 or not rei >> 8 & 1:
+        raise AssertionError(f"{run.name}: counters {bip:#x} and {rei:#x} do not differ in bit 8")
+    counter_wait(bip_errors(31), bip, 0, 1, "BIP_ERRORS wait, enable at 1")
+
+    run.phase("counter read waits, enable at 0")
+    enable(0, "enable cleared")
+    counter_wait(rei_count(32), rei, 0x100, 0, "REI_COUNT wait, enable at 0")
+    clear(30, 0x100)
+
+    # The clear is timed to the edge at which the third word's pending set lands
+    def meet(p, send, bits, value, what):
+        meets = len(run.events("w1c_meets_set", p))
+        first = run.model.cycle
+        before = alarm(first - 1)
+        n = first + 2
+        run.scheduled[n + 3] = {"req": (1, status(p), bits)}
+        send()
+        run.quiet(8)
+        if len(run.events("w1c_meets_set", p)) != meets + 1:
+            raise AssertionError(f"{run.name}: {what}: the clear did not meet the set")
+        if before != value:
+            edge(n + 5, value, what)
+            first = n + 5
+        steady(first, run.model.cycle, value, what)
+        data = run.read(status(p))
+        if not data & bits:
+            raise AssertionError(f"{run.name}: {what}: PATH_STATUS reads {data:#x}")
+        shown = f"alarm {value} from cycle {n + 5}" if before != value else f"alarm held at {value}"
+        print(f"  {run.name}: {what}: set and clear at the end of cycle {n + 4}, {shown}")
+
+    for value, p in ((0, 20), (1, 21)):
+        run.phase(f"clear meets AIS change, enable at {value}")
+        enable(value, "enable for the meet")
+        meet(p, lambda: fault_words(p), 0x010, 1, f"AIS raised, enable {value}")
+        meet(p, lambda: fault_words(p, faulty=False), 0x010, 1, f"AIS cleared, bit set, enable {value}")
+        t, _ = clear(p, 0x010)
+        edge(t + 2, 0, "AIS change cleared after the meets")
+
+    for value, p in ((0, 22), (1, 23)):
+        run.phase(f"clear meets APS change, enable at {value}")
+        enable(value, "enable for the meet")
+        meet(p, lambda: aps_change(p, 0x6600 | p), 0x100, value, f"APS change, enable {value}")
+        meet(p, lambda: aps_change(p, 0x0066), 0x100, value, f"APS change, bit set, enable {value}")
+        t, _ = clear(p, 0x100)
+        if value:
+            edge(t + 2, 0, "APS change cleared after the meets")
+
+    # Hold every input idle for a long stretch with one pending bit
+    stretch = 2500
+
+    def idle(p, bits, value, what):
+        if run.model.pending_mask != 1 << p or run.model.pending[p] != bits:
+            raise AssertionError(f"{run.name}: {what}: pending bits are not path {p} alone")
+        first = run.model.cycle
+        run.cycles(stretch)
+        steady(first, run.model.cycle, value, what)
+        print(f"  {run.name}: {what}: alarm {value} from cycle {first} to {run.model.cycle - 1}")
+
+    run.phase("idle, AIS change pending, enable at 0")
+    enable(0, "enable cleared")
+    n = fault_words(24)
+    run.quiet(8)
+    edge(n + 5, 1, "AIS raised before the idle stretch")
+    idle(24, 0x01, 1, "idle, AIS change pending, enable 0")
+    t, _ = clear(24, 0x010)
+    edge(t + 2, 0, "AIS change cleared after the idle stretch")
+
+    run.phase("idle, APS change pending, enable at 1")
+    enable(1, "enable set")
+    n = aps_change(25, 0x7007)
+    run.quiet(8)
+    edge(n + 5, 1, "APS change before the idle stretch")
+    idle(25, 0x10, 1, "idle, APS change pending, enable 1")
+
+    run.phase("idle, APS change pending, enable at 0")
+    t, _ = enable(0, "enable cleared")
+    edge(t + 3, 0, "enable cleared before the idle stretch")
+    idle(25, 0x10, 0, "idle, APS change pending, enable 0")
+    clear(25, 0x100)
+    run.quiet(10)
+
+
 TESTS = {
     "workload": (test_workload, 101),
     "forwarding": (test_forwarding, 102),
@@ -2004,6 +2374,7 @@ TESTS = {
     "registers": (test_registers, 108),
     "reset": (test_reset, 109),
     "meets": (test_meets, 110),
+    "aps_alarm": (test_aps_alarm, 112),
 }
 
 
