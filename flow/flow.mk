@@ -125,7 +125,10 @@ synth-$(1): $$($(1)_stamps)/synth.$$($(1)_synth_hash)
 floorplan-$(1): $$($(1)_stamps)/floorplan.$$($(1)_floorplan_hash)
 place-$(1): $$($(1)_stamps)/place.$$($(1)_place_hash)
 
-$$($(1)_stamps)/views.$$($(1)_place_hash): $$($(1)_stamps)/place.$$($(1)_place_hash)
+$(1)_placed_views_hash := $$(call stage_hash,$(1),Placement,$$($(1)_place_hash) views,\
+	$(CURDIR)/flow/lib/views.tcl $(CURDIR)/flow/lib/derated_checks.tcl $(CURDIR)/flow/grade.tcl)
+
+$$($(1)_stamps)/views.$$($(1)_placed_views_hash): $$($(1)_stamps)/place.$$($(1)_place_hash)
 	@echo "flow: views of $(1)"
 	@rm -f $$(@D)/views.*
 	for corner in slow fast typical; do \
@@ -136,10 +139,12 @@ $$($(1)_stamps)/views.$$($(1)_place_hash): $$($(1)_stamps)/place.$$($(1)_place_h
 
 # Write the hand-off views of the final block over the placed ones
 # Each corner's model and each mode's constraints come from a session of their own. The kit has one set of
-# extraction rules, so the three corners' parasitics are one extraction under three names.
+# extraction rules, so the three corners' parasitics are one extraction under three names. The stamps hash the
+# view scripts' contents, so that a fresh checkout, whose files all have new dates, keeps its views.
 $(1)_views_dir := $(FLOW_BUILD)/$(1)/views
-$$($(1)_stamps)/routed_views.$$($(1)_final_hash): $$($(1)_stamps)/final.$$($(1)_final_hash) \
-		$(CURDIR)/flow/lib/views.tcl $(CURDIR)/flow/lib/derated_checks.tcl
+$(1)_routed_views_hash := $$(call stage_hash,$(1),Finishing,$$($(1)_final_hash) views,\
+	$(CURDIR)/flow/lib/views.tcl $(CURDIR)/flow/lib/derated_checks.tcl $(CURDIR)/flow/grade.tcl)
+$$($(1)_stamps)/routed_views.$$($(1)_routed_views_hash): $$($(1)_stamps)/final.$$($(1)_final_hash)
 	@echo "flow: hand-off views of $(1)"
 	@rm -f $$(@D)/routed_views.*
 	for corner in slow fast typical; do \
@@ -156,8 +161,8 @@ $$($(1)_stamps)/routed_views.$$($(1)_final_hash): $$($(1)_stamps)/final.$$($(1)_
 	@touch $$@
 
 .PHONY: views-$(1) routed-views-$(1)
-views-$(1): $$($(1)_stamps)/views.$$($(1)_place_hash)
-routed-views-$(1): $$($(1)_stamps)/routed_views.$$($(1)_final_hash)
+views-$(1): $$($(1)_stamps)/views.$$($(1)_placed_views_hash)
+routed-views-$(1): $$($(1)_stamps)/routed_views.$$($(1)_routed_views_hash)
 
 # Report placed timing at the slow corner
 timing-$(1): place-$(1)

@@ -77,7 +77,7 @@ oam_egress_eco_hash := $(call stage_hash,oam_egress,ECO,$(oam_egress_route_hash)
 oam_egress_final_hash := $(call stage_hash,oam_egress,Finishing,$(oam_egress_eco_hash),\
 	$(wildcard $(oam_egress_dir)/final.tcl))
 oam_egress_views_hash := $(call stage_hash,oam_egress,Views,$(oam_egress_final_hash),\
-	$(oam_egress_dir)/views.tcl)
+	$(oam_egress_dir)/views.tcl $(CURDIR)/flow/lib/derated_checks.tcl $(CURDIR)/flow/grade.tcl)
 
 $(oam_egress_stamps)/cts.$(oam_egress_cts_hash): $(oam_egress_stamps)/place.$(oam_egress_place_hash)
 	@echo "flow: clock tree of oam_egress"
@@ -120,8 +120,7 @@ $(oam_egress_stamps)/final.$(oam_egress_final_hash): $(oam_egress_stamps)/eco.$(
 # Write the hand-off views
 # Each corner's model and each mode's constraints come from a session of their own. The kit has one set of
 # extraction rules, so the three corners' parasitics are one extraction under three names.
-$(oam_egress_stamps)/views.$(oam_egress_views_hash): $(oam_egress_stamps)/final.$(oam_egress_final_hash) \
-		$(CURDIR)/flow/lib/derated_checks.tcl
+$(oam_egress_stamps)/views.$(oam_egress_views_hash): $(oam_egress_stamps)/final.$(oam_egress_final_hash)
 	@echo "flow: hand-off views of oam_egress"
 	@rm -f $(@D)/views.*
 	for corner in slow fast typical; do \

@@ -79,7 +79,35 @@ progress "parasitics read for $top and [llength $copies] copies of $block"
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 cd $project
-read_sdc [need_file [setting CHECK_SDC]]
+
+# Take the port reference from the top's own registers
+# Sign-off reads the partitions as abstracts, so the register nearest the mean arrival that the constraints pick
+# is one of the top's own. Flat, every partition flop would join that mean, so the copies' registers are hidden
+# from the constraints while they are read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set found {}
+    foreach object [::sta::all_registers_flat {*}$args] {
+        set name [get_full_name $object]
+        set inside 0
+        foreach copy $::copies {
+            if {[string match $copy/* $name]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend found $object
+        }
+    }
+    return $found
+}
+set reference_error [catch {read_sdc [need_file [setting CHECK_SDC]]} reference_message]
+rename ::sta::all_registers ""
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$reference_error} {
+    error $reference_message
+}
 set_propagated_clock [all_clocks]
 set figures [open $out/figures_$tag.tsv w]
 proc figure {name value} {
