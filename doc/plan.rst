@@ -746,8 +746,31 @@ stays late: three taps ended 14 to 24 ps late in run 033, and the top's
 registers landed by 572.2 ps against the partitions' 565.2 ps. Letting those
 rounds trade an HB4xp67 for BUFx2 cells put every tap within 8.3 ps of its
 target and the block's registers by 562.4 ps (run 034), but three leaf
-buffers under the west block's tap then read 60.2 to 60.9 ps of clock slew,
-so the trade is not in the flow yet. The ``rx`` stream
+buffers under the west block's tap then read 60.2 to 60.9 ps of clock slew.
+Those three (``clkbuf_leaf_43``, ``_51`` and ``_54``) are the farthest loads of
+one net of the tree builder, ``clknet_2_0__leaf_clk_tap_west_net``, on which
+one BUFx12f drives 20 leaf buffers (BUFx6f) over 8.2 by 30.5 um from a point
+21 um north of them; its neighbour ``clknet_2_1__leaf`` drives 13 over 19.4
+by 26.5 um. No other net below a tap drives more than 16 buffers, nor more
+than 12 over 20 um (release 1.1's top). Release 2.0 keeps the trade and cuts
+every net below a tap that drives more than 12 clock buffers spread over
+more than 20 um into two halves at the median of its longer side: each half
+gets a copy of the driver at its centre, on the driver's own input net, so
+that its loads keep their depth, and each copy drives half the loads over
+about half the wire. As with the spine's copies, a copy needs a BUFx12f or
+stronger on the net above, and a net under a weaker driver is left whole and
+named in the log. The split runs with the split of the long spine nets,
+before the taps are balanced, so the balancer sees the final tree, and the
+log gives each tap's mean and latest register before and after.
+
+Release 2.0 must bring every core register by 570 ps. The partitions' flops
+land at the trunk's arrival at their pin plus their own tree: the trunk
+reached the pins by 381.4 ps in flat timing of release 1.1's top (run 033),
+so each partition's latest flop must land within 188.6 ps of its pin, where
+release 1.2's tree reaches 187.6 ps (run 037) and leaves only 1.0 ps. The
+spare flops add 64 sinks, which the leaf clustering absorbs into the leaves
+around them. The flat insertion check on the first routed build gives each
+copy's trunk and tree, and is the judge. The ``rx`` stream
 inputs get their hold margin on the data path, not from the clock.
 
 The tree builder builds the trees below the taps but clusters no net of
@@ -816,8 +839,8 @@ five cells below the pin, and every clock cell is SLVT while flops stay LVT.
      - beside the south pin
    * - roots
      - two BUFx24
-     - the centre of the branch sinks of each half, or 74 um from the pin
-       where that centre is farther
+     - on the line from the centre of each half's taps towards the pin,
+       where the worse of the two nets' load slews is lowest (see below)
    * - taps
      - eight BUFx16f under each root
      - the centre of each tap's branch sinks
@@ -841,10 +864,25 @@ SRAMs hang at the depth of the flops, because their read paths and the flops'
 hold both need the SRAM clock near the flops' mean. The levels and drives are
 set by the 60 ps clock slew at the slow corner. A single root over eight taps,
 or the pin buffer over four quadrant buffers, broke it on the trunk, and a
-third trunk level cost about 35 ps. The pin buffer's wire to a root is kept
-within 74 um, since the route read 13 ps more slew than the estimate at the
-end of an 86 um wire (run 019). A root moved nearer than about 70 um breaks the
-slew at its own far taps instead (run 024). The clock nets above the leaves are routed
+third trunk level cost about 35 ps. Each root stands where the worse of its two nets'
+slews is lowest: the pin buffer's net, which reaches both roots, and the
+root's own net to its eight taps. On the line from the centre of its taps
+towards the pin, the first falls and the second rises. The clock script
+tries each root at twenty steps along that line, on placement parasitics at
+the slow corner, and keeps the step with the lowest worse slew. A long wire
+broke the clock slew on either net in earlier trees: the route read 13 ps
+more slew than the estimate at the end of an 86 um wire from the pin (run
+019), and a root moved nearer than about 70 um broke the slew at its own far
+taps instead (run 024). Up to release 1.2 the rule was a fixed reach of 74 um
+from the pin, tuned to release 1.1's placement; the spare cells move the
+placement, so release 2.0 derives the point from each placement. On release
+1.1's placed partition the search keeps the southern root at its taps' centre
+(32.7 um from the pin, 54.3 and 52.9 ps) and puts the northern root 84.2 um
+from the pin (50.8 and 51.4 ps), where 75.3 um read 44.4 and 52.6 ps. With the
+triple-spacing rule the estimate now lies above the route: release 1.2's
+routed tree, with the root at 74 um, read 37.5 ps at the far root and at most
+49.1 ps at its taps. The clock script prints each root's place and slews,
+and the routed clock slew check judges them. The clock nets above the leaves are routed
 on M5 and M6 apart from their pin access, and the leaf nets take the signal
 layers. The nets above the leaves carry a triple-spacing rule on M5 and M6,
 as the top's trunk does (run 032). Without it, the global router left 89 um
@@ -1005,6 +1043,171 @@ specification gives each SRAM, which the limits add to each macro. The logic
 alone takes about 23 mW, against the 25 mW first assumed for the partition.
 Leakage, 0.62 mW, is included in the shares.
 
+Spare cells
+-----------
+
+Release 2.0 puts spare cells into the base layers of both levels, so that the
+next logic change can be a metal-only ECO: the change connects spare cells
+that are already placed, powered and in the GDS, and only the metal and via
+layers change. Release 1.2's APS alarm enable ECO had no spare cells, so it
+added 101 cells to release 1.1's layout and changed every layer.
+
+Mix
+~~~
+
+The mix follows the partition's own logic and what release 1.2's change
+needed. Release 1.2's final partition netlist holds, apart from buffers and
+flops, mostly inverters (5,102), NAND2 (3,071), OA21 and AO21 (2,680 and
+1,931), AND2 (1,534), OA211 (1,191), NOR2 (1,122), XNOR2 and XOR2 (953 and
+351, the BIP8 and parity logic), OR3, AND3 and OA22 (800). The ECO itself used
+AND2, AO22, NOR2, OR2, AND3 and AND4, inverters, a BUFx4f and an INVx3 to
+drive a select 60 um, and one scan flop, besides an OR tree of 85 OR4 cells.
+A change of that size is a respin: spare cells serve a change of a few gates
+to a few tens of gates beside the logic that it mends.
+
+Each spare group holds these 12 cells and two tie cells, all LVT (the flavour
+of the design's flops, between the leakage of RVT and the speed of SLVT; a
+metal ECO cannot change a flavour, because flavours differ in their implant
+layers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - why
+   * - INVx2, INVx4
+     - inverters of two drives: polarity fixes, and a strong inverter for a
+       net that crosses the partition (release 1.2 drove its select 60 um)
+   * - BUFx2, BUFx4f
+     - buffers of two drives, for a new load on a long net or a hold fix
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - two-input gates of both polarities; with an inverter each makes the
+       other forms, and with an input held each is a buffer or an inverter
+   * - AO22x1, OA22x2
+     - the AND-OR and OR-AND forms of a select or a gated term (release
+       1.2's alarm term was an AO22). With one input held high an AO22 is an
+       AO21, and with one input held low an OA22 is an OA21, the commonest
+       complex gates of the partition
+   * - XOR2x1
+     - the BIP8 and parity logic; with an inverter an XNOR2
+   * - SDFHx1
+     - a scan flop for a new state bit, the kind that every register of the
+       design is
+   * - TIELOx1
+     - holds every input of the group
+   * - TIEHIx1
+     - gives an ECO a held 1, for a NAND2 or AND2 used as an inverter or a
+       buffer, or an AO22 used as an AO21; its output is open until then
+
+A group is 5.89 um of cells (1.59 um2) in two rows: the flop, the XOR2, the
+OA22, the AO22 and both tie cells in the lower row, the eight two-input
+gates, inverters and buffers in the upper row. Each cell takes its row's
+orientation. Every spare input is on the group's low tie net, every output
+is open, and every name begins with ``spare_``. A spare is free while every
+input that the tie net held at the start is still on it (a flop's D), and
+used once an ECO has moved one of them.
+
+Partition
+~~~~~~~~~
+
+The partition has 64 groups, one at each point of an 8 by 8 grid over the
+core (14.03 um across and 14.01 um up). With the groups at the points of a
+square grid of pitch p, every site lies within p/2 across and p/2 up of a
+group's centre, so within 14 um of one in Manhattan distance, the length of
+the wire that an ECO would draw. That holds for the first cell of each kind.
+The four groups around a site hold four of each kind within about 14 um, and
+the next eight lie at about 28 um, so a change that needs more than four
+cells of one kind draws some wires of about 28 um. A group whose box comes within 1.5 um (the macro
+halo) of an SRAM moves across, out of the stack, to the first site clear of
+the halo on the side that faces the logic, and keeps its height. Ten points
+fall on the two SRAM stacks, so ten groups stand beside them. The grid's
+outer rows stand 7 um inside the core, clear of the north and south pin
+rows and their 6 um strips of port and hold buffers, and no grid point is
+within 7 um of the clock pin at the centre of the south edge, where the pin
+buffer and the trunk's first wires are. A group is moved along its row, site
+by site, off any tap cell.
+
+That is 896 cells (768 logic cells, of which 64 flops, and 128 tie cells) and
+101.7 um2, 0.81% of the core's area: about 1.8% of the placed partition's
+cells (about 51,000 with buffers, release 1.2) and 2.5% of the synthesized
+netlist's 36,000. The design's cells and the tap cells start at 52.4% of the
+core (release 1.2's RTL, 6,595 um2 after the tap cells) and, with the spares,
+at about 53.2%, inside the floorplan check's 52% plus or minus 2 points. The
+outline stays release 1.2's.
+
+The groups are made at the end of the floorplan, after the power grid and the
+tap cells, and are placed FIRM, so that global placement works around them,
+the detailed placer does not move them, and every later step sees them as
+placed. Their supply pins are connected at once. Each cell and its tie net are
+``dont_touch``, so that placement repair, the tie fanout repair, timing
+repair and the flavour swaps of the ECO stage neither resize, buffer, nor
+remove them, and the scan stitcher's sweep of dangling buffers and ties skips
+them by name. The low tie cell drives 23 inputs, which the tie fanout repair
+would otherwise split into one tie cell each.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's D is on the tie net, its clock on the partition's clock net, and
+its SE and SI on the scan nets, so that a metal ECO that uses one changes
+neither the clock tree nor the scan chains:
+
+- Clock: the flop is on the clock pin's net when the partition's clock
+  script builds the tree, so the script clusters it with the ungated flops
+  nearest to it (at most 16 within 20 um) and it hangs from the nearest leaf
+  buffer, five cells below the pin like every flop. The flop is never behind
+  a clock gate, so a new state bit sees every edge. Its ``dont_touch`` is
+  lifted while the clock script and the scan stitcher connect it and set again
+  after.
+- Scan: the stitcher links flops by location, so the spare flop takes its
+  place in the nearest chain. It shifts like every flop (its D held low, its
+  QN on the next flop's SI), and the scan shift check traces the chains'
+  lengths and polarity from the final netlist.
+
+A spare flop that is not in a chain would keep the chains unchanged when it is
+used, but its SI and SE would then be held, and an ECO that uses it would
+have to put it into a chain with new wires on the scan nets. In the chain, an
+ECO that uses the flop reconnects only its D and QN: QN already drives the
+next SI, and the new logic reads QN as the register's output.
+
+Top
+~~~
+
+The top has 12 groups of the same mix, 168 cells and 19.1 um2: one beside each
+of the eight register spine slices, one for the AXI slave, one for the alarm
+and interrupt logic, one for the report port, and one for the register bridge.
+The units' places come from placement, so the top's groups are made after
+global placement, at the centre of each unit's cells (the slice's cells under
+each partition; ``u_axi_lite_slave``, ``u_alarm_aggregator``, ``u_report_port``
+and ``u_reg_bridge`` in the west block), legalized alone and set FIRM before
+the detailed placer legalizes the design's cells around them. The AXI slave's
+spare flop takes the AXI clock of that unit's registers and the AXI registers'
+scan segment; every other top spare flop takes the core clock and its nearest
+segment.
+
+Check
+~~~~~
+
+``make check-spares-oam_group`` reads a partition database and fails unless
+it holds 64 groups of exactly this mix (896 cells named ``spare_``), every
+group is free, every gate input and every flop's D is on its group's low tie
+net, every gate output and the high tie output are open, every flop's SE is
+on the scan enable net and its SI and QN in a chain, every spare cell is
+FIRM and ``dont_touch``, and every core site lies within 15 um (Manhattan) of
+a group's centre. On a database with a clock tree it also traces each spare
+flop's clock to the pin, through exactly five cells and no clock gate, on a
+leaf of at most 16 flops. CI runs it on the placed partition, and ``make
+signoff`` on the final database. ``make check-spares-oam_egress`` checks the
+top's 12 groups the same way, with each group within 15 um of its unit's
+cells' centre in place of the grid's coverage, and the AXI group's flop on
+the AXI clock. Each check writes the spare cells' list (name, kind, place,
+clock net and chain) into the level's hand-off views.
+
+Equivalence and gate simulation compare the final netlist, spares included,
+with the synthesized one. The spare gates have no load and the spare flops'
+QN reaches only the next flop's SI, which the functional mode does not select
+(``scan_en`` is 0), so no compared output depends on a spare cell.
+
 Sizes and margins
 -----------------
 
@@ -1153,13 +1356,18 @@ APS alarm enable ECO
 
 Release 1.2 changes the partition's alarm as the interface specification
 describes under *Alarm*: an APS change raises ``alarm`` only while the new APS
-alarm enable (``ALARM_STATUS`` [8]) is 1. Release 1.1's RTL, benches,
-constraints and flow scripts stay as they are, so that ``make`` rebuilds its
-databases unchanged. The RTL and test change is a patch in ``eco/``, which
-``make`` applies to a copy of the sources, and the layout change is a scripted
-stage on the partition's final database (``flow/oam_group/aps_eco.tcl``). The
-top forwards partition offsets unchanged, so its RTL and database stay as
-release 1.1's, and only its GDS is streamed again with the new partition.
+alarm enable (``ALARM_STATUS`` [8]) is 1. In release 1.2, release 1.1's RTL,
+benches, constraints and flow scripts stayed as they were, so that ``make``
+rebuilt its databases unchanged. The RTL and test change was a patch in
+``eco/``, which ``make`` applied to a copy of the sources, and the layout
+change was a scripted stage on the partition's final database
+(``flow/oam_group/aps_eco.tcl``). The top forwards partition offsets
+unchanged, so its RTL and database stayed as release 1.1's, and only its GDS
+was streamed again with the new partition. That build stays at release 1.2's
+commit, which rebuilds it. Release 2.0 takes the change into the RTL and the
+benches of both levels and rebuilds both layouts; the subsections below
+describe release 1.2's ECO as it was built, and `Metal-only ECO`_ the
+procedure for the next change.
 
 Logic change
 ~~~~~~~~~~~~
@@ -1297,8 +1505,9 @@ The goals of the partition's ECO follow from the cone above.
      - at most 1,919
      - the 101 new cells, and one-site fillers on the free sites of the fill
        cells that they overlap. Only the two fill cells at a new cell's ends
-       can stick out, each by at most 9 sites (a DECAPx10), so at most 18
-       fillers for each new cell
+       can stick out. The goal took each to stick out by at most 9 sites,
+       but a DECAPx10 is 22 sites wide, so the bound that follows is 4,343
+       (21 sites at each end), with repair cells on top; the ECO added 101
    * - ``nets_rerouted``
      - at most 51,237
      - every signal net of the changed netlist, because the detailed router
@@ -1306,3 +1515,48 @@ The goals of the partition's ECO follow from the cone above.
 
 A repair cell (an antenna diode or a hold buffer) counts among the cells
 added, and the run record lists each one.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+From release 2.0 a change of up to a few tens of gates uses the spare cells
+(`Spare cells`_), and its layout change is in the metal and via layers only.
+The stage starts from the final database. It connects the nearest spare cells
+of the right kinds to the changed nets: each spare input that the change uses
+leaves the group's tie net for its new net, each used output takes a net, and
+no cell is created, moved, resized or removed. A used spare flop keeps its
+clock and its place in the chain; its D leaves the tie net, and its QN, which
+already drives the next flop's SI, takes the new loads as well.
+
+The route touches only the changed nets: the nets that gain or lose a pin,
+the new nets and the tie nets that lose a load. Their wires are destroyed,
+the global router routes them alone, incrementally, and the detailed router
+routes them while every other net keeps its wires. In release 1.2 the
+detailed router could not do that: it stopped with 810 violations with only
+the changed nets freed, and it routed every signal net again from its guides
+instead. The cause and the fix are recorded in the run record of release
+2.0's trial ECO, and the flow's ECO procedures (``flow/lib/eco_change.tcl``)
+hold the fix. The stage runs none of the steps that change cells: no flavour swaps, no
+hold or setup repair by new buffers, no antenna diodes, no new fill. A
+timing miss that the change causes is mended with more spare buffers, and an
+antenna rule that a new wire breaks is mended by moving the wire up a layer.
+The sign-off of such an ECO compares the new layout with the start database
+in a ``[frozen]`` table that keeps every base layer, every cell and every
+unchanged net, with these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - ``cells_moved``, ``cells_added``, ``cells_removed``, ``cells_resized``
+     - 0
+   * - ``nets_rerouted``
+     - at most the changed nets that the stage lists
+
+When a partition takes such an ECO, the top keeps its database, its GDS is
+streamed again with the new partition, the partition's LEF stays as it is,
+and the top's timing views are written again on the new partition's
+Liberty, as release 1.2 did. The top's ``[frozen]`` table keeps every kind
+and layer.
+

@@ -57,8 +57,8 @@ $(1)_synth_hash := $$(call stage_hash,$(1),Libraries,$$($(1)_rtl) $$(FLOW_DONT_U
 	$(CURDIR)/scripts/scan_swap.tcl)
 $(1)_synth_hash := $$(call stage_hash,$(1),Synthesis,$$($(1)_synth_hash),)
 $(1)_floorplan_hash := $$(call stage_hash,$(1),Floorplan,$$($(1)_synth_hash),\
-	$$(wildcard $(CURDIR)/flow/$(1)/setup.tcl $(CURDIR)/flow/$(1)/floorplan.tcl $(CURDIR)/flow/$(1)/pdn.tcl) \
-	$(CURDIR)/flow/lib/floorplan.tcl)
+	$$(wildcard $(CURDIR)/flow/$(1)/setup.tcl $(CURDIR)/flow/$(1)/floorplan.tcl $(CURDIR)/flow/$(1)/pdn.tcl \
+	$(CURDIR)/flow/$(1)/spares.tcl) $(CURDIR)/flow/lib/floorplan.tcl $(CURDIR)/flow/lib/spares.tcl)
 $(1)_place_hash := $$(call stage_hash,$(1),Placement,$$($(1)_floorplan_hash),\
 	$$(wildcard $(CURDIR)/flow/$(1)/place.tcl) $(CURDIR)/flow/lib/port_buffers.tcl \
 	$(CURDIR)/scripts/scan_stitch.tcl $(CURDIR)/scripts/scan_common.tcl $(CURDIR)/flow/lib/place_repair.tcl)

@@ -26,12 +26,13 @@ proc clamp_to_core {block x y} {
 }
 
 # Remove buffers and ties that drive nothing
+# Spare cells drive nothing on purpose, so they are kept.
 proc sweep_dangling {block} {
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
             set used 0
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

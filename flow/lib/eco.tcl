@@ -57,9 +57,10 @@ proc slack_ps {type} {
 }
 
 # Find a cell's twin one flavour faster or slower
-# Flops, clock gates, latches, ties and physical cells keep their flavour, and so does every cell on a clock net.
-# Twins differ only in their implant layers, so the swap moves no pin and no wire.
+# Flops, clock gates, latches, ties and physical cells keep their flavour, and so does every cell on a clock net
+# and every spare cell. Twins differ only in their implant layers, so the swap moves no pin and no wire.
 proc vt_twin {inst direction} {
+    if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} { return NULL }
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} { return NULL }
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|TAPCELL|FILL|DECAP)} $name]} { return NULL }

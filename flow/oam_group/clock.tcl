@@ -22,7 +22,6 @@ set ::clock_tree [dict create \
     direct_gate 16 \
     wide_span 25 \
     trunk_fanouts {2 8} \
-    root_reach 74 \
     pin_buffer BUFx16f_ASAP7_75t_SL \
     root_buffer BUFx24_ASAP7_75t_SL \
     trunk_buffer BUFx16f_ASAP7_75t_SL \
@@ -263,9 +262,7 @@ set ::pin_y [expr {max([$core yMin], min([$box yCenter], [$core yMax]))}]
 
 # Build the trunk
 # Each level cuts its sinks into as many groups as its fanout, and stands a buffer at the centre of each group.
-# A root more than 74 um from the pin is moved towards it, because the pin buffer's wire to the northern root
-# read 64.9 ps routed, 13 ps above its estimate (run 019). At 60 to 70 um the root's own net read 60 to 78 ps
-# at its far taps (run 024).
+# The roots start at the centre of their taps and are moved once the pin buffer stands.
 proc build_trunk {sinks fanouts name} {
     set children {}
     set index 0
@@ -274,11 +271,6 @@ proc build_trunk {sinks fanouts name} {
         set at {}
         if {[llength $fanouts] > 1} {
             set group [build_trunk $group [lrange $fanouts 1 end] ${name}_$index]
-            lassign [centre $group] x y
-            set distance [expr {abs($x - $::pin_x) + abs($y - $::pin_y)}]
-            set reach [expr {[dict get $::clock_tree root_reach] * [[ord::get_db_block] getDbUnitsPerMicron]}]
-            set pull [expr {$distance > $reach ? 1.0 - $reach / $distance : 0.0}]
-            set at [list [expr {$x + $pull * ($::pin_x - $x)}] [expr {$y + $pull * ($::pin_y - $y)}]]
         }
         set master [dict get $::clock_tree [expr {[llength $fanouts] > 1 ? "root_buffer" : "trunk_buffer"}]]
         lappend children [drive_sinks $master ${name}_$index $group $at]
@@ -298,6 +290,49 @@ foreach sink $trunk_inputs {
 [$pin_buffer findITerm A] connect $clock_net
 $pin_buffer setLocation [expr {int($::pin_x - [[$pin_buffer getMaster] getWidth] / 2)}] [expr {int($::pin_y)}]
 puts "clock: [llength [$clock_net getITerms]] load on the clock pin, $::clock_cells clock cells placed"
+
+# Move each root towards the pin to where its two nets' slews are lowest
+# A root at the centre of its taps can leave a long wire from the pin buffer, and a root near the pin leaves long
+# wires to its far taps. Either broke the clock slew in earlier trees: 64.9 ps routed at the end of the pin's
+# 86 um wire (run 019), and 60 to 78 ps at the far taps of a root 60 to 70 um from the pin (run 024). Each root
+# is tried at twenty steps along the line from its taps' centre to the pin, on placement parasitics at the slow
+# corner, and stays where the worse of the pin net's and its own net's load slews is lowest.
+proc worst_load_slew {nets} {
+    set worst 0.0
+    foreach net $nets {
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+set_propagated_clock [all_clocks]
+foreach sink $trunk_inputs {
+    set root [[lindex $sink 2] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set master [$root getMaster]
+    lassign [$root getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2.0}]
+    set y [expr {$y + [$master getHeight] / 2.0}]
+    set best ""
+    for {set step 0} {$step <= 20} {incr step} {
+        set share [expr {$step / 20.0}]
+        lassign [clear_of_macros [expr {$x + $share * ($::pin_x - $x)}] [expr {$y + $share * ($::pin_y - $y)}]] px py
+        $root setLocation [expr {int($px - [$master getWidth] / 2)}] [expr {int($py - [$master getHeight] / 2)}]
+        estimate_parasitics -placement
+        set pin_slew [worst_load_slew [list $pin_net]]
+        set root_slew [worst_load_slew [list $root_net]]
+        if {$best eq "" || max($pin_slew, $root_slew) < [lindex $best 0]} {
+            set best [list [expr {max($pin_slew, $root_slew)}] $px $py $pin_slew $root_slew]
+        }
+    }
+    lassign $best worst px py pin_slew root_slew
+    $root setLocation [expr {int($px - [$master getWidth] / 2)}] [expr {int($py - [$master getHeight] / 2)}]
+    puts [format "clock: root %s %.1f um from the pin, %.1f um from its taps' centre, slews %.1f ps at the pin net and\
+        %.1f ps at its own" [$root getName] [expr {(abs($px - $::pin_x) + abs($py - $::pin_y)) / $dbu}] \
+        [expr {(abs($px - $x) + abs($py - $y)) / $dbu}] $pin_slew $root_slew]
+}
+unset_propagated_clock [all_clocks]
 
 # Keep the trunk on its layers
 # The flow holds clock nets to M5 and M6 through the global router's clock layer range, but in run 027 the router

@@ -38,6 +38,9 @@ export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+# The spare cell groups are made once the power grid and the tap cells stand, and are FIRM before the design's
+# own cells are placed.
+export POST_PDN_TCL = $(BLOCK_DIR)/spares.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
