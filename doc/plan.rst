@@ -1156,9 +1156,9 @@ neither the clock tree nor the scan chains:
   script builds the tree, so the script clusters it with the ungated flops
   nearest to it (at most 16 within 20 um) and it hangs from the nearest leaf
   buffer, five cells below the pin like every flop. The flop is never behind
-  a clock gate, so a new state bit sees every edge. Its ``dont_touch`` is
-  lifted while the clock script and the scan stitcher connect it and set again
-  after.
+  a clock gate, so a new state bit sees every edge. The clock script and the
+  scan stitcher connect it, so it becomes ``dont_touch`` only once the tree
+  is built, before timing repair; no step before then resizes a flop.
 - Scan: the stitcher links flops by location, so the spare flop takes its
   place in the nearest chain. It shifts like every flop (its D held low, its
   QN on the next flop's SI), and the scan shift check traces the chains'
