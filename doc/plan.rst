@@ -1178,7 +1178,7 @@ of the eight register spine slices, one for the AXI slave, one for the alarm
 and interrupt logic, one for the report port, and one for the register bridge.
 The units' places come from placement, so the top's groups are made after
 global placement, at the centre of each unit's cells (the slice's cells under
-each partition; ``u_axi_lite_slave``, ``u_alarm_aggregator``, ``u_report_port``
+each partition; ``u_axi_slave``, ``u_alarm_aggregator``, ``u_report_port``
 and ``u_reg_bridge`` in the west block), legalized alone and set FIRM before
 the detailed placer legalizes the design's cells around them. The AXI slave's
 spare flop takes the AXI clock of that unit's registers and the AXI registers'

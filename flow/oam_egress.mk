@@ -24,7 +24,8 @@ oam_egress_floorplan_hash := $(call stage_hash,oam_egress,Floorplan,$(oam_egress
 	$(wildcard $(PARTITION_VIEWS)/oam_group.lef) $(oam_egress_dir)/setup.tcl $(oam_egress_dir)/floorplan.tcl \
 	$(oam_egress_dir)/ports.tcl $(oam_egress_dir)/pdn.tcl)
 oam_egress_place_hash := $(call stage_hash,oam_egress,Placement,$(oam_egress_floorplan_hash),\
-	$(oam_egress_dir)/place.tcl $(oam_egress_dir)/place_repair.tcl $(oam_egress_dir)/scan_ports.tcl \
+	$(oam_egress_dir)/place.tcl $(oam_egress_dir)/spares.tcl $(CURDIR)/flow/lib/spares.tcl \
+	$(oam_egress_dir)/place_repair.tcl $(oam_egress_dir)/scan_ports.tcl \
 	$(CURDIR)/flow/lib/place_repair.tcl $(CURDIR)/scripts/top_scan_stitch.tcl $(CURDIR)/scripts/scan_common.tcl)
 
 $(oam_egress_views):

@@ -25,11 +25,12 @@ proc ::spares::master {kind} {
 }
 
 # Collect the boxes that a group may not overlap
-# Every placed instance counts, tap cells and macros included, with the macros' halo around them.
+# Every fixed instance counts, tap cells and macros included, with the macros' halo around them. Cells that are
+# only placed are legalized around the groups later.
 proc ::spares::blocked_boxes {halo} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![$inst isPlaced]} continue
+        if {![$inst isFixed]} continue
         set box [$inst getBBox]
         set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
         lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \

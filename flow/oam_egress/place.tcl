@@ -12,5 +12,10 @@ foreach region [$block getRegions] {
 }
 puts "place: fences taken down"
 
+# Make the spare cell groups beside their units
+# They are FIRM before the resizer and the detailed placer legalize the design's cells around them, and their
+# flops join the scan segments below.
+source $::env(PROJECT_DIR)/flow/oam_egress/spares.tcl
+
 # Stitch the top's scan segments
 source $::env(PROJECT_DIR)/scripts/top_scan_stitch.tcl
