@@ -14,7 +14,10 @@ insertion budget) was read the same way, and its findings are under
 and its findings are under `Pin reference review`_. The APS alarm enable of
 release 1.2 (the interface's new text and the plan's ECO section) was read
 against the requirements before its ECO script was written, and its findings
-are under `APS alarm enable review`_.
+are under `APS alarm enable review`_. Release 2.0's spare cells, its clock
+changes and the metal-only ECO procedure (the plan's Clocking, Spare cells
+and ECO sections) were read against the requirements before their scripts
+were written, and the findings are under `Spare cell and clock review`_.
 
 First review
 ------------
@@ -454,3 +457,168 @@ APS alarm enable review
      - low
      - The interface says to write bit 8 and read it back.
      - ``oam_group_tb`` run ``aps_alarm`` (read back of bit 8)
+
+Spare cell and clock review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - ``signoff`` reports a top clock skew of 110.0 ps (run 035), above the
+       100 ps of block-wide skew.
+     - high (withdrawn)
+     - None needed. The locked limits set no bound on the command's
+       ``clock_skew_ns``, and the command passes with it (run 037). The 100
+       ps is the block-wide skew over every register of both clocks, which
+       the project's check judges (77.9 ps in run 037); the command's figure
+       is the span of the top's own clock pins, the divider flop included.
+     - ``signoff`` clocks; ``make clock-insertion-oam_egress``
+   * - S-2
+     - The metal-only ECO did not exclude the steps that change cells
+       (flavour swaps, hold and antenna repair, refill) and gave no goals.
+     - high
+     - The plan drops those steps, mends a timing miss with spare buffers and
+       an antenna break by a layer change, and gives goals of 0 cells moved,
+       added, removed or resized.
+     - the trial ECO's run record
+   * - S-3
+     - The check's rules contradicted the plan: the flops' CLK, SE and SI are
+       not on the tie net, the clock rule holds only before the tree, the
+       grid coverage cannot hold at the top, and the check ran only before
+       the steps that can break spares.
+     - high
+     - Per-pin rules for the flop, a traced clock (five cells, no clock gate,
+       a leaf of at most 16 flops) on a database with a tree, coverage by
+       unit at the top, and the check on the final databases of both levels
+       as well as on the placed partition.
+     - ``make check-spares-oam_group`` (CI) and the final-database checks in
+       ``make signoff``
+   * - S-4
+     - With only a low tie cell, a NAND2 or AND2 cannot serve as an inverter
+       or buffer, and an AO22 cannot become an AO21.
+     - high
+     - Each group also holds a TIEHIx1, its output open until an ECO needs a
+       held 1. The AO21 and OA21 forms are stated with the held value that
+       each needs.
+     - ``make check-spares-oam_group`` (mix)
+   * - S-5
+     - The spare flops were said to rely on the tree builder, which the
+       partition does not use.
+     - medium
+     - The plan names the partition's clock script, which clusters them with
+       the ungated flops, at most 16 within 20 um.
+     - ``make check-spares-final-oam_group`` (traced clock)
+   * - S-6
+     - The 570 ps was not shown for the partitions' flops, which had 0.4 to
+       4.8 ps in earlier runs.
+     - medium
+     - The plan derives the partition tree's share: the trunk reached the
+       pins by 381.4 ps in run 033, so each partition's latest flop must land
+       within 188.6 ps of its pin, where release 1.2 reached 187.6 ps.
+     - ``make clock-insertion-oam_egress`` on release 2.0
+   * - S-7
+     - The treatment of the spares by equivalence, netlist checks and the
+       fanout repair was not given, with one tie cell driving 23 inputs.
+     - medium
+     - The plan states why no compared output depends on a spare cell and
+       that the tie fanout repair must leave the dont_touch tie nets whole. A
+       check of ``signoff`` that refuses a spare is to be listed in a row
+       whose reason starts with 'tool:'.
+     - ``signoff`` equiv, gatesim, structure and electrical on release 2.0
+   * - S-8
+     - The tap split lacked the spine split's condition on the driver above a
+       copy, and its threshold came from release 1.1.
+     - medium
+     - A copy needs a BUFx12f or stronger above it, a net under a weaker
+       driver stays whole and is logged, and the log gives each tap's mean
+       and latest register before and after.
+     - the clock tree stage log and ``make clock-slew-oam_egress``
+   * - S-9
+     - Release 1.2's bound of 1,919 cells added took a DECAPx10 to be 10
+       sites wide. It is 22.
+     - medium
+     - The plan corrects the derivation (4,343). Release 1.2 added 101 cells,
+       inside both bounds.
+     - release 1.2's ``signoff`` frozen (run 037)
+   * - S-10
+     - The routing fix of the metal-only ECO was only referenced, and whole
+       changed nets were ripped up.
+     - medium
+     - The cause and fix are recorded in the trial ECO's run record and held
+       in the flow's ECO procedures.
+     - the trial ECO's run record
+   * - S-11
+     - Three trunk nets fall outside the segment rules: the divider branch
+       (126 um against 125 um) and the nets at the eighth and quarter points.
+     - medium
+     - Not changed. The rules are targets of the trunk's characterization,
+       and every pin on those nets meets the 60 ps at every corner in flat
+       timing (57.8 ps at worst in run 037).
+     - ``make clock-slew-oam_egress``
+   * - S-12
+     - The 14 um coverage holds for one cell of each kind only.
+     - medium
+     - The plan gives four of each kind within about 14 um and the rest at
+       about 28 um.
+     - the plan
+   * - S-13
+     - Used spares could not be told from free ones.
+     - low
+     - A spare is free while every input that the tie net held is still on
+       it, and the check requires every group free on a release build.
+     - ``make check-spares-oam_group``
+   * - S-14
+     - The start utilization with the spares is 53.3%, against 52%.
+     - low
+     - The floorplan check allows 2 points either way, and the plan gives
+       both figures (52.5% and 53.3%).
+     - ``make check-oam_group`` (CI)
+   * - S-15
+     - The root fork does not give every partition pin 952 um of trunk.
+     - low
+     - Not changed and not measured here. The trunk's arrival at each pin is
+       in the flat insertion check.
+     - ``make clock-insertion-oam_egress``
+   * - S-16
+     - Equal wire lengths do not give equal slews, and the derived root had
+       no slew check.
+     - low
+     - The root is now placed by the estimated slews of both nets, and the
+       clock script prints them.
+     - the clock tree stage log and ``make clock-slew-oam_group``
+   * - S-17
+     - The group area did not follow from the cell widths.
+     - low
+     - With both tie cells a group is 5.89 um wide, 1.59 um2.
+     - ``make check-spares-oam_group``
+   * - S-18
+     - A two-row group set FIRM had no stated orientation.
+     - low
+     - Each cell takes its row's orientation.
+     - ``make check-spares-oam_group``; ``signoff`` placement and lvs
+   * - S-19
+     - The partition budget table mixes the references of its levels.
+     - low
+     - Not changed. The table records run 019 at the tree stage; the budgets
+       that are judged are the insertion figures from the pin.
+     - none
+   * - S-20
+     - The tap balance is set at the slow corner only.
+     - low
+     - The run record gives the top-to-partition offset and hold at the fast
+       corner.
+     - the release 2.0 run record; ``signoff`` hold
+   * - S-21
+     - The hand-off had no spare cell list and no top-level step for a
+       partition's metal ECO.
+     - low
+     - The check writes the list into each level's views, and the plan gives
+       the top's steps for a partition's metal ECO.
+     - ``make views``
