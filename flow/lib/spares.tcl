@@ -96,9 +96,7 @@ proc ::spares::find_place {x y width blocked} {
 
 # Make one group at the free place nearest to a point
 # Every gate input and the flop's D go on the low tie net, every output stays open, and the flop takes the
-# given clock and scan enable nets. The cells are FIRM, so the placers work around them, and every cell but the
-# flop is dont_touch at once. The flop is connected again by the clock script and the scan stitcher, so it is
-# made dont_touch after the tree is built.
+# given clock and scan enable nets. The cells are FIRM, so the placers work around them.
 proc ::spares::make_group {name x y clock_net enable_net halo} {
     set block [ord::get_db_block]
     set width [expr {max([::spares::row_width $::spares::lower_row], [::spares::row_width $::spares::upper_row])}]
@@ -140,13 +138,33 @@ proc ::spares::make_group {name x y clock_net enable_net halo} {
             }
         }
     }
-    foreach inst $cells {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+    return $cells
+}
+
+# Connect the groups' supplies and hold every spare cell but the flops
+# global_connect skips dont_touch cells, so the supplies come first. The flops are connected again by the clock
+# script and the scan stitcher, so they are held once the tree is built.
+proc ::spares::hold_cells {} {
+    global_connect
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                    error "spares: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+                }
+            }
             $inst setDoNotTouch 1
+            incr count
         }
     }
-    $tie_net setDoNotTouch 1
-    return $cells
+    foreach net [$block getNets] {
+        if {[string match spare_*_tie_low [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    puts "spares: $count spare gates and ties are dont_touch"
 }
 
 # Make every spare flop dont_touch

@@ -2,53 +2,57 @@
 
 source $::env(PROJECT_DIR)/flow/lib/spares.tcl
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set clock_net [[$block findBTerm clk] getNet]
-set enable_net [[$block findBTerm scan_en] getNet]
-set area_before 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set area_before [expr {$area_before + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+# Keep the hook's variables out of the flow's scope
+proc make_partition_spares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set clock_net [[$block findBTerm clk] getNet]
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set area_before 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            set area_before [expr {$area_before + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
     }
-}
 
-# Place the groups on an 8 by 8 grid
-# Each group stands with its centre on a grid point, or at the free place nearest to it. A point on an SRAM
-# stack moves out of the stack and its halo, towards the logic.
-set columns 8
-set halo [expr {round(1.5 * $dbu)}]
-set width [expr {max([::spares::row_width $::spares::lower_row], [::spares::row_width $::spares::upper_row])}]
-set height [[[lindex [$block getRows] 0] getSite] getHeight]
-set count 0
-set cells 0
-for {set row 0} {$row < $columns} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
-        set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $columns}]
-        set group [::spares::make_group spare_$count [expr {round($x - $width / 2)}] [expr {round($y - $height)}] \
-            $clock_net $enable_net $halo]
-        incr cells [llength $group]
-        incr count
+    # Place the groups on an 8 by 8 grid
+    # Each group stands with its centre on a grid point, or at the free place nearest to it. A point on an SRAM
+    # stack moves out of the stack and its halo, towards the logic.
+    set columns 8
+    set halo [expr {round(1.5 * $dbu)}]
+    set width [expr {max([::spares::row_width $::spares::lower_row], [::spares::row_width $::spares::upper_row])}]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set count 0
+    set cells 0
+    for {set row 0} {$row < $columns} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+            set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $columns}]
+            set group [::spares::make_group spare_$count [expr {round($x - $width / 2)}] [expr {round($y - $height)}] \
+                $clock_net $enable_net $halo]
+            incr cells [llength $group]
+            incr count
+        }
     }
-}
-global_connect
+    ::spares::hold_cells
 
-# Report the groups and the start utilization
-set area_after 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set area_after [expr {$area_after + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    # Report the groups and the start utilization
+    set area_after 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            set area_after [expr {$area_after + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
     }
-}
-set macros 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set macros [expr {$macros + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    set macros 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macros [expr {$macros + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
     }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    puts [format "spares: %d groups, %d cells, %.1f um2" $count $cells [expr {($area_after - $area_before) / $dbu / $dbu}]]
+    puts [format "spares: start utilization %.1f%% without the spares, %.1f%% with them" \
+        [expr {100.0 * ($area_before + $macros) / $core_area}] [expr {100.0 * ($area_after + $macros) / $core_area}]]
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
-puts [format "spares: %d groups, %d cells, %.1f um2" $count $cells [expr {($area_after - $area_before) / $dbu / $dbu}]]
-puts [format "spares: start utilization %.1f%% without the spares, %.1f%% with them" \
-    [expr {100.0 * ($area_before + $macros) / $core_area}] [expr {100.0 * ($area_after + $macros) / $core_area}]]
+make_partition_spares
