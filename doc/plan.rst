@@ -1156,9 +1156,13 @@ neither the clock tree nor the scan chains:
   script builds the tree, so the script clusters it with the ungated flops
   nearest to it (at most 16 within 20 um) and it hangs from the nearest leaf
   buffer, five cells below the pin like every flop. The flop is never behind
-  a clock gate, so a new state bit sees every edge. The clock script and the
-  scan stitcher connect it, so it becomes ``dont_touch`` only once the tree
-  is built, before timing repair; no step before then resizes a flop.
+  a clock gate, so a new state bit sees every edge. The flops are FIRM but
+  not ``dont_touch``: the clock script and the scan stitcher connect them,
+  and the resizer cannot put a hold buffer on the scan input of a
+  ``dont_touch`` flop (it stopped the first tree of release 2.0 with
+  RSZ-3009). The resizer never sizes a flop (every register of release 1.2
+  is still the SDFHx1 that the scan swap made), and the check holds each
+  spare flop's master and place.
 - Scan: the stitcher links flops by location, so the spare flop takes its
   place in the nearest chain. It shifts like every flop (its D held low, its
   QN on the next flop's SI), and the scan shift check traces the chains'
@@ -1193,7 +1197,7 @@ it holds 64 groups of exactly this mix (896 cells named ``spare_``), every
 group is free, every gate input and every flop's D is on its group's low tie
 net, every gate output and the high tie output are open, every flop's SE is
 on the scan enable net and its SI and QN in a chain, every spare cell is
-FIRM and ``dont_touch``, and every core site lies within 15 um (Manhattan) of
+FIRM, every gate and tie cell ``dont_touch``, and every core site lies within 15 um (Manhattan) of
 a group's centre. On a database with a clock tree it also traces each spare
 flop's clock to the pin, through exactly five cells and no clock gate, on a
 leaf of at most 16 flops. CI runs it on the placed partition, and ``make

@@ -2,11 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Hold the spare flops
-# The clock script and the scan stitcher have connected them, so from here on nothing may resize or move them.
-source $::env(PROJECT_DIR)/flow/lib/spares.tcl
-::spares::hold_flops
-
 # Time against the built tree
 # Port budgets count from the mean arrival at the registers, so the constraints are read again with the
 # tree in place before timing repair.

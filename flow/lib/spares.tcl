@@ -142,8 +142,9 @@ proc ::spares::make_group {name x y clock_net enable_net halo} {
 }
 
 # Connect the groups' supplies and hold every spare cell but the flops
-# global_connect skips dont_touch cells, so the supplies come first. The flops are connected again by the clock
-# script and the scan stitcher, so they are held once the tree is built.
+# global_connect skips dont_touch cells, so the supplies come first. The flops stay free: the clock script and
+# the scan stitcher connect them, and the resizer cannot buffer a dont_touch flop's scan input for hold (RSZ-3009).
+# The resizer does not size flops, and FIRM keeps them in place.
 proc ::spares::hold_cells {} {
     global_connect
     set block [ord::get_db_block]
@@ -165,16 +166,4 @@ proc ::spares::hold_cells {} {
         }
     }
     puts "spares: $count spare gates and ties are dont_touch"
-}
-
-# Make every spare flop dont_touch
-proc ::spares::hold_flops {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr count
-        }
-    }
-    puts "spares: $count spare flops are dont_touch"
 }
