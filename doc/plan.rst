@@ -1138,7 +1138,8 @@ outline stays release 1.2's.
 The groups are made at the end of the floorplan, after the power grid and the
 tap cells, and are placed FIRM, so that global placement works around them,
 the detailed placer does not move them, and every later step sees them as
-placed. Their supply pins are connected at once. Each cell and its tie net are
+placed. Their supply pins are connected first, because ``global_connect``
+skips ``dont_touch`` cells. Each gate, each tie cell and each tie net is then
 ``dont_touch``, so that placement repair, the tie fanout repair, timing
 repair and the flavour swaps of the ECO stage neither resize, buffer, nor
 remove them, and the scan stitcher's sweep of dangling buffers and ties skips
