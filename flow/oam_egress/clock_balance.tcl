@@ -184,7 +184,9 @@ proc tap_registers {tap} {
 
 # Delay each tap until the mean arrival of its registers comes to a target
 # The step of each delay cell is measured on the first tap. Each tap then takes the coarse cells that fit below
-# its offset and fine cells for the rest, and later rounds move the fine count only.
+# its offset and fine cells for the rest. Later rounds split the chain's delay less the offset again, so that a
+# tap that came out late can give up a coarse cell for fine ones: three taps kept one HB4xp67 and no BUFx2 and
+# stayed 14 to 24 ps late in run 033.
 proc balance_taps {taps target} {
     set sets {}
     foreach tap $taps {
@@ -218,10 +220,12 @@ proc balance_taps {taps target} {
             set offset [expr {[mean_arrival [dict get $sets $tap]] - $target}]
             puts [format "clock_balance: %s with %d %s and %d %s is %.1f ps from the target" $tap $coarse \
                 $::coarse_delay_cell $fine $::fine_delay_cell $offset]
-            set change [expr {round(-$offset / $fine_step)}]
-            if {$change != 0 && $fine + $change >= 0} {
-                dict set chains $tap [list $coarse [expr {$fine + $change}]]
-                set_branch_delay $tap [delay_chain $coarse [expr {$fine + $change}]]
+            set want [expr {$coarse * $coarse_step + $fine * $fine_step - $offset}]
+            set new_coarse [expr {max(0, min($coarse, int(floor($want / $coarse_step))))}]
+            set new_fine [expr {max(0, round(($want - $new_coarse * $coarse_step) / $fine_step))}]
+            if {$new_coarse != $coarse || $new_fine != $fine} {
+                dict set chains $tap [list $new_coarse $new_fine]
+                set_branch_delay $tap [delay_chain $new_coarse $new_fine]
                 set done 0
             }
         }
