@@ -1,5 +1,25 @@
 # oam_egress after the clock tree
 
+# Time the taps' registers as the tree builder left them
+# With both corners loaded, a pin's late arrival is the slow corner's. This runs ahead of the test_mode repair,
+# because parasitics estimated after that repair make the spine split's insert_buffer stop on EST-0104
+# (inconsistent parasitics state), and the clocks go back to ideal so that the repair sees them as before.
+source $::env(PROJECT_DIR)/flow/oam_egress/clock_balance.tcl
+set taps [lsearch -all -inline -regexp [lsort [lmap inst [get_cells clk_tap_*] {get_full_name $inst}]] \
+    {^clk_tap_(u_group[0-9]+|west)$}]
+proc report_taps {taps stage} {
+    foreach tap $taps {
+        set pins [tap_registers ${tap}_net]
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        puts [format "post_cts: %s %s, %d registers, mean %.1f ps, latest %.1f ps at the slow corner" $tap $stage \
+            [llength $pins] [mean_arrival $pins] $latest]
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_taps $taps "as built"
+unset_propagated_clock [all_clocks]
+
 # Buffer the test_mode net
 # The flow holds test_mode by case analysis, so the resizer leaves its net alone, and it ran the length of the row
 # with one port buffer (5.7 ns of slew at the last partition). The case is lifted for one repair.
@@ -144,21 +164,159 @@ foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
 }
 puts "post_cts: $split_count runs of tap registers split off their tree nets, $cloned_count by a copy of the driver;\
     $moved_count drivers moved to their nearest run"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_taps $taps "after the spine split"
+
+# Halve the crowded nets below the taps
+# The tree builder hung 20 of the west tap's leaf buffers on one BUFx12f over 8.2 by 30.5 um, and the farthest
+# read 60.2 to 60.9 ps of clock slew once routed (run 034). A net below a tap that drives more than 12 clock
+# buffers over more than 20 um, the longer side of its loads' box, is cut in two at the median of that side. The
+# driver moves to the centre of the half nearer to it, and a copy on the driver's input net drives the other half
+# from its centre, so that every load keeps its depth. As for the spine's runs, a copy needs a BUFx12f or stronger
+# on the net above, and a net under a weaker driver stays whole. Deeper nets go first, after the spine split, so
+# that each net is judged with the copies hung on it, and a half that still qualifies is cut again.
+proc worst_load_slew {names} {
+    set worst [list 0.0 none]
+    foreach name $names {
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > [lindex $worst 0]} {
+                set worst [list $slew [get_full_name $pin]]
+            }
+        }
+    }
+    return $worst
+}
+proc load_centre {loads} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+}
+
+# Find the nets below each tap
+set block [ord::get_db_block]
+set below {}
+foreach tap $taps {
+    set nets [list [list 0 [[[$block findInst $tap] findITerm Y] getNet]]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry depth net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend below [list [expr {$depth + 1}] $output]
+                lappend nets [list [expr {$depth + 1}] $output]
+            }
+        }
+    }
+}
+
+# Cut each crowded net at the median of its longer side
+set pending [lmap entry [lsort -integer -decreasing -index 0 $below] {lindex $entry 1}]
+set halves {}
+set half_count 0
+set whole_count 0
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set name [$net getName]
+    set loads {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {$buffers <= 12} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= 20.0} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {![string match BUF* [[$driver getMaster] getName]] || $parent_driver eq "NULL"
+        || ![split_strong [$parent_driver getInst]]} {
+        set above [expr {$parent_driver eq "NULL" ? "a port" : [[[$parent_driver getInst] getMaster] getName]}]
+        puts [format "post_cts: %s stays whole, %d clock buffers over %.1f by %.1f um from %s under %s" $name \
+            $buffers $width $height [[$driver getMaster] getName] $above]
+        incr whole_count
+        continue
+    }
+    estimate_parasitics -placement
+    set before [worst_load_slew [list $name]]
+
+    # Keep the half nearer the driver on it and give the other a copy
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set loads [lsort -real -index $axis $loads]
+    set middle [expr {([llength $loads] + 1) / 2}]
+    set parts [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]]
+    set cut [expr {([lindex $loads [expr {$middle - 1}] $axis] + [lindex $loads $middle $axis]) / 2.0}]
+    set centres [lmap part $parts {load_centre $part}]
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}}]
+    set keep [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    lassign [lindex $centres $keep] x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set copy [odb::dbInst_create $block [$driver getMaster] clk_half_$half_count]
+    lassign [lindex $centres [expr {1 - $keep}]] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $parent
+    set output [odb::dbNet_create $block clk_half_${half_count}_net]
+    $output setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm Y] connect $output
+    foreach load [lindex $parts [expr {1 - $keep}]] {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts [format "post_cts: %s halved at %s = %.1f um, %d clock buffers over %.1f by %.1f um: %s keeps %d loads,\
+        %s takes %d on %s" $name [lindex {x y} $axis] $cut $buffers $width $height [$driver getName] \
+        [llength [lindex $parts $keep]] [$copy getName] [llength [lindex $parts [expr {1 - $keep}]]] [$parent getName]]
+    lappend halves [list $name [$output getName] $before]
+    set pending [linsert $pending 0 $net $output]
+    incr half_count
+}
+
+# Report the halves' slews and the taps after the splits
+estimate_parasitics -placement
+foreach entry $halves {
+    lassign $entry name copy before
+    puts [format "post_cts: %s worst load slew %.1f ps at %s before the cut, %.1f ps at %s after" $name \
+        {*}$before {*}[worst_load_slew [list $name $copy]]]
+}
+puts "post_cts: $half_count nets below the taps halved, $whole_count left whole under a weak driver"
+report_taps $taps "after the halving"
 
 # Bring the top's registers to the partitions' flops
 # The top's own registers are the reference of every port budget, and the partitions' budgets count from their
 # own flops, which sit the partition's tree below their clock pins. Each tap gets a delay chain that brings its
 # registers to the mean partition clock pin plus the midpoint of the partition's tree paths, so that they land in
 # the same window as the partition flops. The rx hold margin is kept on the data path, not here.
-source $::env(PROJECT_DIR)/flow/oam_egress/clock_balance.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == oam_group" *] -filter "name == clk"]
 set target [expr {[mean_arrival $partition_pins] + [partition_insertion]}]
 puts [format "post_cts: partition clock pins at %.1f ps, register target %.1f ps" [mean_arrival $partition_pins] \
     $target]
-set taps [lsearch -all -inline -regexp [lsort [lmap inst [get_cells clk_tap_*] {get_full_name $inst}]] \
-    {^clk_tap_(u_group[0-9]+|west)$}]
 balance_taps $taps $target
 
 # Clock the divider so that the AXI registers land on the core registers
