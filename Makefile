@@ -30,7 +30,7 @@ ci:
 ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-$*
 
-ci-flow-oam_group: place-oam_group check-oam_group check-supplies-oam_group
+ci-flow-oam_group: place-oam_group check-oam_group check-supplies-oam_group check-spares-oam_group
 
 # Check that every supply pin of the placed design is connected
 check-supplies-%: place-%

@@ -1198,15 +1198,23 @@ it holds 64 groups of exactly this mix (896 cells named ``spare_``), every
 group is free, every gate input and every flop's D is on its group's low tie
 net, every gate output and the high tie output are open, every flop's SE is
 on the scan enable net and its SI and QN in a chain, every spare cell is
-FIRM, every gate and tie cell ``dont_touch``, and every core site lies within 15 um (Manhattan) of
-a group's centre. On a database with a clock tree it also traces each spare
-flop's clock to the pin, through exactly five cells and no clock gate, on a
-leaf of at most 16 flops. CI runs it on the placed partition, and ``make
-signoff`` on the final database. ``make check-spares-oam_egress`` checks the
-top's 12 groups the same way, with each group within 15 um of its unit's
-cells' centre in place of the grid's coverage, and the AXI group's flop on
-the AXI clock. Each check writes the spare cells' list (name, kind, place,
-clock net and chain) into the level's hand-off views.
+FIRM, every gate and tie cell ``dont_touch``, every spare cell powered, on
+its row's site grid and in its row's orientation, and every core site lies
+within 15 um (Manhattan) of a group's centre. Placement buffers ``scan_en``
+and splits its net, so an SE counts as on the scan enable net when the port
+drives it through buffers alone. On a database with a clock tree the check
+also traces each spare flop's clock to the pin, through exactly five cells
+and no clock gate, on a leaf of at most 16 flops. CI runs it on the placed
+partition, and ``make check-spares-final-oam_group`` runs it on the final
+database. ``make check-spares-oam_egress`` and
+``make check-spares-final-oam_egress`` check the top's 12 groups the same way,
+with each group within 15 um of its unit's cells' centre in place of the
+grid's coverage, the AXI group's flop on the AXI clock and every other spare
+flop off it, and each spare flop's clock traced to the pin with no clock gate.
+The final checks write the spare cells' list (name, kind, place,
+orientation, clock net and chain) into the level's hand-off views
+(``oam_group_spares.csv`` and ``oam_egress_spares.csv``), and the placed
+checks into the level's checks folder.
 
 Equivalence and gate simulation compare the final netlist, spares included,
 with the synthesized one. The spare gates have no load and the spare flops'
