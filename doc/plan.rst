@@ -1118,9 +1118,14 @@ the wire that an ECO would draw. That holds for the first cell of each kind.
 The four groups around a site hold four of each kind within about 14 um, and
 the next eight lie at about 28 um, so a change that needs more than four
 cells of one kind draws some wires of about 28 um. A group whose box comes within 1.5 um (the macro
-halo) of an SRAM moves across, out of the stack, to the first site clear of
-the halo on the side that faces the logic, and keeps its height. Ten points
-fall on the two SRAM stacks, so ten groups stand beside them. The grid's
+halo) of an SRAM moves out of the stack to the nearest free rows. Where its
+point lies within half a pitch of the stack's end, it moves past the end,
+straight down or up, and otherwise it moves across to the first site clear
+of the halo and of the strip kept free beside the SRAM pins, on the side that
+faces the logic. Ten points fall on the two SRAM stacks: the two in the
+lowest grid row on a stack stand below the stacks and eight stand beside
+them. Moved sideways, the lowest two left the core edge just below each stack
+15.8 um from every group. The grid's
 outer rows stand 7 um inside the core, clear of the north and south pin
 rows and their 6 um strips of port and hold buffers, and no grid point is
 within 7 um of the clock pin at the centre of the south edge, where the pin

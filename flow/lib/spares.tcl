@@ -25,10 +25,15 @@ proc ::spares::master {kind} {
 }
 
 # Collect the boxes that a group may not overlap
-# Every fixed instance counts, tap cells and macros included, with the macros' halo around them. Cells that are
-# only placed are legalized around the groups later.
+# Every fixed instance counts, tap cells and macros included, with the macros' halo around them, and so does
+# every placement blockage, such as the strips kept free beside the SRAM pins. Cells that are only placed are
+# legalized around the groups later.
 proc ::spares::blocked_boxes {halo} {
     set boxes {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {![$inst isFixed]} continue
         set box [$inst getBBox]
@@ -62,46 +67,64 @@ proc ::spares::row_at {y x0 x1} {
 }
 
 # Find the free place nearest to a point for a group of two rows
-# The search walks along the rows site by site, away from the point on both sides, then tries the row pairs
-# above and below. Returns the lower row, the upper row and the left edge in database units.
-proc ::spares::find_place {x y width blocked} {
+# The place is the nearest in Manhattan distance. With a reach, only places straight above or below the point
+# and within the reach count, and an empty list means none. Returns the lower row, the upper row and the left
+# edge in database units.
+proc ::spares::find_place {x y width blocked {reach 0}} {
     set block [ord::get_db_block]
     set rows [lsort -unique -integer [lmap row [$block getRows] {[$row getBBox] yMin}]]
     set site [[lindex [$block getRows] 0] getSpacing]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set start [lindex [lsort -real -index 1 [lmap bottom $rows {list $bottom [expr {abs($bottom - $y)}]}]] 0 0]
-    set start_index [lsearch $rows $start]
     set origin [[lindex [$block getRows] 0] getBBox]
     set first_site [expr {[$origin xMin] + (($x - [$origin xMin]) / $site) * $site}]
-    for {set reach 0} {$reach < 40} {incr reach} {
-        foreach index [list [expr {$start_index + $reach}] [expr {$start_index - $reach}]] {
-            if {$index < 0 || $index + 1 >= [llength $rows]} continue
-            set lower_y [lindex $rows $index]
-            for {set step 0} {$step < 4000} {incr step} {
-                foreach left [list [expr {$first_site + $step * $site}] [expr {$first_site - $step * $site}]] {
-                    set lower [::spares::row_at $lower_y $left [expr {$left + $width}]]
-                    set upper [::spares::row_at [expr {$lower_y + $height}] $left [expr {$left + $width}]]
-                    if {$lower eq "" || $upper eq ""} continue
-                    set box [list $left $lower_y [expr {$left + $width}] [expr {$lower_y + 2 * $height}]]
-                    if {![::spares::overlaps $box $blocked]} {
-                        return [list $lower $upper $left]
-                    }
+    set order [lsort -integer -index 1 [lmap bottom [lrange $rows 0 end-1] {list $bottom [expr {abs($bottom - $y)}]}]]
+    set best ""
+    foreach entry $order {
+        lassign $entry lower_y row_distance
+        if {$best ne "" && $row_distance >= [lindex $best 0]} break
+        if {$reach > 0 && $row_distance > $reach} break
+        for {set step 0} {$step < ($reach > 0 ? 1 : 4000)} {incr step} {
+            if {$best ne "" && $row_distance + $step * $site >= [lindex $best 0]} break
+            set found 0
+            foreach left [list [expr {$first_site + $step * $site}] [expr {$first_site - $step * $site}]] {
+                set lower [::spares::row_at $lower_y $left [expr {$left + $width}]]
+                set upper [::spares::row_at [expr {$lower_y + $height}] $left [expr {$left + $width}]]
+                if {$lower eq "" || $upper eq ""} continue
+                set box [list $left $lower_y [expr {$left + $width}] [expr {$lower_y + 2 * $height}]]
+                if {![::spares::overlaps $box $blocked]} {
+                    set best [list [expr {$row_distance + abs($left - $first_site)}] $lower $upper $left]
+                    set found 1
+                    break
                 }
             }
+            if {$found} break
         }
     }
-    set dbu [$block getDbUnitsPerMicron]
-    error "spares: no free place near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+    if {$best eq "" && $reach > 0} {
+        return {}
+    }
+    if {$best eq ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        error "spares: no free place near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+    }
+    return [lrange $best 1 end]
 }
 
 # Make one group at the free place nearest to a point
 # Every gate input and the flop's D go on the low tie net, every output stays open, and the flop takes the
 # given clock and scan enable nets. The cells are FIRM, so the placers work around them.
-proc ::spares::make_group {name x y clock_net enable_net halo} {
+proc ::spares::make_group {name x y clock_net enable_net halo {reach 0}} {
     set block [ord::get_db_block]
     set width [expr {max([::spares::row_width $::spares::lower_row], [::spares::row_width $::spares::upper_row])}]
-    lassign [::spares::find_place $x $y $width [concat [::spares::blocked_boxes $halo] $::spares::placed_boxes]] \
-        lower upper left
+    set blocked [concat [::spares::blocked_boxes $halo] $::spares::placed_boxes]
+    set place {}
+    if {$reach > 0} {
+        set place [::spares::find_place $x $y $width $blocked $reach]
+    }
+    if {![llength $place]} {
+        set place [::spares::find_place $x $y $width $blocked]
+    }
+    lassign $place lower upper left
     set tie_net [odb::dbNet_create $block ${name}_tie_low]
     set cells {}
     foreach row [list $lower $upper] kinds [list $::spares::lower_row $::spares::upper_row] {

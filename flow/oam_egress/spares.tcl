@@ -30,8 +30,8 @@ proc make_top_spares {} {
     }
 
     # Make one group at each unit's centre
-    # The AXI slave's group takes the AXI clock of that unit's registers, so that a new AXI register can use its
-    # flop. Every other group's flop takes the core clock.
+    # The AXI slave's group takes the clock of most of that unit's registers, the AXI clock, so that a new AXI
+    # register can use its flop. Every other group's flop takes the core clock.
     set count 0
     set cells 0
     set width [expr {max([::spares::row_width $::spares::lower_row], [::spares::row_width $::spares::upper_row])}]
@@ -43,13 +43,17 @@ proc make_top_spares {} {
         set x 0.0
         set y 0.0
         set clock_net $core_clock
+        set clocks [dict create]
         foreach inst [dict get $members $unit] {
             set box [$inst getBBox]
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
             if {$unit eq "u_axi_slave." && [string match SDFH* [[$inst getMaster] getName]]} {
-                set clock_net [[$inst findITerm CLK] getNet]
+                dict incr clocks [[[$inst findITerm CLK] getNet] getName]
             }
+        }
+        if {[dict size $clocks]} {
+            set clock_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]]
         }
         set unit_size [llength [dict get $members $unit]]
         set x [expr {$x / $unit_size}]

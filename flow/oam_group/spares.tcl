@@ -17,10 +17,20 @@ proc make_partition_spares {} {
     }
 
     # Place the groups on an 8 by 8 grid
-    # Each group stands with its centre on a grid point, or at the free place nearest to it. A point on an SRAM
-    # stack moves out of the stack and its halo, towards the logic.
+    # Each group stands with its centre on a grid point, or at the free place nearest to it, in rows, which stop
+    # at the macro halo. A point on an SRAM stack within half a pitch of the stack's end moves past the end, and
+    # any other moves out sideways: a group moved sideways from the end left the core edge below the stack 15.8 um
+    # from every group.
     set columns 8
-    set halo [expr {round(1.5 * $dbu)}]
+    set halo 0
+    set reach [expr {round(0.5 * [$core dy] / $columns)}]
+    set margin [expr {round(1.5 * $dbu)}]
+    set stacks [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+            [expr {[$box yMax] + $margin}]
+    }]
     set width [expr {max([::spares::row_width $::spares::lower_row], [::spares::row_width $::spares::upper_row])}]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     set count 0
@@ -29,8 +39,10 @@ proc make_partition_spares {} {
         for {set column 0} {$column < $columns} {incr column} {
             set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
             set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $columns}]
-            set group [::spares::make_group spare_$count [expr {round($x - $width / 2)}] [expr {round($y - $height)}] \
-                $clock_net $enable_net $halo]
+            set box [list [expr {round($x - $width / 2)}] [expr {round($y - $height)}] [expr {round($x + $width / 2)}] \
+                [expr {round($y + $height)}]]
+            set group [::spares::make_group spare_$count [lindex $box 0] [lindex $box 1] $clock_net $enable_net $halo \
+                [expr {[::spares::overlaps $box $stacks] ? $reach : 0}]]
             incr cells [llength $group]
             incr count
         }
