@@ -63,8 +63,8 @@ reset-x:
 # make of its own, so that the top's stage stamps hash the partition views that the partition's steps built.
 # Every step runs even after a failure, and the runner prints one closing line.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS := signoff-oam_group checks-oam_group scan-oam_group signoff-oam_egress checks-oam_egress \
-	scan-oam_egress reset-x
+SIGNOFF_STEPS := signoff-oam_group checks-oam_group check-spares-final-oam_group scan-oam_group signoff-oam_egress \
+	checks-oam_egress check-spares-final-oam_egress scan-oam_egress reset-x
 
 signoff:
 	RUN_LABEL=signoff bash scripts/run_ci.sh $(SIGNOFF_STEPS)
@@ -78,6 +78,7 @@ signoff-oam_egress: views-oam_egress
 # Build the hand-off views of both levels
 # The trunk layer report of each level comes from its layout check on the final database. The report is
 # handed off whatever that check's verdict, which the level's project checks judge, but a missing report fails.
+# The spare cell lists come from the spare checks on the final databases.
 # The top is built by a make of its own once the partition's views exist, because the top's stage stamps hash
 # those views, and a stamp named before they exist would send every later make back to the top's synthesis.
 .PHONY: views
@@ -89,6 +90,7 @@ views: routed-views-oam_group
 	cp $(CHECK_GROUP_OUT)/layout/trunk_layers.rpt $(FLOW_BUILD)/oam_group/views/oam_group_trunk_layers.rpt
 	cp $(CHECK_TOP_OUT)/layout/trunk_layers.rpt $(FLOW_BUILD)/oam_egress/views/oam_egress_trunk_layers.rpt
 	$(MAKE) --no-print-directory check-lef
+	$(MAKE) --no-print-directory check-spares-final-oam_group check-spares-final-oam_egress
 
 checks-oam_group scan-oam_group: final-oam_group
 checks-oam_egress scan-oam_egress: final-oam_egress final-oam_group
