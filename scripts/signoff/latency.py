@@ -61,7 +61,8 @@ def netlist_json(netlists, libraries, top, folder):
 
 # Build a module's arcs between net bits
 # Combinational cells join every input to every output at no cost, state-holding cells (registers, SRAMs, clock
-# gates) at a cost of one. Clock pins and the scan pins start no arc.
+# gates) at a cost of one. Clock pins and the scan pins start no arc, and neither does a cell with no pin
+# connected, such as a spare tie cell whose output is open.
 def module_arcs(name, modules, cells, summaries, scan_pins):
     free = collections.defaultdict(set)
     costly = collections.defaultdict(list)
@@ -81,6 +82,8 @@ def module_arcs(name, modules, cells, summaries, scan_pins):
                         free[source].update(bits)
                     else:
                         costly[source].append((cost, bits))
+            continue
+        if not connections:
             continue
         if kind not in cells:
             raise CheckError(f"{name}/{instance}: cell {kind} is in no Liberty file and no netlist")
