@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Tree settings
-# A leaf buffer takes at most 16 flops within 20 um, and a branch buffer at most 8 gates or leaf buffers. A
+# A leaf buffer takes at most 16 flops within 20 um, a large gate at most 12 leaves, and a branch buffer at most 8
+# gates or leaf buffers. A
 # small gate whose flops span more than 25 um is an ICGx5, because an ICGx4 read 60.7 ps routed at the far
 # flops of such a gate (run 019). The trunk has two roots under the pin buffer and eight taps under each.
 set ::clock_tree [dict create \
@@ -20,6 +21,7 @@ set ::clock_tree [dict create \
     reach 30 \
     branch_size 8 \
     direct_gate 16 \
+    gate_leaves 12 \
     wide_span 25 \
     trunk_fanouts {2 8} \
     pin_buffer BUFx16f_ASAP7_75t_SL \
@@ -153,10 +155,13 @@ puts "clock: [llength $gates] clock gates and [llength $flops] ungated flops on 
 # Give the large gated branches one level of leaf buffers
 # A gate of more than 16 flops drives leaf buffers and stands at their centre. A leaf group more than 30 um from
 # the gate's flops gets a BUFx12f half way to the gate instead, because one gate has 7 of its flops 70 um from
-# the rest and either net alone broke the clock slew there (run 019). A smaller gate drives its flops itself, so
-# a branch buffer stands above it to keep the depth equal.
+# the rest and either net alone broke the clock slew there (run 019). A gate with more than 12 leaves is copied,
+# on its own clock, enable and test enable nets, and each copy drives half of them, because 17 leaves over 39 by
+# 29 um on one gate read up to 61.7 ps (release 2.0's first build). A smaller gate drives its flops itself, so a
+# branch buffer stands above it to keep the depth equal.
 set branch_sinks {}
 set small_gates {}
+set ::gate_copies {}
 set leaves 0
 set far 0
 set wide 0
@@ -192,18 +197,37 @@ foreach gate $gates {
         incr index
         incr leaves
     }
-    foreach sink $leaf_inputs {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $gated_net
+    set halves [list $leaf_inputs]
+    if {[llength $leaf_inputs] > [dict get $::clock_tree gate_leaves]} {
+        set halves [split_sinks $leaf_inputs [expr {int(ceil([llength $leaf_inputs] / 2.0))}]]
     }
-    lassign [centre $leaf_inputs] x y
-    lassign [clear_of_macros $x $y] x y
-    $gate setLocation [expr {int($x)}] [expr {int($y)}]
-    lappend branch_sinks [sink_of [$gate findITerm CLK]]
+    set driver $gate
+    foreach half $halves {
+        if {$driver eq ""} {
+            set driver [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$name]
+            foreach pin {CLK ENA SE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set gated_net [odb::dbNet_create $block clkgate_copy_${name}_net]
+            $gated_net setSigType CLOCK
+            [$driver findITerm GCLK] connect $gated_net
+            $driver setPlacementStatus PLACED
+            lappend ::gate_copies $driver
+        }
+        foreach sink $half {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $gated_net
+        }
+        lassign [centre $half] x y
+        lassign [clear_of_macros $x $y] x y
+        $driver setLocation [expr {int($x)}] [expr {int($y)}]
+        lappend branch_sinks [sink_of [$driver findITerm CLK]]
+        set driver ""
+    }
 }
 puts "clock: [expr {[llength $gates] - [llength $small_gates]}] gates drive $leaves leaf buffers, $far of them half way to\
-    a far group"
+    a far group, with [llength $::gate_copies] gates copied"
 
 # Hang the small gates from branch buffers
 set index 0
@@ -291,12 +315,15 @@ foreach sink $trunk_inputs {
 $pin_buffer setLocation [expr {int($::pin_x - [[$pin_buffer getMaster] getWidth] / 2)}] [expr {int($::pin_y)}]
 puts "clock: [llength [$clock_net getITerms]] load on the clock pin, $::clock_cells clock cells placed"
 
-# Move each root towards the pin to where its two nets' slews are lowest
+# Move each root towards the pin to where its taps' clock comes earliest
 # A root at the centre of its taps can leave a long wire from the pin buffer, and a root near the pin leaves long
 # wires to its far taps. Either broke the clock slew in earlier trees: 64.9 ps routed at the end of the pin's
 # 86 um wire (run 019), and 60 to 78 ps at the far taps of a root 60 to 70 um from the pin (run 024). Each root
 # is tried at twenty steps along the line from its taps' centre to the pin, on placement parasitics at the slow
-# corner, and stays where the worse of the pin net's and its own net's load slews is lowest.
+# corner, and stays where the latest clock at its taps is earliest while both nets' load slews stay within
+# 55 ps. The estimate reads above the route (44.4 ps estimated where release 1.2's route read 37.5 ps), and a
+# root placed for the lowest slew alone cost the partition's latest register 3 ps (190.7 ps in release 2.0's
+# first build). Where no step keeps both slews within 55 ps, the root takes the step with the lowest.
 proc worst_load_slew {nets} {
     set worst 0.0
     foreach net $nets {
@@ -306,6 +333,13 @@ proc worst_load_slew {nets} {
     }
     return $worst
 }
+proc latest_load_arrival {net} {
+    set latest 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
 set_propagated_clock [all_clocks]
 foreach sink $trunk_inputs {
     set root [[lindex $sink 2] getInst]
@@ -314,7 +348,8 @@ foreach sink $trunk_inputs {
     lassign [$root getLocation] x y
     set x [expr {$x + [$master getWidth] / 2.0}]
     set y [expr {$y + [$master getHeight] / 2.0}]
-    set best ""
+    set fastest ""
+    set gentlest ""
     for {set step 0} {$step <= 20} {incr step} {
         set share [expr {$step / 20.0}]
         lassign [clear_of_macros [expr {$x + $share * ($::pin_x - $x)}] [expr {$y + $share * ($::pin_y - $y)}]] px py
@@ -322,15 +357,20 @@ foreach sink $trunk_inputs {
         estimate_parasitics -placement
         set pin_slew [worst_load_slew [list $pin_net]]
         set root_slew [worst_load_slew [list $root_net]]
-        if {$best eq "" || max($pin_slew, $root_slew) < [lindex $best 0]} {
-            set best [list [expr {max($pin_slew, $root_slew)}] $px $py $pin_slew $root_slew]
+        set arrival [latest_load_arrival $root_net]
+        set trial [list $arrival $px $py $pin_slew $root_slew]
+        if {max($pin_slew, $root_slew) <= 55.0 && ($fastest eq "" || $arrival < [lindex $fastest 0])} {
+            set fastest $trial
+        }
+        if {$gentlest eq "" || max($pin_slew, $root_slew) < max([lindex $gentlest 3], [lindex $gentlest 4])} {
+            set gentlest $trial
         }
     }
-    lassign $best worst px py pin_slew root_slew
+    lassign [expr {$fastest ne "" ? $fastest : $gentlest}] arrival px py pin_slew root_slew
     $root setLocation [expr {int($px - [$master getWidth] / 2)}] [expr {int($py - [$master getHeight] / 2)}]
-    puts [format "clock: root %s %.1f um from the pin, %.1f um from its taps' centre, slews %.1f ps at the pin net and\
-        %.1f ps at its own" [$root getName] [expr {(abs($px - $::pin_x) + abs($py - $::pin_y)) / $dbu}] \
-        [expr {(abs($px - $x) + abs($py - $y)) / $dbu}] $pin_slew $root_slew]
+    puts [format "clock: root %s %.1f um from the pin, %.1f um from its taps' centre, taps by %.1f ps, slews %.1f ps\
+        at the pin net and %.1f ps at its own" [$root getName] [expr {(abs($px - $::pin_x) + abs($py - $::pin_y)) / $dbu}] \
+        [expr {(abs($px - $x) + abs($py - $y)) / $dbu}] $arrival $pin_slew $root_slew]
 }
 unset_propagated_clock [all_clocks]
 
@@ -350,7 +390,7 @@ foreach net [$block getNets] {
         lappend trunk_nets $net
     }
 }
-foreach gate $gates {
+foreach gate [concat $gates $::gate_copies] {
     if {[[$gate getMaster] getName] eq [dict get $::clock_tree large_gate]} {
         lappend trunk_nets [[$gate findITerm GCLK] getNet]
     }
