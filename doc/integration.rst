@@ -650,16 +650,6 @@ margin, which does fail, is given under *Clock*.
      - A simulation of the final netlists with delays from the layout that
        captures and compares values, for example with ATPG patterns, would
        close it.
-   * - Flat timing takes its port reference from the mean arrival at every
-       register, the partitions' flops included, while sign-off takes it from
-       the top's own registers (runs 028 and 029).
-     - Flat port slacks differ from sign-off's by the offset between the two
-       means. In run 028 the top's registers sat about 20 ps before the
-       partitions' flops, and flat setup missed on ``rpt_out_ready`` by up to
-       12.2 ps. Since run 029 the top's registers are balanced to the block's
-       mean, and flat timing meets setup and hold.
-     - The flat sessions should take the port reference from the top's own
-       registers, as sign-off does.
    * - Neither SPEF file annotates the 9,568 nets at the partitions' edges,
        so flat timing adds the wire capacitance of both files to each of them
        as a lumped load, without its resistance (run 029).
@@ -688,20 +678,6 @@ margin, which does fail, is given under *Clock*.
        from an empty build folder after such an update.
      - The first stage's hash should also cover the tools' versions and the
        platform files.
-   * - The top's views stage also depends on the date of one script
-       (``flow/lib/derated_checks.tcl``).
-     - A fresh checkout that reuses a build folder gives the script a newer
-       date than the stage's stamp, so make redoes the stage even where every
-       stamp matches.
-     - The stage's hash should cover the script in place of its date.
-   * - The rule in the partition's clock script that moves the northern root
-       towards the pin is a fixed distance (74 um) tuned to this placement
-       (run 024).
-     - After a new placement the rule may move the wrong root or none, and
-       the slew at the root's input can again exceed 60 ps, as it did before
-       the rule (72.6 ps in run 026).
-     - The root's position should be derived on each placement from the
-       slew or the wire length to the pin buffer.
    * - A change to a flow file while a build of the same folder runs makes
        the next make of that folder rebuild from the changed stage (run 026).
      - At the top this can cost hours. In run 026 a change to the top's clock
@@ -742,12 +718,6 @@ margin, which does fail, is given under *Clock*.
      - Inside this block the top's check closes it. If you place the
        partition under another clock tree, hold its pin's edge to 25 ps or
        time the partition again with your edge.
-   * - The partition's routed-views stage and the ECO's views stage depend
-       on the dates of ``views.tcl`` and ``derated_checks.tcl``, as the top's
-       views stage does.
-     - A fresh checkout writes those views again, which costs time but
-       changes no content.
-     - Hash the two scripts' contents into the stages' stamps.
    * - The one-cycle ``IRQ_STATUS`` value of the interface's *Alarm* section
        has no committed test (run 035).
      - The top bench cannot meet a register write with a word at an exact
@@ -764,10 +734,3 @@ margin, which does fail, is given under *Clock*.
        ``nets_rerouted`` is bounded by every signal net.
      - A router that repairs around kept wires, or a metal ECO with spare
        cells placed before routing.
-   * - The ECO finds the next pending bits by structure: the input of each
-       pending flop's reset AND2 that is not a copy of the reset (run 035).
-     - On another netlist the bits could sit behind a different gate. The
-       script then takes the D net, which is still exact but puts the
-       reset's late arrival on the new tree.
-     - Equivalence with the patched RTL's synthesis and the RTL check prove
-       the result in either case.

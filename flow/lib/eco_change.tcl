@@ -1,35 +1,76 @@
 # Metal-only ECO procedures
 
-# Encode every signal net's wires
-# The raw wire data is compared, not the length or the box, so that a net counts as changed whenever the router
-# wrote different wires for it.
-proc wire_encodings {} {
-    set encodings [dict create]
+# Describe every signal net's wires
+# Each net becomes a sorted list of its segments, vias and patches. The router writes many held nets back in
+# another order, so their raw wire data differs although their shapes are the same.
+proc wire_shapes {} {
+    set decoder [odb::dbWireDecoder]
+    set shapes [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} {
             continue
         }
+        set items {}
         set wire [$net getWire]
-        set data {}
         if {$wire ne "NULL"} {
-            set length [$wire length]
-            for {set index 0} {$index < $length} {incr index} {
-                lappend data [$wire getOpcode $index] [$wire getData $index]
+            $decoder begin $wire
+            set layer ""
+            set last ""
+            while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+                if {$opcode <= $::odb::dbWireDecoder_VWIRE} {
+                    set layer [[$decoder getLayer] getName]
+                    set last ""
+                } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+                    set point [$decoder getPoint]
+                    if {$last ne ""} {
+                        lappend items [list $layer {*}[lsort [list $last $point]]]
+                    }
+                    set last $point
+                } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                    set point [$decoder getPoint_ext]
+                    if {$last ne ""} {
+                        lappend items [list $layer {*}[lsort [list $last $point]]]
+                    }
+                    set last $point
+                } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                    set via [via_of $decoder $opcode]
+                    lappend items [list [$via getName] {*}[lrange $last 0 1]]
+                    set layer [via_exit $via $layer]
+                } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+                    lappend items [list patch $layer {*}[lrange $last 0 1]]
+                }
             }
         }
-        dict set encodings [$net getName] [join $data ,]
+        dict set shapes [$net getName] [lsort $items]
     }
-    return $encodings
+    odb::delete_dbWireDecoder $decoder
+    return $shapes
+}
+
+proc via_of {decoder opcode} {
+    if {$opcode == $::odb::dbWireDecoder_VIA} {
+        return [$decoder getVia]
+    }
+    return [$decoder getTechVia]
+}
+
+# Find the layer on which a path goes on after a via
+proc via_exit {via layer} {
+    set bottom [[$via getBottomLayer] getName]
+    if {$layer eq $bottom} {
+        return [[$via getTopLayer] getName]
+    }
+    return $bottom
 }
 
 # List the nets outside the change whose wires differ
 proc rewired_nets {before after changed} {
     set rewired {}
-    dict for {name encoding} $after {
+    dict for {name shapes} $after {
         if {[dict exists $changed $name]} {
             continue
         }
-        if {![dict exists $before $name] || [dict get $before $name] ne $encoding} {
+        if {![dict exists $before $name] || [dict get $before $name] ne $shapes} {
             lappend rewired $name
         }
     }
@@ -73,6 +114,9 @@ proc reconnect_pin {inst_name pin_name net_name} {
 # Take a spare input off its tie net onto a net
 proc connect_spare_input {inst_name pin_name net_name} {
     set iterm [find_pin $inst_name $pin_name]
+    if {![$iterm isInputSignal]} {
+        error "eco_change: $inst_name/$pin_name is not a signal input"
+    }
     set tie [$iterm getNet]
     if {$tie eq "NULL"} {
         error "eco_change: $inst_name/$pin_name is not tied"
@@ -85,9 +129,12 @@ proc connect_spare_input {inst_name pin_name net_name} {
 }
 
 # Give a spare output a net
-# The net is created when it does not exist yet.
+# The net is created when it does not exist yet, and a net that another cell drives is refused.
 proc connect_spare_output {inst_name pin_name net_name} {
     set iterm [find_pin $inst_name $pin_name]
+    if {![$iterm isOutputSignal]} {
+        error "eco_change: $inst_name/$pin_name is not a signal output"
+    }
     if {[$iterm getNet] ne "NULL"} {
         error "eco_change: $inst_name/$pin_name already drives [[$iterm getNet] getName]"
     }
@@ -95,6 +142,8 @@ proc connect_spare_output {inst_name pin_name net_name} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]
+    } elseif {[$net getFirstOutput] ne "NULL"} {
+        error "eco_change: $net_name is already driven by [[[$net getFirstOutput] getInst] getName]"
     }
     $iterm connect $net
     return [list $net_name]
@@ -123,13 +172,13 @@ proc nets_over_cells {cells held layers} {
         set over 0
         while {!$over} {
             set opcode [$decoder next]
-            if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
                 break
             }
-            if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+            if {$opcode <= $::odb::dbWireDecoder_VWIRE} {
                 set layer [[$decoder getLayer] getName]
                 set last ""
-            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
                 set point [$decoder getPoint]
                 if {[lsearch -exact $layers $layer] >= 0} {
                     if {$last eq ""} {
@@ -138,16 +187,12 @@ proc nets_over_cells {cells held layers} {
                     set over [segment_over_boxes $boxes $last $point]
                 }
                 set last $point
-            } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
-                if {$opcode == $odb::dbWireDecoder_VIA} {
-                    set via [$decoder getVia]
-                } else {
-                    set via [$decoder getTechVia]
-                }
+            } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                set via [via_of $decoder $opcode]
                 if {$last ne "" && [lsearch -exact $layers [[$via getBottomLayer] getName]] >= 0} {
                     set over [segment_over_boxes $boxes $last $last]
                 }
-                set layer [[$via getTopLayer] getName]
+                set layer [via_exit $via $layer]
             }
         }
         if {$over} {
@@ -158,6 +203,7 @@ proc nets_over_cells {cells held layers} {
     return $found
 }
 
+# Test a piece of wire against the cell outlines
 # The margin of 20 nm covers the half width of an M1 or M2 wire and of a via pad.
 proc segment_over_boxes {boxes start end} {
     lassign $start x0 y0
@@ -176,13 +222,10 @@ proc segment_over_boxes {boxes start end} {
 }
 
 # Take a net's wires off, keeping its guides
-proc free_net {name guides} {
+proc free_net {name} {
     set net [find_net $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-    }
-    if {[dict exists $guides $name]} {
-        restore_guides $net [dict get $guides $name]
     }
 }
 
@@ -197,6 +240,9 @@ proc restore_guides {net saved} {
 proc violation_nets {report} {
     set nets [dict create]
     set count 0
+    if {![file exists $report]} {
+        return [list 0 {}]
+    }
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {[string match "violation type:*" $line]} {
@@ -213,49 +259,53 @@ proc violation_nets {report} {
     return [list $count [dict keys $nets]]
 }
 
-# Route detailed, freeing a net whose pin the router cannot reach through the kept wires
-# On a routed block the router can stop with DRT-1231 on a pin of a held net, far from the change. That net then
-# loses its wires and the route starts again.
-proc route_detailed {route_args guides} {
-    set freed {}
-    for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return $freed
-        }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-            error $message
-        }
-        set split [string last / $pin]
-        set iterm [find_pin [string range $pin 0 [expr {$split - 1}]] [string range $pin [expr {$split + 1}] end]]
-        set name [[$iterm getNet] getName]
-        if {[lsearch -exact $freed $name] >= 0} {
-            error "eco_change: DRT-1231 again on $name after its wires were taken off"
-        }
-        puts "eco_change: attempt $attempt stopped at $pin, so $name loses its wires"
-        free_net $name $guides
-        lappend freed $name
+# Read and write net lists, one name a line
+proc read_net_list {file} {
+    if {![file exists $file]} {
+        return {}
     }
-    error "eco_change: detailed routing still stops after 8 attempts"
+    set channel [open $file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return $names
+}
+
+proc add_to_net_list {file names} {
+    set channel [open $file a]
+    foreach name $names {
+        puts $channel $name
+    }
+    close $channel
 }
 
 # Route only the changed nets
-# Call this after global_route -start_incremental and the netlist edits. The router never rips up a net without
-# guides, so every held net lies without its guides through the detailed route and gets them back afterwards.
-# Held nets with wires over the given cells are freed first, and in each further round the held nets that the
-# remaining violations name. Returns the violation count and the held nets whose wires changed.
-proc route_changed_nets {changed_nets cells drc_report {rounds 2} {route_args {}}} {
+# Call this after global_route -start_incremental and the netlist edits. Every held net lies without its guides
+# through the detailed route, because the router never rips up a net without guides, and gets them back
+# afterwards. Held nets with M1 or M2 wires over the given cells (the new or newly used ones) are freed as well,
+# and so are the nets in free_file, which earlier attempts wrote.
+# The session runs one detailed route. After DRT-1231 had stopped the router, a second route in the same session
+# kept 1,848 violations through all 64 iterations, and a fresh session with that pin's net freed routed clean. So
+# the net named by DRT-1231, or the held nets named by the violations that remain, go into free_file, and the
+# procedure stops with an error for the flow to run the session again.
+# Returns the held nets whose wires changed.
+proc route_changed_nets {changed_nets cells free_file drc_report {route_args {}}} {
     set block [ord::get_db_block]
     set changed [dict create]
     foreach name $changed_nets {
         find_net $name
         dict set changed $name 1
     }
-    set before [wire_encodings]
+    set before [wire_shapes]
 
-    # Free the changed nets and the nets over the cells
+    # Route the changed nets globally
+    foreach name [dict keys $changed] {
+        free_net $name
+    }
+    global_route -end_incremental
+
+    # Free the held nets over the cells and those of earlier attempts
+    # This comes after the global route, which crashed in FastRouteCore::addNet when held nets had lost their wires
+    # before -end_incremental. The freed nets keep the guides of the base route.
     set held {}
     foreach net [$block getNets] {
         if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
@@ -263,15 +313,14 @@ proc route_changed_nets {changed_nets cells drc_report {rounds 2} {route_args {}
         }
     }
     set free $changed
-    foreach name [nets_over_cells $cells $held {M1 M2}] {
+    set over [nets_over_cells $cells $held {M1 M2}]
+    set earlier [read_net_list $free_file]
+    foreach name [concat $over $earlier] {
+        free_net $name
         dict set free $name 1
     }
-    foreach name [dict keys $free] {
-        free_net $name {}
-    }
-    puts "eco_change: [dict size $changed] changed nets and [expr {[dict size $free] - [dict size $changed]}] held\
-        nets over the cells lose their wires"
-    global_route -end_incremental
+    puts "eco_change: [dict size $changed] changed nets, [llength $over] held nets over the cells and\
+        [llength $earlier] of earlier attempts lose their wires"
 
     # Take the guides off the held nets
     set guides [dict create]
@@ -290,42 +339,50 @@ proc route_changed_nets {changed_nets cells drc_report {rounds 2} {route_args {}
         $net clearGuides
     }
 
-    # Route, freeing the held nets that the violations name
-    set arguments [concat [list -output_drc $drc_report] $route_args]
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set start [clock seconds]
-        foreach name [route_detailed $arguments $guides] {
-            dict set free $name 1
-            dict unset guides $name
-        }
-        lassign [violation_nets $drc_report] violations named
-        puts "eco_change: round $round ended with $violations violations in [expr {[clock seconds] - $start}] s"
-        if {$violations == 0 || $round == $rounds} {
-            break
-        }
-        set more 0
-        foreach name $named {
-            if {[dict exists $guides $name]} {
-                free_net $name $guides
-                dict unset guides $name
-                dict set free $name 1
-                incr more
-            }
-        }
-        if {$more == 0} {
-            break
-        }
-        puts "eco_change: $more held nets named in the violations lose their wires"
-    }
+    # Route detailed
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    puts "eco_change: detailed route took [expr {[clock seconds] - $start}] s"
 
     # Give the held nets their guides back
     dict for {name saved} $guides {
         restore_guides [$block findNet $name] $saved
     }
 
-    # Report the nets outside the change that were routed again
-    set rewired [rewired_nets $before [wire_encodings] $changed]
-    puts "eco_change: [dict size $changed] changed nets routed, [llength $rewired] other nets rewired,\
+    # Stop on a pin that the router cannot reach through the held wires
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+            error $message
+        }
+        set split [string last / $pin]
+        set iterm [find_pin [string range $pin 0 [expr {$split - 1}]] [string range $pin [expr {$split + 1}] end]]
+        set name [[$iterm getNet] getName]
+        if {[dict exists $free $name]} {
+            error "eco_change: DRT-1231 on $pin, whose net $name had no wires"
+        }
+        add_to_net_list $free_file [list $name]
+        error "eco_change: DRT-1231 on $pin, so $name goes into $free_file for the next attempt"
+    }
+
+    # Stop on violations that freeing held nets may clear
+    lassign [violation_nets $drc_report] violations named
+    set retry {}
+    foreach name $named {
+        if {[dict exists $guides $name]} {
+            lappend retry $name
+        }
+    }
+    if {$violations > 0 && [llength $retry]} {
+        add_to_net_list $free_file $retry
+        error "eco_change: $violations violations name [llength $retry] held nets, which go into $free_file for\
+            the next attempt"
+    }
+
+    # Report the held nets that were routed again
+    set rewired [rewired_nets $before [wire_shapes] $changed]
+    puts "eco_change: [dict size $changed] changed nets routed, [llength $rewired] held nets rewired,\
         $violations violations"
-    return [list $violations $rewired]
+    return $rewired
 }

@@ -11,9 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Tree settings
 # A leaf buffer takes at most 16 flops within 20 um, a large gate at most 12 leaves, and a branch buffer at most 8
-# gates or leaf buffers. A
-# small gate whose flops span more than 25 um is an ICGx5, because an ICGx4 read 60.7 ps routed at the far
-# flops of such a gate (run 019). The trunk has two roots under the pin buffer and eight taps under each.
+# gates or leaf buffers. A small gate whose flops span more than 25 um is an ICGx5, because an ICGx4 read 60.7 ps
+# routed at the far flops of such a gate (run 019). The trunk has two roots under the pin buffer and eight taps under each.
 set ::clock_tree [dict create \
     leaf_size 16 \
     leaf_span 20 \
