@@ -575,11 +575,11 @@ Spare cell and clock review
        it, and the check requires every group free on a release build.
      - ``make check-spares-oam_group``
    * - S-14
-     - The start utilization with the spares is 53.3%, against 52%.
+     - The start utilization with the spares is above 52%.
      - low
-     - The floorplan check allows 2 points either way, and the plan gives
-       both figures (52.5% and 53.3%).
-     - ``make check-oam_group`` (CI)
+     - The layout check allows 50% to 54% at the start, and the plan gives
+       both figures (52.1% without and 52.9% with the spares, run 038).
+     - ``make layout-oam_group``; ``make check-oam_group`` (CI)
    * - S-15
      - The root fork does not give every partition pin 952 um of trunk.
      - low

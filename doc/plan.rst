@@ -1135,10 +1135,10 @@ by site, off any tap cell.
 That is 896 cells (768 logic cells, of which 64 flops, and 128 tie cells) and
 101.7 um2, 0.81% of the core's area: about 1.8% of the placed partition's
 cells (about 51,000 with buffers, release 1.2) and 2.5% of the synthesized
-netlist's 36,000. The design's cells and the tap cells start at 52.4% of the
-core (release 1.2's RTL, 6,595 um2 after the tap cells) and, with the spares,
-at about 53.2%, inside the floorplan check's 52% plus or minus 2 points. The
-outline stays release 1.2's.
+netlist's 36,000. The floorplan of release 2.0 starts at 52.9% of the core
+with the spares (5,528.5 um2 of cells and tap cells and 1,123.6 um2 of SRAMs)
+and at 52.1% without them, inside the 50% to 54% that the layout check allows
+(run 038). The outline stays release 1.2's.
 
 The groups are made at the end of the floorplan, after the power grid and the
 tap cells, and are placed FIRM, so that global placement works around them,
