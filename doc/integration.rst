@@ -9,20 +9,17 @@ place it in the switch chip, what it expects at its pins and which views you
 get. The function and the registers are in the specification (*MTN path OAM
 egress subsystem* and its interface document).
 
-Release 1.2 changes one register bit and the alarm rule of the partition (see
-*Alarm and interrupt* below). Its partition is release 1.1's final layout
-with 101 cells added by a scripted ECO, and its top is release 1.1's layout
-streamed again with the changed partition, so every placement, pin and
-outline figure below holds for both releases. Both levels of release 1.2 pass
-the sign-off tool (run 035 stage by stage, and run 037, one clean
-``make signoff`` that rebuilt the same databases byte for byte), as both of
-release 1.1 did (run 033), and every
-project check passes but one, which holds the block's clock insertion to the
-plan's 30 ps margin and misses by 2.2 ps on the top's own registers (see the
-README's open items). The figures below come from runs 017 to 035, and each
-one names its run. A figure marked *estimate* rests on the SRAM's
-typical-only timing model or on a partition abstract. The open misses that
-matter to you are given where they apply.
+Release 2.0 has release 1.2's function (the APS alarm enable, see *Alarm and
+interrupt* below) in its RTL and is a new layout of both levels with spare
+cells in the base layers (see *Spare cells* below), so that a later change
+can be a metal-only ECO. Its outline, pins and pin order are release 1.2's.
+Run 038, the first build of release 2.0, signs off the partition (SIGNOFF
+PASS) but misses two of its own clock checks (61.7 ps of clock slew at three
+leaf buffers against 60 ps, and 190.7 ps of tree against 190 ps); the fix is
+in the flow and is being built (see the README's open items). The figures
+below come from runs 017 to 038, and each one names its run. A figure marked
+*estimate* rests on the SRAM's typical-only timing model or on a partition
+abstract. The open misses that matter to you are given where they apply.
 
 Placement
 ---------
@@ -510,17 +507,55 @@ trunks keep to M5 and M6 in a partition and to M6 and M7 at the top, and at
 least 90% of the trunk length must lie on them. Run 026 has 94.4% of
 4,200.9 um at the top and 90.5% of 3,905.8 um in a partition.
 
+Spare cells
+-----------
+
+Both levels carry spare cell groups in their base layers for a metal-only
+ECO. Each group holds an INVx2, INVx4, BUFx2, BUFx4f, NAND2x1, NOR2x1, AND2x2,
+OR2x2, AO22x1, OA22x2, XOR2x1 and SDFHx1, all LVT, and a TIELOx1 and a TIEHIx1.
+The partition has 64 groups on an 8 by 8 grid, so that every core site lies
+within 14.3 um (Manhattan) of a group (run 038), and the top has 12, one
+beside each register spine slice, the AXI slave, the alarm aggregator, the
+report port and the register bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+   * - ``oam_group``
+     - 64
+     - 896, 1.8% of the placed cells
+     - 101.7 um2
+   * - ``oam_egress``
+     - 12
+     - 168
+     - 19.1 um2
+
+Every spare cell is named ``spare_<group>_<kind>`` and is FIRM. The gates and
+tie cells are ``dont_touch``. Every gate input and every flop's D sit on the
+group's low tie net (``spare_<group>_tie_low``), and every gate output and the
+high tie output are open. A spare is free while all its inputs are still on
+that net. Each spare flop is clocked from the nearest leaf of the clock tree
+(at the top, the AXI slave's from the AXI clock), and sits in the nearest scan
+chain with its SE on the scan enable, so that a change that uses it touches
+neither the tree nor the chains: take D off the tie net and load QN, which
+already drives the next flop's SI. A held 1 comes from the group's TIEHIx1.
+
+``make views`` writes the list of every spare cell (name, kind, place,
+orientation, clock net, scan nets, group) into ``oam_group_spares.csv`` and
+``oam_egress_spares.csv`` beside the other views. The plan's *Metal-only ECO*
+gives the procedure for a change and its sign-off goals.
+
 Hand-off views
 --------------
 
-``make views`` builds release 1.2's views of both levels into
-``build/oam_group/eco_views/`` and ``build/oam_egress/eco_views/``, and
-``make views-base`` release 1.1's into ``build/oam_group/views/`` and
-``build/oam_egress/views/``. The top's views are built on the partition's, so
-make builds the partition's views first, in a make of their own (release 1.1's
-top reads release 1.1's partition views in either case). Release 1.2's top views come from release
-1.1's top database, with the changed partition's Liberty and GDS. Every timing view carries the long-life
-grade.
+``make views`` builds the views of both levels into ``build/oam_group/views/``
+and ``build/oam_egress/views/``. The top's views are built on the partition's,
+so make builds the partition's views first, in a make of their own. Every
+timing view carries the long-life grade.
 
 .. list-table::
    :header-rows: 1

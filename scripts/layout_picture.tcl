@@ -1,8 +1,8 @@
 # Layout picture
 # Draws a database as a PNG, with supply nets hidden so that cells, macros, pins and signal wires show.
 # Run as: LAYOUT_ODB=... LAYOUT_PNG=... [LAYOUT_UM_PER_PIXEL=0.25] [LAYOUT_NETS=clock] QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-# LAYOUT_NETS=clock draws the clock nets' wires alone, over the cells. LAYOUT_NETS=eco draws no wires and highlights
-# the cells and nets that the APS alarm enable ECO added, which are named aps_eco_*, and its enable flop.
+# LAYOUT_NETS=clock draws the clock nets' wires alone, over the cells. LAYOUT_NETS=spares draws no wires and
+# highlights the spare cells, which are named spare_*.
 
 foreach name {LAYOUT_ODB LAYOUT_PNG} {
     if {![info exists ::env($name)]} {
@@ -12,8 +12,8 @@ foreach name {LAYOUT_ODB LAYOUT_PNG} {
 set ::layout_png $::env(LAYOUT_PNG)
 set ::layout_resolution 0.25
 set ::layout_nets [expr {[info exists ::env(LAYOUT_NETS)] ? $::env(LAYOUT_NETS) : "all"}]
-if {$::layout_nets ni {all clock eco}} {
-    error "layout_picture: LAYOUT_NETS is all, clock or eco, not $::layout_nets"
+if {$::layout_nets ni {all clock spares}} {
+    error "layout_picture: LAYOUT_NETS is all, clock or spares, not $::layout_nets"
 }
 if {[info exists ::env(LAYOUT_UM_PER_PIXEL)]} {
     set ::layout_resolution $::env(LAYOUT_UM_PER_PIXEL)
@@ -37,11 +37,9 @@ gui::show {
         gui::set_display_controls "Nets/*" visible false
         gui::set_display_controls "Nets/Clock" visible true
     }
-    if {$::layout_nets eq "eco"} {
+    if {$::layout_nets eq "spares"} {
         gui::set_display_controls "Nets/*" visible false
-        select -type Inst -name {aps_eco_[a-z]*} -highlight 0
-        select -type Inst -name {u_regs.cfg_aps_alarm_enable*} -highlight 0
-        select -type Net -name {aps_eco_*} -highlight 1
+        select -type Inst -name {spare_*} -highlight 0
     }
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
