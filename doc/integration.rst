@@ -128,11 +128,11 @@ that the AXI flops land near the core flops.
 
 The limits at the slow corner are 600 ps from the pin to any flop (715 ps
 through the divider), 100 ps of skew over the block and 80 ps within a
-partition. Run 033 meets all of them. Its latest core register lands 27.8 ps
-inside 600 ps, short of the 30 ps margin that the plan keeps for your clock
-source and board; every partition flop lands 34.8 ps inside.
+partition. Run 038 meets all of them. Its latest core register lands 36.5 ps
+inside 600 ps, within the 30 ps margin that the plan keeps for your clock
+source and board.
 
-.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 033)
+.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 038)
    :header-rows: 1
 
    * - corner
@@ -143,42 +143,42 @@ source and board; every partition flop lands 34.8 ps inside.
      - skew, block
      - skew, one partition
    * - slow
-     - 519.1 to 565.2
-     - 519.2 to 572.2
-     - 597.1
-     - 450.0
-     - 77.9
-     - 36.3
+     - 522.0 to 563.5
+     - 513.6 to 552.2
+     - 596.4
+     - 446.3
+     - 82.8
+     - 37.4
    * - typical
-     - 420.7 to 457.7
-     - 416.4 to 457.3
-     - 477.3
-     - 367.9
-     - 60.9
-     - 29.2
+     - 423.4 to 456.8
+     - 412.3 to 443.9
+     - 477.0
+     - 365.4
+     - 64.7
+     - 29.6
    * - fast
-     - 369.5 to 402.7
-     - 362.0 to 396.4
-     - 414.1
-     - 325.1
-     - 52.1
-     - 26.5
+     - 372.3 to 401.5
+     - 358.6 to 387.6
+     - 413.9
+     - 323.2
+     - 55.4
+     - 25.8
 
 The block's skew counts every core and AXI register. The divider flop is the
 source of the AXI clock and is judged with the AXI clock's path, not as a
-register. In flat timing the trunk reaches the partition clock pins, read at
-the pin buffer beside each pin, at 371.7 to 381.4 ps at the slow corner and
-269.8 to 276.4 ps at the fast corner, and the partition's flops land 147.4
-to 183.8 ps after their pin at the slow corner (run 033). Timed alone, and
-counted from its pin, the partition's tree adds 151.1 to 187.4 ps at the
-slow corner, with the 25 ps edge of the BUFx2 that its constraints put on
-the pin, where the trunk gives 10.3 to 11.0 ps. Each
-level's views include an insertion file for each corner with these arrivals
-(see Hand-off views).
+register. In flat timing the trunk reaches the partition clock pins at 372.4
+to 376.4 ps at the slow corner, and the partition's flops land 149.6 to
+187.1 ps after their pin (run 038). Timed alone, and counted from its pin,
+the partition's tree adds 153.3 to 190.7 ps at the slow corner, with the
+25 ps edge of the BUFx2 that its constraints put on the pin, where the trunk
+gives 10.4 to 10.9 ps; the 190.7 ps is 0.7 ps over the partition tree's
+budget (see the README's open items). Each level's views include an
+insertion file for each corner with these arrivals (see Hand-off views).
 
-Clock slew is limited to 60 ps on every clock net. In run 033 every
-clock-tree pin meets it at every corner in flat timing, 57.8 ps at worst (run
-026 had 90 pins over, 121.4 ps at worst).
+Clock slew is limited to 60 ps on every clock net. In run 038 every pin of
+the top's trees meets it, but three leaf buffers of each partition copy read
+up to 61.7 ps (see the README's open items). Run 033 met it everywhere, 57.8
+ps at worst.
 
 Port budgets
 ------------
@@ -627,9 +627,10 @@ timing view carries the long-life grade.
 Known weaknesses
 ----------------
 
-The weaknesses below are known in release 1.2 (runs 033 and 035). None of them fails a
-check, but each one limits what a check or a figure shows. The insertion
-margin, which does fail, is given under *Clock*.
+The weaknesses below are known in release 2.0's first build (run 038). None
+of them fails a check but the equiv row, and each one limits what a check or
+a figure shows. The partition's two clock misses are in the README's open
+items.
 
 .. list-table::
    :header-rows: 1
@@ -761,11 +762,31 @@ margin, which does fail, is given under *Clock*.
        phases as the interface gives them.
      - Fix the request latency in the interface, or give the top bench a
        mode that pins it.
-   * - The ECO's detailed route routes every signal net again from its
-       guides (run 035).
-     - With the other nets' wires kept, the detailed router stopped at 810
-       or 2,249 violations, so the changed partition's wiring differs from
-       release 1.1's everywhere, though no cell but the new ones moved.
-       ``nets_rerouted`` is bounded by every signal net.
-     - A router that repairs around kept wires, or a metal ECO with spare
-       cells placed before routing.
+   * - The metal-only ECO procedure (``flow/lib/eco_change.tcl``) was run
+       on release 1.2's change alone, not on release 2.0 with its spare
+       cells (run 040).
+     - Routing only the changed nets, it changed 83 other nets of release
+       1.2's change, with no violation in the router's own check, but
+       OpenROAD's ``check_drc`` shows 8 markers there that the start lacks,
+       and neither ``signoff`` nor timing has judged the result.
+     - A trial change on release 2.0's routed partition with spare cells,
+       signed off with a ``[frozen]`` table.
+   * - The spare flops are FIRM but not ``dont_touch``, because the resizer
+       cannot put a hold buffer on a ``dont_touch`` flop's scan input (run
+       038).
+     - A step that sized or removed a flop could change a spare flop. No step
+       of the flow does, and the final spare checks fail on a spare of
+       another master, place or connection.
+     - A resizer setting that keeps a cell's master and place while it may
+       buffer the cell's input nets.
+   * - ``signoff``'s equiv leaves the AXI slave's spare flop undecided (run
+       038), because it is an added register on the divided clock.
+     - The top's ``signoff`` cannot pass while the flop is there; it is
+       listed as a tool fault, and the spare check shows its pins in place.
+     - A fix of the tool, or an equivalence setting for registers added
+       after synthesis.
+   * - The top's spare groups stand at the centre of each unit's named cells
+       after global placement (run 038).
+     - A unit whose logic is mostly unnamed gates may lie off that centre; the
+       alarm aggregator has 18 named cells.
+     - Place the groups by the cells that the unit's registers drive.

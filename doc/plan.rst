@@ -1549,12 +1549,22 @@ already drives the next flop's SI, takes the new loads as well.
 The route touches only the changed nets: the nets that gain or lose a pin,
 the new nets and the tie nets that lose a load. Their wires are destroyed,
 the global router routes them alone, incrementally, and the detailed router
-routes them while every other net keeps its wires. In release 1.2 the
-detailed router could not do that: it stopped with 810 violations with only
-the changed nets freed, and it routed every signal net again from its guides
-instead. The cause and the fix are recorded in the run record of release
-2.0's trial ECO, and the flow's ECO procedures (``flow/lib/eco_change.tcl``)
-hold the fix. The stage runs none of the steps that change cells: no flavour swaps, no
+routes them while every other net keeps its wires. In release 1.2 it could
+not: it stopped with 810 violations with only the changed nets freed, and the
+shipped stage routed every signal net again from its guides. The cause was
+not the kept wires but a second ``detailed_route`` in the same session (run
+040). The first call stopped on a pin without an access point on an
+untouched net (DRT-1231), and the second call, after that net was freed,
+stalled at the same count from its sixth iteration on; the same route in a
+fresh session reached no violation in four iterations. The router also rips
+up any held net that has guides from its third iteration, so the held nets
+lose their guides for the route and get them back after. The flow's ECO
+procedures (``flow/lib/eco_change.tcl``) therefore route once a session,
+with every other net's guides off and at most ten iterations. A net that
+stops the route (DRT-1231) or that the remaining violations name is added to
+a list of freed nets, and the session is run again. On release 1.2's change
+that took three sessions and changed 83 nets besides the 378 changed ones, no
+clock net among them, against 31,968 for the shipped stage. The stage runs none of the steps that change cells: no flavour swaps, no
 hold or setup repair by new buffers, no antenna diodes, no new fill. A
 timing miss that the change causes is mended with more spare buffers, and an
 antenna rule that a new wire breaks is mended by moving the wire up a layer.

@@ -91,5 +91,83 @@ while both nets' estimated slews stay within 55 ps. On this run's placed
 partition the tree then copies four gates and brings the taps of both roots to
 96.8 ps at the clock tree stage (estimate); run 039 routes it.
 
-Not run on this build: ``signoff --release`` and ``--record``, and the scan
-shift simulation's make step was run only after the checks above.
+Top
+---
+
+The top was built on this partition's views. Its placement hook makes 12
+groups, one at the centre of each unit's named cells (every group within
+0.72 um of it), and the AXI slave's flop takes the AXI clock. The tree stage
+halved three nets below the west tap (``clknet_2_0__leaf`` 20 buffers over
+8.0 by 33.5 um, 47.9 to 25.4 ps estimated; ``clknet_2_1__leaf`` and
+``clknet_2_2__leaf``), and the balancer, now free to trade an HB4xp67 for
+BUFx2 cells, left every tap within -7.3 to +6.1 ps of its target::
+
+    clock_balance: clk_tap_u_group3 with 0 HB4xp67_ASAP7_75t_SL and 3 BUFx2_ASAP7_75t_SL is 4.6 ps from the target
+    clock_balance: clk_tap_u_group5 with 0 HB4xp67_ASAP7_75t_SL and 2 BUFx2_ASAP7_75t_SL is -3.9 ps from the target
+    clock_balance: clk_tap_west with 0 HB4xp67_ASAP7_75t_SL and 0 BUFx2_ASAP7_75t_SL is 5.5 ps from the target
+
+Detailed routing ended with no violation after 31.9 minutes, and the ECO
+stage made 24 setup swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 037)
+     - this run
+   * - ``signoff`` on ``oam_egress.toml``
+     - PASS (``oam_egress_eco``, 31 checks)
+     - FAIL: 28 passed; equiv (one spare flop undecided, below) and
+       record (the figures of release 1.1 that ``runs/signoff.csv`` holds)
+   * - top setup / hold
+     - +15.3 / +7.6 ps
+     - +4.7 / +8.1 ps
+   * - top IR drop
+     - 1.116%
+     - 1.121%
+   * - top cells, of which spare
+     - 21,116 (none)
+     - 21,746 (168, 0.8%)
+   * - flat setup / hold
+     - +6.1 / +7.6 ps
+     - +4.7 / +4.9 ps (``rpt_out_ready`` at the slow corner; ``u_group6``
+       stage 2 to 3 at the fast corner)
+   * - latest core register, flat (against 570 ps)
+     - 572.2 ps, FAIL
+     - 563.5 ps, PASS (a partition flop; the top's own by 552.2 ps)
+   * - trunk at the partition pins
+     - 371.7 to 381.4 ps
+     - 372.4 to 376.4 ps
+   * - AXI registers, block-wide skew
+     - up to 597.1 ps, 77.9 ps
+     - up to 596.4 ps, 82.8 ps
+   * - clock slew, flat
+     - 57.8 ps
+     - 61.7 ps at the same three leaves in each copy, FAIL; no top pin over
+   * - top trunk on M6 and M7, SLVT share
+     - 93.6%, 6.5% with every copy
+     - 94.8%, 6.5% with every copy
+
+The block's insertion margin closes: every core register lands by 563.5 ps
+in flat timing, 36.5 ps inside 600 ps. The flat clock slew fails only on the
+partition's three leaf pins, eight copies each. The views, LEF, latency,
+layout, spare, scan shift (both levels) and four-state reset checks pass.
+
+``signoff``'s equiv check leaves one register undecided::
+
+    ERROR equiv        5 of 6 items passed, 43 s
+            error registers: 1 of 2239 registers' next states are undecided: spare_8_sdfhx1
+
+``spare_8_sdfhx1`` is the AXI slave's spare flop, on the divided clock. Its D
+is on the group's low tie net, its SE on the buffered ``scan_en`` and its QN
+on the next flop's SI, so with ``scan_en`` at 0, the only mode that equiv
+compares, no compared output depends on it. The 11 other top spare flops and
+the partition's 64, all on the core clock, are decided. The row
+``oam_egress:equiv:registers`` in ``signoff/pending`` says so with 'tool:',
+and ``make check-spares-final-oam_egress`` (which fails on a spare flop whose
+D, SE, SI or QN is off its place) stands in for it. The record check fails
+because ``runs/signoff.csv`` still holds release 1.1's top figures; release
+2.0's are recorded with ``signoff --record`` at its release build.
+
+Not run on this build: ``signoff --release`` and ``--record`` at either
+level.

@@ -347,3 +347,19 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - as run 035 (byte-identical databases)
+   * - 038 release 2.0's first build, spare cells at both levels (commit bb6b860, stage by stage)
+     - partition SIGNOFF PASS, clock slew and tree checks FAIL (61.7 ps, 190.7 ps); top SIGNOFF FAIL on equiv (one spare flop, tool) and record; block insertion PASS (563.5 ps)
+     - +7.4 (partition), +4.7 (top), +4.7 (flat)
+     - 0
+     - +4.9 (partition), +8.1 (top), +4.9 (flat)
+     - 0
+     - 0
+     - 6,819.2 um2 of partition cells (101.7 of them spare), 2,549.4 um2 at the top
+   * - 040 why release 1.2's ECO route stalled (scratch, release 1.2's change)
+     - detailed route of the 378 changed nets alone, in fresh sessions: 0 violations, 83 other nets changed
+     -
+     -
+     -
+     -
+     - 0 (router), 8 markers of check_drc
+     -

@@ -150,7 +150,7 @@ proc connect_spare_output {inst_name pin_name net_name} {
 }
 
 # List the held nets with wires over the given cells
-# A kept wire on M1 or M2 across a cell's outline can take the only track on which one of its pins can be reached,
+# A held wire on M1 or M2 across a cell's outline can take the only track on which one of its pins can be reached,
 # and the router then cannot clear the shorts there without moving that wire.
 proc nets_over_cells {cells held layers} {
     set block [ord::get_db_block]
@@ -229,14 +229,9 @@ proc free_net {name} {
     }
 }
 
-proc restore_guides {net saved} {
-    foreach guide $saved {
-        lassign $guide layer via_layer x_min y_min x_max y_max congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
-    }
-}
-
 # Read the nets that the router's violations name
+# The report escapes brackets in names as the database does, so the line is split on spaces and never read as a
+# Tcl list, which would drop the backslashes.
 proc violation_nets {report} {
     set nets [dict create]
     set count 0
@@ -248,7 +243,7 @@ proc violation_nets {report} {
         if {[string match "violation type:*" $line]} {
             incr count
         } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-            foreach source $sources {
+            foreach source [split [string trim $sources] " "] {
                 if {[string match net:* $source]} {
                     dict set nets [string range $source 4 end] 1
                 }
@@ -281,14 +276,15 @@ proc add_to_net_list {file names} {
 # Route only the changed nets
 # Call this after global_route -start_incremental and the netlist edits. Every held net lies without its guides
 # through the detailed route, because the router never rips up a net without guides, and gets them back
-# afterwards. Held nets with M1 or M2 wires over the given cells (the new or newly used ones) are freed as well,
-# and so are the nets in free_file, which earlier attempts wrote.
-# The session runs one detailed route. After DRT-1231 had stopped the router, a second route in the same session
-# kept 1,848 violations through all 64 iterations, and a fresh session with that pin's net freed routed clean. So
-# the net named by DRT-1231, or the held nets named by the violations that remain, go into free_file, and the
-# procedure stops with an error for the flow to run the session again.
-# Returns the held nets whose wires changed.
-proc route_changed_nets {changed_nets cells free_file drc_report {route_args {}}} {
+# afterwards. The nets in free_file, which earlier attempts wrote, lose their wires too, and so do held nets with
+# M1 or M2 wires over the given cells, if any are given.
+# Each session runs one detailed route. After DRT-1231 had stopped the router, a second route in the same session
+# kept its violations through all 64 iterations, while a new session with that pin's net freed routed clean. So
+# the net that DRT-1231 names, or the held nets that the remaining violations name, go into free_file, and the
+# procedure stops with an error for the flow to run the session again. The route stops after the given number of
+# iterations, because one that cannot clear a violation between held and changed nets otherwise runs all 64.
+# Returns the violation count and the held nets whose wires changed.
+proc route_changed_nets {changed_nets free_file drc_report {cells {}} {iterations 10}} {
     set block [ord::get_db_block]
     set changed [dict create]
     foreach name $changed_nets {
@@ -313,7 +309,10 @@ proc route_changed_nets {changed_nets cells free_file drc_report {route_args {}}
         }
     }
     set free $changed
-    set over [nets_over_cells $cells $held {M1 M2}]
+    set over {}
+    if {[llength $cells]} {
+        set over [nets_over_cells $cells $held {M1 M2}]
+    }
     set earlier [read_net_list $free_file]
     foreach name [concat $over $earlier] {
         free_net $name
@@ -342,13 +341,17 @@ proc route_changed_nets {changed_nets cells free_file drc_report {route_args {}}
     # Route detailed
     set start [clock seconds]
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report {*}$route_args} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]
     set log [utl::teeStringEnd]
     puts "eco_change: detailed route took [expr {[clock seconds] - $start}] s"
 
     # Give the held nets their guides back
     dict for {name saved} $guides {
-        restore_guides [$block findNet $name] $saved
+        set net [$block findNet $name]
+        foreach guide $saved {
+            lassign $guide layer via_layer x_min y_min x_max y_max congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+        }
     }
 
     # Stop on a pin that the router cannot reach through the held wires
@@ -384,5 +387,5 @@ proc route_changed_nets {changed_nets cells free_file drc_report {route_args {}}
     set rewired [rewired_nets $before [wire_shapes] $changed]
     puts "eco_change: [dict size $changed] changed nets routed, [llength $rewired] held nets rewired,\
         $violations violations"
-    return $rewired
+    return [list $violations $rewired]
 }

@@ -12,81 +12,98 @@ blocks with fresh BIP8, REI and RDI at one 528-bit word per cycle and a fixed
 latency of 8 cycles. The target is ASAP7 at 1.0 GHz with the long-life grade
 (aging derate, tighter slews, clock trunks on upper layers).
 
-![oam_egress after routing, run 033 (supplies hidden; the partitions are abstracts)](runs/oam_egress_layout.png)
+![oam_group of release 2.0 after routing, run 038, with its 64 spare cell groups highlighted](runs/oam_group_spares.png)
 
-**Release 1.2 adds the APS alarm enable as a scripted ECO on release 1.1's
-routed partition.** An APS change now raises a partition's alarm only while
-bit 8 of its `ALARM_STATUS` is 1 (the interface specification, *Alarm*). The
-RTL and test change is a patch in `eco/` that make applies to a copy of the
-sources; the layout change adds 101 cells to release 1.1's final partition
-database and moves none, and the top keeps release 1.1's database.
-Both ECO configurations say SIGNOFF PASS with every goal met, and
-`signoff --release` passes at both levels (partition 30 checks, top 31), and
-every project check passes on the changed design but one, the block's
-insertion margin, which the frozen top keeps from release 1.1 (27.8 ps
-against 30 ps). These figures come from run 037, one `make signoff` from a
-clean checkout of commit c5d7301, which rebuilt release 1.1's databases,
-applied the ECO and signed off both levels in one run; its databases are byte
-for byte those of run 035, the stage-by-stage build of the same ECO.
+**Release 2.0 (in progress) is a new layout of both levels with spare cells
+in the base layers.** It takes release 1.2's APS alarm enable into the RTL
+and benches, puts 64 spare cell groups into the partition and 12 into the
+top, so that the next logic change can be a metal-only ECO, and changes both
+clock trees to close the block's insertion margin. Its first build (run 038,
+stage by stage from commit bb6b860) signs off the partition, SIGNOFF PASS,
+but misses two of the partition's own clock checks; the flow's fix (commit
+aeff6c4) is being rebuilt. On the top, the same build closes the block's insertion margin (every core
+register by 563.5 ps against 570 ps) and every check but two of `signoff`:
+equiv leaves the AXI slave's spare flop undecided, a fault of the tool that
+`signoff/pending` lists, and the record still holds release 1.1's figures.
+
+## Releases
+
+| release | commit | what it is | rebuild |
+|---|---|---|---|
+| 1.0 | c05895b | first sign-off of both levels (run 031) | `make signoff` at that commit |
+| 1.1 | 941c416 | the partition tree's budget counted from its pin; signed off at both levels (run 033) | `make signoff` at that commit (`make signoff-base` at later 1.x commits) |
+| 1.2 | c5d7301 | the APS alarm enable as a scripted ECO on release 1.1's partition; signed off at both levels (run 037) | `make signoff` at that commit |
+| 2.0 | main (not yet released) | release 1.2's function in the RTL, spare cells at both levels, the tap balancer's trade and the split of wide tap nets, the partition roots placed by the timer | `make signoff` on main |
 
 ## Targets and results
 
-Figures are release 1.2's, from run 037 (`make signoff` from a clean
-checkout of commit c5d7301), unless a row names another run. Insertion and skew are late
-arrivals at the slow corner with the grade.
+Figures are release 2.0's from run 038 (the first build, commit bb6b860, stage
+by stage), with release 1.2's from run 037 beside them. Insertion and skew are
+late arrivals at the slow corner with the grade.
 
-| target | limit | measured | run |
+| target | limit | release 2.0 (run 038) | release 1.2 (run 037) |
 |---|---|---|---|
-| partition `signoff` on `signoff/oam_group_eco.toml` (setup, hold, routing, DRC, LVS, equiv, rtl, gate simulation, frozen, goals, power, IR, clocks, slew, bench, coverage, mutants) | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS, 30 checks | run 037 |
-| partition setup / hold | 0 or better | +6.1 / +8.4 ps (release 1.1: +7.7 / +8.0 ps) | run 037 |
-| ECO against release 1.1's partition (frozen: ports, pins, pin order, outline) | 0 cells moved; at most 1,919 added, 747 removed, 51,237 nets rerouted | 0 moved, 101 added, 0 removed, 120 resized, 31,968 nets rerouted | run 037 |
-| partition power, typical corner, bench workload | about 25 mW planned | 57.06 mW: SRAMs 34.06 (estimate: 5.5 mW each from a placeholder Liberty, plus the specification's 3 mW each), clock 5.07, registers 10.58, logic 7.36 | run 037 |
-| partition IR drop | 0.4% | 0.272% | run 037 |
-| partition clock insertion from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 151.3 to 187.6 ps, 36.3 ps, 56.1 ps | run 037 |
-| partition trunk on M5 and M6, SLVT share | 90%, at most 32% | 91.7%, 6.4% | run 037 |
-| top `signoff` on `signoff/oam_egress_eco.toml`, on the changed partition's views, GDS and run (frozen: every kind and layer against release 1.1) | SIGNOFF PASS | PASS, 31 checks, and `--release` PASS, 31 checks; frozen: 0 cells added, removed, moved or resized, 0 nets rerouted | run 037 |
-| top setup / hold | 0 or better | +15.3 / +7.6 ps, release 1.1's layout | run 037 |
-| top IR drop | 1.6% | 1.116% | run 037 |
-| flat timing across the hierarchy | 0 or better | setup +6.1 ps (the partition's alarm path), hold +7.6 ps | run 037 |
-| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps margin | core registers 519.1 to 572.2 ps, so the margin check fails by 2.2 ps on the top's own registers (every partition flop by 565.5 ps); AXI registers up to 597.1 ps | run 037 |
-| block-wide skew, flat | 100 ps | 77.9 ps with the AXI registers | run 037 |
-| clock slew, flat, both levels | 60 ps | met, 57.8 ps worst | run 037 |
-| top trunk on M6 and M7, SLVT share | 90%, 32% | 93.6%, 6.5% with every partition copy | run 037 |
-| scan shift through every chain | every chain flushes | both levels pass; chain 0 is one flop longer in each partition | run 037 |
-| port-to-port latency | 8 cycles | exactly 8 at both levels | run 037 |
-| throughput (`bench_words_per_cycle`) | at least 1.0 | 1.000 at both levels | run 037 |
-| coverage, lines and branches, patched RTL | 90% | partition 100% and 100%, top 99.35% and 97.27% | run 037 |
-| mutants, patched RTL (30 and 20 drawn) | 26 of 30, 14 of 20 | partition 100% and 95% (control), top 93.3% and 100% (control) | run 037 |
-| partition size | `PATHS` nearest 25,000 cells, 64 to 128 | 35,907 cells synthesized at `PATHS` = 64 (no value reaches 25,000) | run 037 |
-| outlines | 114.37 by 114.21 um partition, 1,016.8 by 135.8 um top | 13,062 um2 and 138,087 um2 | run 037 |
+| partition `signoff` on `signoff/oam_group.toml` | SIGNOFF PASS | PASS, 28 checks (the clone's folder had no locked limits, so lock was not compared) | PASS, 30 checks, and `--release` |
+| partition setup / hold | 0 or better | +7.4 / +4.9 ps | +6.1 / +8.4 ps |
+| partition power, typical corner, bench workload | about 25 mW planned | 57.34 mW: SRAMs 34.06 (estimate), clock 5.17, registers 10.64, logic 7.47 | 57.06 mW |
+| partition IR drop | 0.4% | 0.252% | 0.272% |
+| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 153.3 to 190.7 ps (FAIL by 0.7 ps), 37.4 ps, 61.7 ps (FAIL at 3 pins) | 151.3 to 187.6 ps, 36.3 ps, 56.1 ps |
+| partition trunk on M5 and M6, SLVT share | 90%, at most 32% | 92.9%, 6.4% | 91.7%, 6.4% |
+| partition spare cells | plan's mix, 64 groups, every site within 15 um | 896 cells (1.8% of 50,785), 101.7 um2, every site within 14.26 um, all free | none |
+| partition start utilization | 50% to 54% | 52.9% with the spares, 52.1% without | 52.3% |
+| top `signoff` on `signoff/oam_egress.toml` | SIGNOFF PASS | FAIL: 28 passed; equiv (one spare flop undecided, listed as a tool fault) and record (release 1.1's figures) | PASS (`oam_egress_eco`), 31 checks, and `--release` |
+| top setup / hold | 0 or better | +4.7 / +8.1 ps | +15.3 / +7.6 ps |
+| top IR drop | 1.6% | 1.121% | 1.116% |
+| top spare cells | 12 groups beside their units | 168 cells (0.8% of 21,746), each group within 0.72 um of its unit's centre | none |
+| flat timing across the hierarchy | 0 or better | setup +4.7 ps, hold +4.9 ps | setup +6.1 ps, hold +7.6 ps |
+| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps margin | core registers 513.6 to 563.5 ps, PASS; AXI registers up to 596.4 ps | 519.1 to 572.2 ps, FAIL by 2.2 ps |
+| block-wide skew, flat | 100 ps | 82.8 ps | 77.9 ps |
+| clock slew, flat, both levels | 60 ps | 61.7 ps at the partition's three leaves in every copy (FAIL); every top pin within 60 ps | 57.8 ps |
+| top trunk on M6 and M7, SLVT share | 90%, 32% | 94.8%, 6.5% with every partition copy | 93.6%, 6.5% |
+| scan shift through every chain, four-state reset | every chain flushes, no unknown control output | both pass at both levels | both pass |
+| port-to-port latency, throughput | 8 cycles, at least 1.0 word a cycle | exactly 8 at both levels, 1.000 | the same |
+| coverage, mutants (partition) | 90%, 26 of 30 | 100% lines and branches, 100% and 95% (control) | the same |
+| outlines | 114.37 by 114.21 um partition, 1,016.8 by 135.8 um top | 13,062 um2 and 138,087 um2 | the same |
 
 ## Status
 
 Closed:
-- Specification, interface, design review (with the review of the ECO),
-  integration guide and Python reference model; RTL of both levels at full
-  size (eight partitions of 64 paths, 32 SRAMs) with self-checking benches,
-  mutants and coverage in CI. `make ci` (through `.ci/run`, with an empty
-  home) passed on a clean clone at commit c5d7301, in 21 minutes at 6
-  threads beside a sign-off run.
-- Release 1.1 (commit 941c416, run 033): one clean `make signoff` signed off
-  both levels, and `signoff --release` passed at both.
-- Release 1.2 (commit c5d7301, run 037): the APS alarm enable, specified in
-  the interface and the plan, reviewed (A-1 to A-11 in the design review),
-  tested at both levels in the patched benches, and applied as a scripted ECO
-  that adds 101 cells and moves none. One clean `make signoff` gave SIGNOFF
-  PASS on both ECO configurations, with release 1.1's top kept whole by the
-  frozen check, and `signoff --release` passed at both levels on that build.
-  The runner's closing line is `signoff: 6 passed, 1 failed`: the failed
-  step is the top's project checks, whose one failed check is the insertion
-  margin below.
+- Specification, interface, design review (with the reviews of the ECO and
+  of the spare cells and clock changes, S-1 to S-21), integration guide and
+  Python reference model; RTL of both levels at full size (eight partitions
+  of 64 paths, 32 SRAMs) with self-checking benches, mutants and coverage in
+  CI. `make ci` (through `.ci/run`, with an empty home) passed on a clean
+  clone at commit 1893791, in 33 minutes at 6 threads beside two builds.
+- Releases 1.0, 1.1 and 1.2, each signed off by one clean `make signoff` at
+  its commit (runs 031, 033 and 037).
+- Release 2.0's sources: the locked RTL and benches of release 1.2's function,
+  with its models, vectors and design files; release 1.2's ECO build stays at
+  its commit.
+- Spare cells at both levels, built, kept through the flow and checked on the
+  placed and final databases by `make check-spares-oam_group` (in CI) and
+  the final checks of `make signoff`.
+- The views stages hash their scripts' contents, and flat timing takes its
+  port reference from the top's own registers, as sign-off does.
 
 Open:
-- Insertion margin (`signoff/pending`): the latest core register lands at
-  572.2 ps in flat timing, 27.8 ps inside 600 ps against the plan's 30 ps
-  margin, on the tap beside partition 1, where the tap balancer left three
-  taps late (runs 033 to 037). Release 1.2 keeps release 1.1's top database
-  and clock tree, so the row stays open.
+- The top's `signoff` fails on equiv, where one added register, the AXI
+  slave's spare flop, is undecided (`oam_egress:equiv:registers`, a 'tool:'
+  row; the spare check stands in for it), and on the record, which still
+  holds release 1.1's figures (`oam_egress:record`).
+- The partition's clock slew (61.7 ps at three leaf buffers of
+  `g_stage7_gate[0]`, against 60 ps) and tree (190.7 ps against 190 ps) in
+  run 038, both in `signoff/pending`. Commit aeff6c4 copies a clock gate with
+  more than 12 leaves and places the roots for the earliest taps; it is built
+  in run 039.
+- Release 2.0 has no clean `make signoff` yet, and neither `signoff --record`
+  nor `--release` has run on it.
+- The metal-only ECO's trial on release 2.0's routed partition with its own
+  spare cells has not run. The cause of release 1.2's 810 violations is found
+  (run 040): a second detailed route in the session after a DRT-1231 stop
+  stalls, where a fresh session routes clean. `flow/lib/eco_change.tcl`
+  routes once a session with every other net's guides off, and on release
+  1.2's change it changed 83 nets besides the 378 changed ones (31,968 as
+  shipped); `signoff` has not run on that result.
 - The one-cycle `IRQ_STATUS` value of the interface's *Alarm* section has no
   committed test (run 035).
 - Known weaknesses, each with its effect and what would close it, are in the
@@ -100,39 +117,34 @@ run ends SIGNOFF PASS), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
     make ci                 # the landing checks: the test command that CI runs
-    make signoff            # release 1.1's databases, the ECO, signoff of the ECO configurations, the project's checks
-    make signoff-base       # release 1.1 alone: both levels to GDS, signoff and the project's checks
-    make views              # hand-off views of the changed design (views-base: release 1.1's)
-    make eco-oam_group      # the partition's ECO stage alone (eco-source, eco-synth-oam_group too)
-    make checks-eco-oam_egress  # flat timing, clock slew, insertion and skew, layout, view and abstract checks
-    make vectors            # regenerate release 1.1's test vectors in tests/cases/
+    make signoff            # both levels to GDS, signoff, the project's checks and the spare checks
+    make views              # hand-off views of both levels, with the spare cell lists
+    make place-oam_group    # one stage of one level (synth, floorplan, place, cts, route, eco, final)
+    make checks-oam_egress  # flat timing, clock slew, insertion and skew, layout, view and abstract checks
+    make check-spares-oam_group  # the spare cell check on the placed partition
+    make vectors            # regenerate the test vectors in tests/cases/
 
-Each level runs synthesis, floorplan, placement, clock tree, routing, an ECO
-stage of flavour swaps and the final stage. Release 1.2 then applies
-`eco/aps_alarm_enable.patch` to a copy in `build/eco/src`, synthesizes the
-patched partition for equivalence, and runs `flow/oam_group/aps_eco.tcl` on
-the partition's final database. Stages are stamped by the content of their
+Each level runs synthesis, floorplan (with the partition's spare cells),
+placement (with the top's spare cells), clock tree, routing, an ECO stage of
+flavour swaps and the final stage. Stages are stamped by the content of their
 inputs, so make restarts from the first stage whose inputs changed.
 
-Hand-off views of the changed design land in `build/oam_group/eco_views/` and
-`build/oam_egress/eco_views/` (GDS, LEF, Liberty for each corner, netlists,
-SPEF for each corner, SDC for each mode, the grade script, the trunk layer
-report), and release 1.1's in `build/*/views/`.
+Hand-off views land in `build/oam_group/views/` and `build/oam_egress/views/`
+(GDS, LEF, Liberty for each corner, netlists, SPEF for each corner, SDC for
+each mode, the grade script, the trunk layer report, the spare cell list).
 
 `make ci` runs `signoff` with lock, design, bench, coverage and mutants at
-both levels on release 1.1's sources and on the patched copy (the top's
-mutants on the patched copy do not fit the time and run only in
-`make signoff`), the partition flow through placement with its floorplan,
-scan and supply checks, and `signoff --early` on the placed partition and the
-synthesized top. It prints one closing line, `ci: N passed, N failed`.
+both levels, the four-state reset check, the partition flow through placement
+with its floorplan, scan, supply and spare cell checks, and `signoff --early`
+on the placed partition and the synthesized top. It prints one closing line,
+`ci: N passed, N failed`.
 
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
-| `rtl/`, `tb/`, `tests/`, `model/` | release 1.1's RTL, testbenches, vectors and Python reference model |
-| `eco/` | release 1.2's RTL and test patch, and the script that points the patched copy's design files at it |
+| `rtl/`, `tb/`, `tests/`, `model/` | RTL, testbenches, vectors and Python reference model |
 | `constraints/` | SDC by level, both modes |
-| `flow/` | flow scripts by block, shared procs, the grade script, the ECO stages |
+| `flow/` | flow scripts by block, shared procs (spare cells, flavour swaps, ECO changes), the grade script |
 | `scripts/` | scan stitching and tracing, floorplan and supply checks, layout pictures, the project's sign-off scripts (`scripts/signoff/`) |
-| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records, report excerpts, layout pictures |
