@@ -15,8 +15,9 @@ cells in the base layers (see *Spare cells* below), so that a later change
 can be a metal-only ECO. Its outline, pins and pin order are release 1.2's.
 Run 038, the first build of release 2.0, signs off the partition (SIGNOFF
 PASS) but misses two of its own clock checks (61.7 ps of clock slew at three
-leaf buffers against 60 ps, and 190.7 ps of tree against 190 ps); the fix is
-in the flow and is being built (see the README's open items). The figures
+leaf buffers against 60 ps, and 190.7 ps of tree against 190 ps). The flow's
+fix closes both on the partition (run 039, 51.7 ps and 188.3 ps), and the top
+is still to be built on it (see the README's open items). The figures
 below come from runs 017 to 038, and each one names its run. A figure marked
 *estimate* rests on the SRAM's typical-only timing model or on a partition
 abstract. The open misses that matter to you are given where they apply.

@@ -840,14 +840,16 @@ five cells below the pin, and every clock cell is SLVT while flops stay LVT.
    * - roots
      - two BUFx24
      - on the line from the centre of each half's taps towards the pin,
-       where the worse of the two nets' load slews is lowest (see below)
+       where the latest clock at its taps is earliest with both nets' load
+       slews within 55 ps (see below)
    * - taps
      - eight BUFx16f under each root
      - the centre of each tap's branch sinks
    * - branch
-     - each clock gate of more than 16 flops (ICGx8DC), or a BUFx12f over up
-       to eight small gates, eight ungated leaf buffers or one side's two SRAM
-       buffers
+     - each clock gate of more than 16 flops (ICGx8DC, with a copy on the
+       same nets for each half of its leaves where it would drive more than
+       12), or a BUFx12f over up to eight small gates, eight ungated leaf
+       buffers or one side's two SRAM buffers
      - the centre of its sinks
    * - leaf
      - a BUFx6f over up to 16 flops, each gate of up to 16 flops (ICGx4, or
@@ -856,7 +858,11 @@ five cells below the pin, and every clock cell is SLVT while flops stay LVT.
      - the centre of its flops
 
 A large gate's flops and the ungated flops are grouped by count and within
-20 um. A group more than 30 um from its gate is driven by a BUFx12f half way to
+20 um. A large gate whose flops make more than 12 leaves is copied, and each
+copy drives half of them: with the spare cells near the south edge, the 139
+flops of ``g_stage7_gate[0]`` spread over 39.3 by 29.4 um and made 17 leaves on
+one gate, which read up to 61.7 ps (run 038), and the copies bring the tree's
+worst pin to 49.8 ps (run 039). A group more than 30 um from its gate is driven by a BUFx12f half way to
 the gate, so that neither net breaks the clock slew. A small gate and a leaf
 buffer have about the same delay, and so do a large gate and a branch buffer,
 so gated, ungated and SRAM branches land together without delay cells. The
@@ -864,25 +870,25 @@ SRAMs hang at the depth of the flops, because their read paths and the flops'
 hold both need the SRAM clock near the flops' mean. The levels and drives are
 set by the 60 ps clock slew at the slow corner. A single root over eight taps,
 or the pin buffer over four quadrant buffers, broke it on the trunk, and a
-third trunk level cost about 35 ps. Each root stands where the worse of its two nets'
-slews is lowest: the pin buffer's net, which reaches both roots, and the
-root's own net to its eight taps. On the line from the centre of its taps
-towards the pin, the first falls and the second rises. The clock script
-tries each root at twenty steps along that line, on placement parasitics at
-the slow corner, and keeps the step with the lowest worse slew. A long wire
-broke the clock slew on either net in earlier trees: the route read 13 ps
-more slew than the estimate at the end of an 86 um wire from the pin (run
-019), and a root moved nearer than about 70 um broke the slew at its own far
-taps instead (run 024). Up to release 1.2 the rule was a fixed reach of 74 um
-from the pin, tuned to release 1.1's placement; the spare cells move the
-placement, so release 2.0 derives the point from each placement. On release
-1.1's placed partition the search keeps the southern root at its taps' centre
-(32.7 um from the pin, 54.3 and 52.9 ps) and puts the northern root 84.2 um
-from the pin (50.8 and 51.4 ps), where 75.3 um read 44.4 and 52.6 ps. With the
-triple-spacing rule the estimate now lies above the route: release 1.2's
-routed tree, with the root at 74 um, read 37.5 ps at the far root and at most
-49.1 ps at its taps. The clock script prints each root's place and slews,
-and the routed clock slew check judges them. The clock nets above the leaves are routed
+third trunk level cost about 35 ps. Each root stands where the latest clock at its
+taps is earliest, as long as the load slews of both its nets stay within
+55 ps: the pin buffer's net, which reaches both roots, and the root's own net
+to its eight taps. On the line from the centre of its taps towards the pin,
+the first slew falls and the second rises. The clock script tries each root
+at twenty steps along that line, on placement parasitics at the slow corner,
+and where no step keeps both within 55 ps it takes the step with the lowest
+worse slew. A long wire broke the clock slew on either net in earlier trees:
+the route read 13 ps more slew than the estimate at the end of an 86 um wire
+from the pin (run 019), and a root moved nearer than about 70 um broke the
+slew at its own far taps instead (run 024). With the triple-spacing rule the
+estimate now lies above the route (44.4 ps estimated at 75.3 um where release
+1.2's routed tree read 37.5 ps at the far root), which leaves the 5 ps under
+the limit. Up to release 1.2 the rule was a fixed reach of 74 um from the
+pin, tuned to release 1.1's placement. Release 2.0's first build placed the
+roots for the lowest slews alone, which put the northern root 79.6 um from
+the pin and the latest register at 190.7 ps (run 038); with the earliest taps
+as the aim, the roots stand 36.3 and 69.7 um from the pin, both taps at
+96.8 ps, and the latest register at 188.3 ps (run 039). The clock nets above the leaves are routed
 on M5 and M6 apart from their pin access, and the leaf nets take the signal
 layers. The nets above the leaves carry a triple-spacing rule on M5 and M6,
 as the top's trunk does (run 032). Without it, the global router left 89 um

@@ -355,6 +355,14 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 6,819.2 um2 of partition cells (101.7 of them spare), 2,549.4 um2 at the top
+   * - 039 the partition tree with copied clock gates and roots for the earliest taps (run 038's placement)
+     - partition routed, ECO, final and views; SIGNOFF PASS; every project check of the partition PASS (188.3 ps, 51.7 ps)
+     - +11.3 (partition)
+     - 0
+     - +8.1 (partition)
+     - 0
+     - 0
+     - 50,813 partition cells
    * - 040 why release 1.2's ECO route stalled (scratch, release 1.2's change)
      - detailed route of the 378 changed nets alone, in fresh sessions: 0 violations, 83 other nets changed
      -

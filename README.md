@@ -21,7 +21,8 @@ top, so that the next logic change can be a metal-only ECO, and changes both
 clock trees to close the block's insertion margin. Its first build (run 038,
 stage by stage from commit bb6b860) signs off the partition, SIGNOFF PASS,
 but misses two of the partition's own clock checks; the flow's fix (commit
-aeff6c4) is being rebuilt. On the top, the same build closes the block's insertion margin (every core
+aeff6c4) closes both on the partition (run 039), and the top is still to be
+built on it. On the top, the same build closes the block's insertion margin (every core
 register by 563.5 ps against 570 ps) and every check but two of `signoff`:
 equiv leaves the AXI slave's spare flop undecided, a fault of the tool that
 `signoff/pending` lists, and the record still holds release 1.1's figures.
@@ -93,8 +94,11 @@ Open:
 - The partition's clock slew (61.7 ps at three leaf buffers of
   `g_stage7_gate[0]`, against 60 ps) and tree (190.7 ps against 190 ps) in
   run 038, both in `signoff/pending`. Commit aeff6c4 copies a clock gate with
-  more than 12 leaves and places the roots for the earliest taps; it is built
-  in run 039.
+  more than 12 leaves and places the roots for the earliest taps. Run 039
+  built the partition with it on run 038's placement: 51.7 ps and 154.4 to
+  188.3 ps, every project check of the partition passing, and SIGNOFF PASS
+  (29 checks, setup +11.3 ps, hold +8.1 ps). The
+  top has not been built on that partition.
 - Release 2.0 has no clean `make signoff` yet, and neither `signoff --record`
   nor `--release` has run on it.
 - The metal-only ECO's trial on release 2.0's routed partition with its own
