@@ -74,7 +74,9 @@ Closed:
   Python reference model; RTL of both levels at full size (eight partitions
   of 64 paths, 32 SRAMs) with self-checking benches, mutants and coverage in
   CI. `make ci` (through `.ci/run`, with an empty home) passed on a clean
-  clone at commit 1893791, in 33 minutes at 6 threads beside two builds.
+  clone at commit da0973d (`ci: 6 passed, 0 failed`), in 26 minutes at 6
+  threads beside other runs; the commits after it change only documents and
+  run records.
 - Releases 1.0, 1.1 and 1.2, each signed off by one clean `make signoff` at
   its commit (runs 031, 033 and 037).
 - Release 2.0's sources: the locked RTL and benches of release 1.2's function,
