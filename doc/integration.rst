@@ -763,15 +763,16 @@ items.
        phases as the interface gives them.
      - Fix the request latency in the interface, or give the top bench a
        mode that pins it.
-   * - The metal-only ECO procedure (``flow/lib/eco_change.tcl``) was run
-       on release 1.2's change alone, not on release 2.0 with its spare
-       cells (run 040).
-     - Routing only the changed nets, it changed 83 other nets of release
-       1.2's change, with no violation in the router's own check, but
-       OpenROAD's ``check_drc`` shows 8 markers there that the start lacks,
-       and neither ``signoff`` nor timing has judged the result.
-     - A trial change on release 2.0's routed partition with spare cells,
-       signed off with a ``[frozen]`` table.
+   * - The metal-only ECO procedure (``flow/lib/eco_change.tcl``) has not
+       been signed off (runs 040 and 041).
+     - On release 1.2's change it changed 83 other nets, and OpenROAD's
+       ``check_drc`` shows 8 markers there that the start lacks. A trial of
+       three spare cells on release 2.0 routed its 5 changed nets clean and
+       changed no other net or cell. Neither ``signoff`` nor timing has
+       judged either result, and each route session takes about 22 minutes
+       however small the change.
+     - A change signed off with a ``[frozen]`` table that keeps every base
+       layer.
    * - The spare flops are FIRM but not ``dont_touch``, because the resizer
        cannot put a hold buffer on a ``dont_touch`` flop's scan input (run
        038).

@@ -371,3 +371,11 @@ Area is standard cells and SRAMs.
      -
      - 0 (router), 8 markers of check_drc
      -
+   * - 041 a metal-only ECO trial on three spare cells (run 039's partition, scratch)
+     - 5 changed nets routed in one session: 0 violations, 0 other nets and 0 cells changed; no signoff
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -

@@ -97,14 +97,29 @@ proc find_net {net_name} {
     return $net
 }
 
+# Lift dont_touch from a cell and nets for an edit, and return a script that puts it back
+# The spare gates, tie cells and tie nets are dont_touch, and odb refuses to move their pins (ODB-0370).
+proc lift_dont_touch {inst nets} {
+    set restore {}
+    foreach object [concat [list $inst] $nets] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend restore [list $object setDoNotTouch 1]
+        }
+    }
+    return [join $restore \n]
+}
+
 # Move a pin to another net
 # Both nets change, so both names are returned for the route.
 proc reconnect_pin {inst_name pin_name net_name} {
     set iterm [find_pin $inst_name $pin_name]
     set net [find_net $net_name]
     set old [$iterm getNet]
+    set restore [lift_dont_touch [$iterm getInst] [list $old $net]]
     $iterm disconnect
     $iterm connect $net
+    eval $restore
     if {$old eq "NULL"} {
         return [list $net_name]
     }
@@ -145,7 +160,9 @@ proc connect_spare_output {inst_name pin_name net_name} {
     } elseif {[$net getFirstOutput] ne "NULL"} {
         error "eco_change: $net_name is already driven by [[[$net getFirstOutput] getInst] getName]"
     }
+    set restore [lift_dont_touch [$iterm getInst] [list $net]]
     $iterm connect $net
+    eval $restore
     return [list $net_name]
 }
 

@@ -103,13 +103,14 @@ Open:
   top has not been built on that partition.
 - Release 2.0 has no clean `make signoff` yet, and neither `signoff --record`
   nor `--release` has run on it.
-- The metal-only ECO's trial on release 2.0's routed partition with its own
-  spare cells has not run. The cause of release 1.2's 810 violations is found
-  (run 040): a second detailed route in the session after a DRT-1231 stop
-  stalls, where a fresh session routes clean. `flow/lib/eco_change.tcl`
-  routes once a session with every other net's guides off, and on release
-  1.2's change it changed 83 nets besides the 378 changed ones (31,968 as
-  shipped); `signoff` has not run on that result.
+- The metal-only ECO is not signed off. The cause of release 1.2's 810
+  violations is found (run 040): a second detailed route in the session after
+  a DRT-1231 stop stalls, where a fresh session routes clean.
+  `flow/lib/eco_change.tcl` routes once a session with every other net's
+  guides off; on release 1.2's change it changed 83 nets besides the 378
+  changed ones (31,968 as shipped), and a trial of three spare cells on run
+  039's partition routed its 5 changed nets clean with no other net or cell
+  changed (run 041). `signoff` with a `[frozen]` table has run on neither.
 - The one-cycle `IRQ_STATUS` value of the interface's *Alarm* section has no
   committed test (run 035).
 - Known weaknesses, each with its effect and what would close it, are in the
