@@ -206,3 +206,28 @@ check-spares-oam_egress: place-oam_egress
 check-spares-final-oam_egress: final-oam_egress
 	$(call spares_check,top,$(CHECK_TOP_ODB),$(FLOW_BUILD)/oam_egress/views/oam_egress_spares.csv,\
 		$(CHECK_TOP_OUT)/spares_final.log)
+
+# Metal-only ECO trial on the final partition
+# It runs in a folder of its own, from a copy of the final database, with the procedures of flow/lib/eco_change.tcl
+# at four threads. Each attempt is a session of its own: a session that the procedures stop names the nets to
+# free in the next one. signoff's frozen check then compares the routed trial with the final partition.
+ECO_TRIAL_WORK := $(FLOW_BUILD)/eco_trial
+ECO_TRIAL_RESULTS := $(ECO_TRIAL_WORK)/results/asap7/oam_group/trial
+ECO_TRIAL_LOGS := $(ECO_TRIAL_WORK)/logs/asap7/oam_group/trial
+eco_trial_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/oam_group/config.mk WORK_HOME=$(ECO_TRIAL_WORK) PROJECT_DIR=$(CURDIR) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 FLOW_VARIANT=trial
+
+.PHONY: eco-trial-oam_group
+eco-trial-oam_group: final-oam_group
+	rm -rf $(ECO_TRIAL_WORK)
+	mkdir -p $(ECO_TRIAL_RESULTS)
+	cp $(oam_group_results)/6_final.odb $(oam_group_results)/6_final.sdc $(ECO_TRIAL_RESULTS)/
+	for attempt in 1 2 3 4; do \
+		if $(eco_trial_orfs) RUN_LOG_NAME_STEM=trial_$$attempt run RUN_SCRIPT=$(CURDIR)/flow/oam_group/eco_trial.tcl; then \
+			echo "eco-trial: routed in session $$attempt"; break; \
+		fi; \
+		grep -q "eco_change: DRT-1231\|eco_change: .* go into" $(ECO_TRIAL_LOGS)/trial_$$attempt.log || exit 1; \
+		[ $$attempt -lt 4 ] || exit 1; \
+	done
+	$(SIGNOFF) run signoff/oam_group_trial.toml --only frozen -j $(SIGNOFF_THREADS) --out build/signoff/oam_group_trial

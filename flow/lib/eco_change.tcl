@@ -2,49 +2,65 @@
 
 # Describe every signal net's wires
 # Each net becomes a sorted list of its segments, vias and patches. The router writes many held nets back in
-# another order, so their raw wire data differs although their shapes are the same.
-proc wire_shapes {} {
+# another order, so their raw wire data differs although their shapes are the same. With rules set, each segment,
+# via and patch also names its non-default rule, or none where the router tapered it to the default width at a
+# pin: a piece that loses its taper keeps its centre line but is drawn at the rule's width.
+proc wire_shapes {{rules 0} {block ""}} {
+    if {$block eq ""} {
+        set block [ord::get_db_block]
+    }
     set decoder [odb::dbWireDecoder]
     set shapes [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set shapes [$net getName] [net_shapes $decoder $net $rules]
         }
-        set items {}
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            $decoder begin $wire
-            set layer ""
-            set last ""
-            while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-                if {$opcode <= $::odb::dbWireDecoder_VWIRE} {
-                    set layer [[$decoder getLayer] getName]
-                    set last ""
-                } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
-                    set point [$decoder getPoint]
-                    if {$last ne ""} {
-                        lappend items [list $layer {*}[lsort [list $last $point]]]
-                    }
-                    set last $point
-                } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-                    set point [$decoder getPoint_ext]
-                    if {$last ne ""} {
-                        lappend items [list $layer {*}[lsort [list $last $point]]]
-                    }
-                    set last $point
-                } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
-                    set via [via_of $decoder $opcode]
-                    lappend items [list [$via getName] {*}[lrange $last 0 1]]
-                    set layer [via_exit $via $layer]
-                } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-                    lappend items [list patch $layer {*}[lrange $last 0 1]]
+    }
+    rename $decoder ""
+    return $shapes
+}
+
+# Decoders go by renaming their command to "": odb::delete_dbWireDecoder leaves the command, and Tcl frees the
+# decoder a second time when the session ends (a double free at exit).
+proc net_shapes {decoder net rules} {
+    set items {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $decoder begin $wire
+        set layer ""
+        set rule ""
+        set last ""
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode <= $::odb::dbWireDecoder_VWIRE} {
+                set layer [[$decoder getLayer] getName]
+                set rule ""
+                set last ""
+            } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+                if {$rules} {
+                    set rule [[[$decoder getRule] getNonDefaultRule] getName]
                 }
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+                if {$last ne ""} {
+                    lappend items [list $layer $rule {*}[lsort [list $last $point]]]
+                }
+                set last $point
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                set point [$decoder getPoint_ext]
+                if {$last ne ""} {
+                    lappend items [list $layer $rule {*}[lsort [list $last $point]]]
+                }
+                set last $point
+            } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                set via [via_of $decoder $opcode]
+                lappend items [list [$via getName] $rule {*}[lrange $last 0 1]]
+                set layer [via_exit $via $layer]
+            } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+                lappend items [list patch $layer $rule {*}[lrange $last 0 1]]
             }
         }
-        dict set shapes [$net getName] [lsort $items]
     }
-    odb::delete_dbWireDecoder $decoder
-    return $shapes
+    return [lsort $items]
 }
 
 proc via_of {decoder opcode} {
@@ -61,6 +77,48 @@ proc via_exit {via layer} {
         return [[$via getTopLayer] getName]
     }
     return $bottom
+}
+
+# Keep copies of the held nets' wires that carry a non-default rule
+# The detailed router writes every such net back with the rule on each segment, so the stubs that it had tapered
+# to the default width at the pins come back at the rule's width though the net was not routed again (run 041:
+# 97 clock nets). A copy is a wire of the block on no net, which the router does not see.
+proc keep_rule_wires {names} {
+    set block [ord::get_db_block]
+    set decoder [odb::dbWireDecoder]
+    set kept [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        dict set kept $name [list $copy [net_shapes $decoder $net 0]]
+    }
+    rename $decoder ""
+    return $kept
+}
+
+# Put back each kept wire whose net the router left in place, and drop the other copies
+# Returns the names of the nets put back.
+proc restore_rule_wires {kept} {
+    set block [ord::get_db_block]
+    set decoder [odb::dbWireDecoder]
+    set restored {}
+    dict for {name entry} $kept {
+        lassign $entry copy shapes
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL" && [net_shapes $decoder $net 0] eq $shapes} {
+            odb::dbWire_destroy [$net getWire]
+            $copy attach $net
+            lappend restored $name
+        } else {
+            odb::dbWire_destroy $copy
+        }
+    }
+    rename $decoder ""
+    return $restored
 }
 
 # List the nets outside the change whose wires differ
@@ -216,7 +274,7 @@ proc nets_over_cells {cells held layers} {
             lappend found $name
         }
     }
-    odb::delete_dbWireDecoder $decoder
+    rename $decoder ""
     return $found
 }
 
@@ -308,7 +366,7 @@ proc route_changed_nets {changed_nets free_file drc_report {cells {}} {iteration
         find_net $name
         dict set changed $name 1
     }
-    set before [wire_shapes]
+    set before [wire_shapes 1]
 
     # Route the changed nets globally
     foreach name [dict keys $changed] {
@@ -354,6 +412,7 @@ proc route_changed_nets {changed_nets free_file drc_report {cells {}} {iteration
         dict set guides $name $saved
         $net clearGuides
     }
+    set kept [keep_rule_wires [dict keys $guides]]
 
     # Route detailed
     set start [clock seconds]
@@ -400,9 +459,11 @@ proc route_changed_nets {changed_nets free_file drc_report {cells {}} {iteration
             the next attempt"
     }
 
-    # Report the held nets that were routed again
-    set rewired [rewired_nets $before [wire_shapes] $changed]
-    puts "eco_change: [dict size $changed] changed nets routed, [llength $rewired] held nets rewired,\
-        $violations violations"
+    # Put back the held nets' tapers, and report the held nets that were routed again
+    set restored [restore_rule_wires $kept]
+    set rewired [rewired_nets $before [wire_shapes 1] $changed]
+    puts "eco_change: [dict size $changed] changed nets routed, [llength $restored] held nets with a\
+        non-default rule written back by the router and put back as they were, [llength $rewired] held nets\
+        rewired, $violations violations"
     return [list $violations $rewired]
 }
