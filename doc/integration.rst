@@ -764,15 +764,17 @@ items.
      - Fix the request latency in the interface, or give the top bench a
        mode that pins it.
    * - The metal-only ECO procedure (``flow/lib/eco_change.tcl``) has not
-       been signed off (runs 040 and 041).
+       been signed off on a change with a function (runs 040, 041 and 043).
      - On release 1.2's change it changed 83 other nets, and OpenROAD's
-       ``check_drc`` shows 8 markers there that the start lacks. A trial of
-       three spare cells on release 2.0 routed its 5 changed nets clean and
-       changed no other net or cell. Neither ``signoff`` nor timing has
-       judged either result, and each route session takes about 22 minutes
-       however small the change.
-     - A change signed off with a ``[frozen]`` table that keeps every base
-       layer.
+       ``check_drc`` shows 8 markers there that the start lacks. The trial of
+       three spare cells on release 2.0 (``make eco-trial-oam_group``) routes
+       its 5 changed nets clean, and ``signoff``'s frozen check counts 5 nets
+       rerouted, 0 cells changed and every base layer kept (run 043). The
+       trial has no function, so only the frozen check judges it: no DRC,
+       antenna check, extraction or timing has run on it, and each route
+       session takes 20 to 30 minutes however small the change.
+     - The next change signed off in full with a ``[frozen]`` table that
+       keeps every base layer.
    * - The spare flops are FIRM but not ``dont_touch``, because the resizer
        cannot put a hold buffer on a ``dont_touch`` flop's scan input (run
        038).

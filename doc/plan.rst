@@ -1570,11 +1570,18 @@ with every other net's guides off and at most ten iterations. A net that
 stops the route (DRT-1231) or that the remaining violations name is added to
 a list of freed nets, and the session is run again. On release 1.2's change
 that took three sessions and changed 83 nets besides the 378 changed ones, no
-clock net among them, against 31,968 for the shipped stage. A trial of three
-spare cells on release 2.0's partition routed its 5 changed nets in one
-session and changed no other net (run 041). The spare gates, tie cells and tie
-nets are ``dont_touch``, so the procedures lift it around each edit and put it
-back. The stage runs none of the steps that change cells: no flavour swaps, no
+clock net among them, against 31,968 for the shipped stage. The router also
+writes every held net with a non-default rule (the 99 clock nets) back with
+the rule on the stubs and vias that it had tapered to the default width at
+the pins, so that they would be drawn wider although the net was not routed
+again; the procedures keep a copy of each such wire, put it back where the
+router left the net's shapes in place, and compare the held nets' wires with
+their rules. A trial of three spare cells on release 2.0's partition
+(``make eco-trial-oam_group``) routed its 5 changed nets in one session, and
+``signoff``'s frozen check counted 5 nets rerouted, 0 cells changed and every
+base layer kept (run 043; 88 nets before the tapers were kept, run 041). The
+spare gates, tie cells and tie nets are ``dont_touch``, so the procedures lift
+it around each edit and put it back. The stage runs none of the steps that change cells: no flavour swaps, no
 hold or setup repair by new buffers, no antenna diodes, no new fill. A
 timing miss that the change causes is mended with more spare buffers, and an
 antenna rule that a new wire breaks is mended by moving the wire up a layer.

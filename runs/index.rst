@@ -379,3 +379,11 @@ Area is standard cells and SRAMs.
      -
      - 0 (router)
      -
+   * - 043 the metal-only ECO trial with the held nets' tapers kept (run 039's partition, scratch)
+     - 5 changed nets routed in one session: signoff frozen PASS (7 items), 5 nets rerouted (88 in run 041), 0 cells changed
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -

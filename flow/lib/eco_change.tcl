@@ -81,8 +81,8 @@ proc via_exit {via layer} {
 
 # Keep copies of the held nets' wires that carry a non-default rule
 # The detailed router writes every such net back with the rule on each segment, so the stubs that it had tapered
-# to the default width at the pins come back at the rule's width though the net was not routed again (run 041:
-# 97 clock nets). A copy is a wire of the block on no net, which the router does not see.
+# to the default width at the pins come back at the rule's width though the net was not routed again (the 99 clock
+# nets of run 041's result, run 043). A copy is a wire of the block on no net, which the router does not see.
 proc keep_rule_wires {names} {
     set block [ord::get_db_block]
     set decoder [odb::dbWireDecoder]

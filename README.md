@@ -103,14 +103,17 @@ Open:
   top has not been built on that partition.
 - Release 2.0 has no clean `make signoff` yet, and neither `signoff --record`
   nor `--release` has run on it.
-- The metal-only ECO is not signed off. The cause of release 1.2's 810
-  violations is found (run 040): a second detailed route in the session after
-  a DRT-1231 stop stalls, where a fresh session routes clean.
-  `flow/lib/eco_change.tcl` routes once a session with every other net's
-  guides off; on release 1.2's change it changed 83 nets besides the 378
-  changed ones (31,968 as shipped), and a trial of three spare cells on run
-  039's partition routed its 5 changed nets clean with no other net or cell
-  changed (run 041). `signoff` with a `[frozen]` table has run on neither.
+- The metal-only ECO is not signed off on a change with a function. The
+  cause of release 1.2's 810 violations is found (run 040): a second detailed
+  route in the session after a DRT-1231 stop stalls, where a fresh session
+  routes clean. `flow/lib/eco_change.tcl` routes once a session with every
+  other net's guides off, and keeps the held clock nets' tapers, which the
+  router otherwise writes back at the rule's width (run 043). `make
+  eco-trial-oam_group` connects three spare cells to a change without
+  function and routes it: its 5 changed nets route clean, and `signoff`'s
+  frozen check passes with 5 nets rerouted and 0 cells changed (run 043; 88
+  nets before the tapers were kept, run 041). Only the frozen check has
+  judged the trial.
 - The one-cycle `IRQ_STATUS` value of the interface's *Alarm* section has no
   committed test (run 035).
 - Known weaknesses, each with its effect and what would close it, are in the
