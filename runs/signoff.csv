@@ -14,46 +14,17 @@ oam_egress,setup_slack_ns,0.015336
 oam_egress,synth_cells,6734
 oam_egress,timed_endpoints,26928
 oam_egress,wire_length_um,320939
-oam_egress_eco,bench_words_per_cycle,1
-oam_egress_eco,cell_area_um2,2494.99
-oam_egress_eco,core_area_um2,136843
-oam_egress_eco,die_area_um2,138087
-oam_egress_eco,excepted_endpoints,20
-oam_egress_eco,exceptions,9
-oam_egress_eco,hold_slack_ns,0.007588
-oam_egress_eco,max_delays_ns,0.5
-oam_egress_eco,multicycles,3
-oam_egress_eco,period_ns,1
-oam_egress_eco,power_mw,463.32
-oam_egress_eco,setup_slack_ns,0.015336
-oam_egress_eco,synth_cells,6734
-oam_egress_eco,timed_endpoints,26928
-oam_egress_eco,wire_length_um,320939
 oam_group,bench_cycles,1169
 oam_group,bench_words_per_cycle,1
-oam_group,cell_area_um2,6748.43
+oam_group,cell_area_um2,6825.36
 oam_group,core_area_um2,12573.4
 oam_group,die_area_um2,13062.4
 oam_group,excepted_endpoints,0
 oam_group,exceptions,4
-oam_group,hold_slack_ns,0.008049
+oam_group,hold_slack_ns,0.008072
 oam_group,period_ns,1
-oam_group,power_mw,57.0578
-oam_group,setup_slack_ns,0.007684
-oam_group,synth_cells,36217
-oam_group,timed_endpoints,32888
-oam_group,wire_length_um,328884
-oam_group_eco,bench_cycles,1169
-oam_group_eco,bench_words_per_cycle,1
-oam_group_eco,cell_area_um2,6759.32
-oam_group_eco,core_area_um2,12573.4
-oam_group_eco,die_area_um2,13062.4
-oam_group_eco,excepted_endpoints,0
-oam_group_eco,exceptions,4
-oam_group_eco,hold_slack_ns,0.008432
-oam_group_eco,period_ns,1
-oam_group_eco,power_mw,57.062
-oam_group_eco,setup_slack_ns,0.006104
-oam_group_eco,synth_cells,35907
-oam_group_eco,timed_endpoints,32892
-oam_group_eco,wire_length_um,330119
+oam_group,power_mw,57.3931
+oam_group,setup_slack_ns,0.011344
+oam_group,synth_cells,35907
+oam_group,timed_endpoints,33028
+oam_group,wire_length_um,324403
