@@ -1,19 +1,19 @@
 name,figure,value
 oam_egress,bench_words_per_cycle,1
-oam_egress,cell_area_um2,2494.99
+oam_egress,cell_area_um2,2499.22
 oam_egress,core_area_um2,136843
 oam_egress,die_area_um2,138087
 oam_egress,excepted_endpoints,20
 oam_egress,exceptions,9
-oam_egress,hold_slack_ns,0.007588
+oam_egress,hold_slack_ns,0.006171
 oam_egress,max_delays_ns,0.5
 oam_egress,multicycles,3
 oam_egress,period_ns,1
-oam_egress,power_mw,463.287
-oam_egress,setup_slack_ns,0.015336
+oam_egress,power_mw,466.016
+oam_egress,setup_slack_ns,0.003714
 oam_egress,synth_cells,6734
-oam_egress,timed_endpoints,26928
-oam_egress,wire_length_um,320939
+oam_egress,timed_endpoints,26952
+oam_egress,wire_length_um,322246
 oam_group,bench_cycles,1169
 oam_group,bench_words_per_cycle,1
 oam_group,cell_area_um2,6825.36
