@@ -13,12 +13,12 @@ Release 2.0 has release 1.2's function (the APS alarm enable, see *Alarm and
 interrupt* below) in its RTL and is a new layout of both levels with spare
 cells in the base layers (see *Spare cells* below), so that a later change
 can be a metal-only ECO. Its outline, pins and pin order are release 1.2's.
-Run 038, the first build of release 2.0, signs off the partition (SIGNOFF
-PASS) but misses two of its own clock checks (61.7 ps of clock slew at three
-leaf buffers against 60 ps, and 190.7 ps of tree against 190 ps). The flow's
-fix closes both on the partition (run 039, 51.7 ps and 188.3 ps), and the top
-is still to be built on it (see the README's open items). The figures
-below come from runs 017 to 038, and each one names its run. A figure marked
+Run 042, release 2.0's ``make signoff`` from a clean checkout, signs off the
+partition (SIGNOFF PASS, and ``signoff --release``) and passes every project
+check of both levels. The top's ``signoff`` ends SIGNOFF OPEN, because its
+equiv check leaves one spare flop undecided, a fault of the tool (see the
+README's open items), so the top is not signed off. The figures below come
+from runs 017 to 042, and each one names its run. A figure marked
 *estimate* rests on the SRAM's typical-only timing model or on a partition
 abstract. The open misses that matter to you are given where they apply.
 
@@ -129,11 +129,11 @@ that the AXI flops land near the core flops.
 
 The limits at the slow corner are 600 ps from the pin to any flop (715 ps
 through the divider), 100 ps of skew over the block and 80 ps within a
-partition. Run 038 meets all of them. Its latest core register lands 36.5 ps
+partition. Run 042 meets all of them. Its latest core register lands 36.5 ps
 inside 600 ps, within the 30 ps margin that the plan keeps for your clock
 source and board.
 
-.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 038)
+.. list-table:: Late clock arrivals from ``clk`` in ps, flat timing with extracted parasitics (run 042)
    :header-rows: 1
 
    * - corner
@@ -144,42 +144,40 @@ source and board.
      - skew, block
      - skew, one partition
    * - slow
-     - 522.0 to 563.5
-     - 513.6 to 552.2
-     - 596.4
-     - 446.3
-     - 82.8
-     - 37.4
+     - 524.0 to 563.5
+     - 514.8 to 559.1
+     - 600.4
+     - 449.6
+     - 85.6
+     - 33.9
    * - typical
-     - 423.4 to 456.8
-     - 412.3 to 443.9
-     - 477.0
-     - 365.4
-     - 64.7
-     - 29.6
+     - 424.9 to 456.2
+     - 413.4 to 448.7
+     - 480.1
+     - 368.1
+     - 66.8
+     - 26.9
    * - fast
-     - 372.3 to 401.5
-     - 358.6 to 387.6
-     - 413.9
-     - 323.2
-     - 55.4
-     - 25.8
+     - 373.6 to 401.0
+     - 359.6 to 390.6
+     - 416.6
+     - 325.6
+     - 57.0
+     - 23.6
 
 The block's skew counts every core and AXI register. The divider flop is the
 source of the AXI clock and is judged with the AXI clock's path, not as a
-register. In flat timing the trunk reaches the partition clock pins at 372.4
-to 376.4 ps at the slow corner, and the partition's flops land 149.6 to
-187.1 ps after their pin (run 038). Timed alone, and counted from its pin,
-the partition's tree adds 153.3 to 190.7 ps at the slow corner, with the
-25 ps edge of the BUFx2 that its constraints put on the pin, where the trunk
-gives 10.4 to 10.9 ps; the 190.7 ps is 0.7 ps over the partition tree's
-budget (see the README's open items). Each level's views include an
+register. In flat timing the trunk reaches the partition clock pins at 373.4
+to 378.9 ps at the slow corner, and the partition's flops land 150.6 to
+184.6 ps after their pin (run 042). Timed alone, and counted from its pin,
+the partition's tree adds 154.4 to 188.3 ps at the slow corner, within the
+partition tree's budget of 190 ps, with the 25 ps edge of the BUFx2 that its
+constraints put on the pin, where the trunk gives 10.3 to 10.8 ps. Each level's views include an
 insertion file for each corner with these arrivals (see Hand-off views).
 
-Clock slew is limited to 60 ps on every clock net. In run 038 every pin of
-the top's trees meets it, but three leaf buffers of each partition copy read
-up to 61.7 ps (see the README's open items). Run 033 met it everywhere, 57.8
-ps at worst.
+Clock slew is limited to 60 ps on every clock net. In run 042 every pin of
+both levels meets it: 56.8 ps at worst, at a top clock buffer, and 51.7 ps
+inside each partition copy.
 
 Port budgets
 ------------
@@ -393,7 +391,7 @@ so their order and length change with each layout. Take them from the final
 netlists, which ``make scan-oam_egress`` traces into
 ``build/oam_egress/scan/chains.json``.
 
-.. list-table:: Chain lengths in flops (release 1.2, run 035)
+.. list-table:: Chain lengths in flops (release 2.0, run 042)
    :header-rows: 1
 
    * - chain
@@ -401,24 +399,21 @@ netlists, which ``make scan-oam_egress`` traces into
      - top segment
      - total
    * - 0
-     - 963
-     - 278
-     - 7,982
-   * - 1, 3, 4, 6
-     - 962
-     - 278
-     - 7,974
-   * - 2, 5
-     - 962
+     - 970
      - 279
-     - 7,975
-   * - 7
-     - 963
-     - 279
-     - 7,983
+     - 8,039
+   * - 1, 2, 4, 5, 6
+     - 970
+     - 280
+     - 8,040
+   * - 3, 7
+     - 971
+     - 280
+     - 8,048
 
-The release 1.2 ECO put its enable flop into chain 0 of the partition, so
-that chain is one flop longer in each copy than in release 1.1.
+Release 2.0's spare flops are in the chains: 64 in each partition copy and
+12 in the top's segments, so the chains are longer than release 1.2's (7,974
+to 7,983 flops, run 035).
 
 Every link runs from a flop's QN to the next SI, so a chain with an odd
 number of flops delivers the complement of what you shift in. At 100 MHz the
@@ -515,7 +510,7 @@ Both levels carry spare cell groups in their base layers for a metal-only
 ECO. Each group holds an INVx2, INVx4, BUFx2, BUFx4f, NAND2x1, NOR2x1, AND2x2,
 OR2x2, AO22x1, OA22x2, XOR2x1 and SDFHx1, all LVT, and a TIELOx1 and a TIEHIx1.
 The partition has 64 groups on an 8 by 8 grid, so that every core site lies
-within 14.3 um (Manhattan) of a group (run 038), and the top has 12, one
+within 14.3 um (Manhattan) of a group (runs 038 and 042), and the top has 12, one
 beside each register spine slice, the AXI slave, the alarm aggregator, the
 report port and the register bridge.
 
@@ -628,10 +623,9 @@ timing view carries the long-life grade.
 Known weaknesses
 ----------------
 
-The weaknesses below are known in release 2.0's first build (run 038). None
-of them fails a check but the equiv row, and each one limits what a check or
-a figure shows. The partition's two clock misses are in the README's open
-items.
+The weaknesses below are known in release 2.0 (run 042). None of them fails
+a check but the equiv row, and each one limits what a check or a figure
+shows.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 Run 043: the metal-only ECO trial with the held nets' tapers kept, judged by signoff's frozen check
-=================================================================================================
+===================================================================================================
 
 Run 041 routed a trial change on three spare cells of run 039's partition and
 found, by the procedures' own comparison of wire shapes, that no net besides

@@ -379,6 +379,14 @@ Area is standard cells and SRAMs.
      -
      - 0 (router)
      -
+   * - 042 release 2.0, make signoff from a clean checkout (commits e722f12 to 47fcc4a)
+     - sign-off of both levels: ``signoff: 9 passed, 0 failed``; partition SIGNOFF PASS and ``--release``; top SIGNOFF OPEN on the equiv tool row
+     - +11.3 (partition), +3.7 (top and flat)
+     - 0
+     - +8.1 (partition), +6.2 (top and flat)
+     - 0
+     - 0
+     - 50,813 partition cells, 21,066 top cells
    * - 043 the metal-only ECO trial with the held nets' tapers kept (run 039's partition, scratch)
      - 5 changed nets routed in one session: signoff frozen PASS (7 items), 5 nets rerouted (88 in run 041), 0 cells changed
      -
