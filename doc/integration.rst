@@ -777,9 +777,11 @@ shows.
        another master, place or connection.
      - A resizer setting that keeps a cell's master and place while it may
        buffer the cell's input nets.
-   * - ``signoff``'s equiv leaves the AXI slave's spare flop undecided (run
-       038), because it is an added register on the divided clock.
-     - The top's ``signoff`` cannot pass while the flop is there; it is
+   * - ``signoff``'s equiv leaves the AXI slave's spare flop undecided (runs
+       038 and 042, and with ``signoff`` 1.6d), because it is an added
+       register on the divided clock.
+     - The top's ``signoff`` cannot pass while the flop is there, so release
+       2.0's top ends SIGNOFF OPEN and its ``--release`` fails; the row is
        listed as a tool fault, and the spare check shows its pins in place.
      - A fix of the tool, or an equivalence setting for registers added
        after synthesis.
