@@ -862,7 +862,7 @@ A large gate's flops and the ungated flops are grouped by count and within
 copy drives half of them: with the spare cells near the south edge, the 139
 flops of ``g_stage7_gate[0]`` spread over 39.3 by 29.4 um and made 17 leaves on
 one gate, which read up to 61.7 ps (run 038), and the copies bring the tree's
-worst pin to 49.8 ps (run 039). A group more than 30 um from its gate is driven by a BUFx12f half way to
+worst pin to 49.8 ps (runs 039 and 042). A group more than 30 um from its gate is driven by a BUFx12f half way to
 the gate, so that neither net breaks the clock slew. A small gate and a leaf
 buffer have about the same delay, and so do a large gate and a branch buffer,
 so gated, ungated and SRAM branches land together without delay cells. The
@@ -888,7 +888,7 @@ pin, tuned to release 1.1's placement. Release 2.0's first build placed the
 roots for the lowest slews alone, which put the northern root 79.6 um from
 the pin and the latest register at 190.7 ps (run 038); with the earliest taps
 as the aim, the roots stand 36.3 and 69.7 um from the pin, both taps at
-96.8 ps, and the latest register at 188.3 ps (run 039). The clock nets above the leaves are routed
+96.8 ps, and the latest register at 188.3 ps (runs 039 and 042, the release build). The clock nets above the leaves are routed
 on M5 and M6 apart from their pin access, and the leaf nets take the signal
 layers. The nets above the leaves carry a triple-spacing rule on M5 and M6,
 as the top's trunk does (run 032). Without it, the global router left 89 um
@@ -1144,7 +1144,7 @@ cells (about 51,000 with buffers, release 1.2) and 2.5% of the synthesized
 netlist's 36,000. The floorplan of release 2.0 starts at 52.9% of the core
 with the spares (5,528.5 um2 of cells and tap cells and 1,123.6 um2 of SRAMs)
 and at 52.1% without them, inside the 50% to 54% that the layout check allows
-(run 038). The outline stays release 1.2's.
+(runs 038 and 042). The outline stays release 1.2's.
 
 The groups are made at the end of the floorplan, after the power grid and the
 tap cells, and are placed FIRM, so that global placement works around them,

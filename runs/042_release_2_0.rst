@@ -179,8 +179,12 @@ and draw clock power; the other spare cells have constant inputs.
   partition's earliest and latest arrival and its 34.0 ps of skew as they
   are. The SPEF still held the wires to those pins, so the run takes off only
   the pins' load. The spare flops themselves land 0.6 to 22.5 ps after the
-  partition's earliest register, inside its range. The top's 12 spare flops
-  were not run so.
+  partition's earliest register, inside its range. The same run of the flat
+  slow ``func`` session with all 76 spare flops of the block open (the top's
+  12 and 64 in each copy) moved no other register by more than 0.07 ps, and
+  left the core registers at 514.8 to 563.5 ps and the AXI registers at 596.9
+  to 600.4 ps. The top's spare flops land at 522.9 to 547.4 ps on the core
+  clock and 598.0 ps on the AXI clock.
 - Power, from ``signoff``'s instance table of the bench workload at the
   typical corner: the partition's 896 spare cells draw 0.081 mW, of which the
   64 flops' clock pins 0.080 mW (1.26 uW each), 0.14% of the partition's
