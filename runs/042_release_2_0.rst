@@ -235,7 +235,9 @@ CI
 --
 
 ``.ci/run`` with an empty home passed on a fresh clone of commit 47fcc4a
-(``ci: 6 passed, 0 failed``, 21 minutes with 6 threads beside this run's top).
+(``ci: 6 passed, 0 failed``, 21 minutes with 6 threads beside this run's top),
+and again on a fresh clone of commit 61dc23b, which holds this record (30
+minutes with 12 threads).
 
 Pictures
 --------

@@ -74,10 +74,11 @@ Closed:
   of the spare cells and clock changes, S-1 to S-21), integration guide and
   Python reference model; RTL of both levels at full size (eight partitions
   of 64 paths, 32 SRAMs) with self-checking benches, mutants and coverage in
-  CI. `make ci` (through `.ci/run`, with an empty home) passed on a clean
-  clone at commit 47fcc4a (`ci: 6 passed, 0 failed`), in 21 minutes at 6
-  threads beside run 042's top; the commits after it change only documents
-  and run records.
+  CI. `make ci` (through `.ci/run`, with an empty home) passed on clean
+  clones at commit 47fcc4a (`ci: 6 passed, 0 failed`, 21 minutes at 6
+  threads beside run 042's top) and at commit 61dc23b (30 minutes at 12
+  threads); the commits after 61dc23b change only documents and run
+  records.
 - Releases 1.0, 1.1 and 1.2, each signed off by one clean `make signoff` at
   its commit (runs 031, 033 and 037).
 - Release 2.0's build (run 042): one `make signoff` from a clean checkout
