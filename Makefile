@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/oam_egress.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/eco_source.mk
 
 # Regenerate the test vectors
 vectors:
@@ -29,6 +30,13 @@ ci:
 
 ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-$*
+
+# Run the benches of the ECO's patched copy
+ci_eco_checks_oam_group := lock,design,bench,coverage,mutants
+ci_eco_checks_oam_egress := lock,design,bench,coverage
+ci-bench-eco-%: eco-source
+	$(SIGNOFF) run signoff/$*_eco.toml -D eco_source=$(patsubst $(CURDIR)/%,%,$(ECO_SRC)) -j $(CI_THREADS) \
+		--only $(ci_eco_checks_$*) --out $(FLOW_BUILD)/signoff/ci-bench-eco-$*
 
 ci-flow-oam_group: place-oam_group check-oam_group check-supplies-oam_group check-spares-oam_group
 

@@ -269,7 +269,10 @@ that differ from the state change it.
 Loss of OAM (LOOAM) counts words. A word with a basic OAM block clears the
 count and the LOOAM state. Any other word increments the count (saturating at
 1,023), and the state is set when the new count is equal to or greater than
-``LOOAM_LIMIT``.
+``LOOAM_LIMIT``. From release 2.1 a limit of 0 turns LOOAM off: a word whose
+stage 4 reads a limit of 0 clears the state and never sets it, and the count
+goes on, so that a later non-zero limit acts on it. The interface
+specification gives the cycles at a change of the limit.
 
 Signal fail (SF) of a path is AIS or LOOAM. SF is the RDI value that the sink
 sends back to the far end through the ingress instance.
@@ -1605,3 +1608,105 @@ and the top's timing views are written again on the new partition's
 Liberty, as release 1.2 did. The top's ``[frozen]`` table keeps every kind
 and layer.
 
+
+Loss-of-OAM switch ECO
+----------------------
+
+Release 2.1 makes a ``LOOAM_LIMIT`` of 0 turn LOOAM detection off, as the
+interface specification describes under *Loss of OAM limit*, with a
+metal-only ECO on release 2.0's partition (`Metal-only ECO`_). Release 2.0's
+RTL, benches, constraints and flow scripts stay as they are, so that ``make``
+rebuilds its databases unchanged. The RTL and test change is a patch in
+``eco/`` that ``make`` applies to a copy, and the layout change is a scripted
+stage on release 2.0's final partition database
+(``flow/oam_group/looam_eco.tcl``).
+
+Logic change
+~~~~~~~~~~~~
+
+In the RTL the sink's LOOAM next state gains one factor, the limit's
+non-zero decode:
+
+.. code-block:: systemverilog
+
+   assign looam_next = looam_limit != 10'd0 && (state_current[19] || looam_count_next >= looam_limit);
+
+In release 2.0's netlist the sink state's LOOAM bit (``state_result[19]``) and
+the LOOAM defect flop (``defects[1]``) have the same next state, and synthesis
+keeps one flop for both, ``u_sink.defects[1]``. Its D net
+(``sink_state_next[19]``) has one driver, an AND3, and no other load. The
+ECO puts an AND2 between that net and the flop's D, with the decode on its
+other input, so the state that is written back, the forwarding, the defect
+and everything after it take the new value. A word with a basic OAM block
+already gives 0 there, and the AND keeps it.
+
+The ten ``u_regs.cfg_looam_limit`` flops stand within 3 um of each other and
+of ``defects[1]``, near (30, 86) um. Like every register here they have only
+QN, so a NAND2 of two QN nets is the OR of two limit bits. Five NAND2 cells
+and four OR2 cells form the OR of the ten bits, and the AND2 gates the D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - NAND2x1, five
+     - OR of limit bits 0 and 1, 2 and 3, 4 and 5, 6 and 7, 8 and 9
+   * - OR2x2, four
+     - OR of bits 0 to 3, of bits 4 to 7, of bits 0 to 7, and of all ten
+       bits (the decode)
+   * - AND2x2, one
+     - the flop's new D: the old next state AND the decode
+
+The decode is combinational from the limit's flops, so that it reads the
+limit in the same stage-4 cycle as the compare. A decode held in a spare flop
+would trail the limit by one cycle: after a write of 0, a word in the first
+cycle would see a limit of 0 with the decode still 1 and set LOOAM, which the
+new function forbids.
+
+Each gate takes the free spare of its kind nearest the mean of the pins that
+it connects, the NAND2 cells first, then the OR2 cells in the order above,
+then the AND2. Groups 41, 42, 49 and 50 lie around the flops, about 14 um
+away, and a fifth NAND2 comes from the next group out. No spare flop is used,
+so the scan chains stay as they are.
+
+Timing
+~~~~~~
+
+In release 2.0's final partition (run 042) the flop's D has 86.4 ps of setup
+slack at the slow corner with the grade, at the end of the sink's context loop
+from the forward select, and 96.0 ps of hold slack. The ECO adds the AND2 and
+about 25 um of wire to that loop path. The decode path starts at the limit
+flops, passes four gates and has most of the cycle. The extracted timing of
+the routed change at both corners and in both modes is the judge. A setup
+miss would move the gating to another point of the same function, and a hold
+miss would take spare buffers. No limit or margin changes.
+
+Layout change and goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage follows `Metal-only ECO`_: it moves only spare pins and pins onto
+the changed nets and routes only those. The changed nets are the ten QN nets
+of the limit flops, which gain a NAND2 input each, ``sink_state_next[19]``,
+which loses the flop's D and gains the AND2's input, the ten new output nets
+of the spare gates, and the low tie net of each group that gives a spare,
+which loses that spare's inputs. That is 21 nets and one per group used, 26
+with five groups. The stage writes its list of changed nets, and
+``signoff/oam_group_eco.toml`` holds these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - ``cells_moved``, ``cells_added``, ``cells_removed``, ``cells_resized``
+     - 0
+   * - ``nets_rerouted``
+     - at most 26
+
+The partition's pins and LEF stay as they are. The top keeps its database
+and is streamed again with the new partition, and its timing views are
+written again on the new partition's Liberty
+(``signoff/oam_egress_eco.toml``, which keeps every kind and layer). After
+the ECO the partition's spare check finds the ten used spares and 886 free
+ones.
