@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/eco_source.mk
+include flow/eco.mk
 
 # Regenerate the test vectors
 vectors:
@@ -66,16 +67,26 @@ reset-x:
 	vvp -n $(RESET_X_OUT)/reset_x.vvp | tee $(RESET_X_OUT)/run.log
 	grep -q "^reset_x: PASS" $(RESET_X_OUT)/run.log
 
-# Build both levels and sign them off
-# The partition's whole run must come first, because the top's levels check reads its verdict, and each step is a
-# make of its own, so that the top's stage stamps hash the partition views that the partition's steps built.
-# Every step runs even after a failure, and the runner prints one closing line.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS := signoff-oam_group checks-oam_group check-spares-final-oam_group scan-oam_group signoff-oam_egress \
-	checks-oam_egress check-spares-final-oam_egress scan-oam_egress reset-x
+.PHONY: reset-x-eco
+reset-x-eco:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory reset-x RESET_X_SRC=$(ECO_SRC) RESET_X_OUT=$(FLOW_BUILD)/eco/reset_x
 
+# Build both levels, apply the ECO and sign off the changed design
+# The partition's whole run must come first, because the top's levels check reads its verdict. Every step runs
+# even after a failure, and the runner prints one closing line. signoff-base does the same for release 2.0.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS := signoff-eco-oam_group checks-eco-oam_group check-spares-eco-oam_group scan-eco-oam_group \
+	signoff-eco-oam_egress checks-eco-oam_egress check-spares-eco-oam_egress scan-eco-oam_egress reset-x-eco
+BASE_SIGNOFF_STEPS := signoff-oam_group checks-oam_group check-spares-final-oam_group scan-oam_group \
+	signoff-oam_egress checks-oam_egress check-spares-final-oam_egress scan-oam_egress reset-x
+
+.PHONY: signoff-base
 signoff:
 	RUN_LABEL=signoff bash scripts/run_ci.sh $(SIGNOFF_STEPS)
+
+signoff-base:
+	RUN_LABEL=signoff-base bash scripts/run_ci.sh $(BASE_SIGNOFF_STEPS)
 
 signoff-oam_group: routed-views-oam_group
 	$(SIGNOFF) run signoff/oam_group.toml -j $(SIGNOFF_THREADS) --out build/signoff/oam_group
@@ -86,11 +97,22 @@ signoff-oam_egress: views-oam_egress
 # Build the hand-off views of both levels
 # The trunk layer report of each level comes from its layout check on the final database. The report is
 # handed off whatever that check's verdict, which the level's project checks judge, but a missing report fails.
-# The spare cell lists come from the spare checks on the final databases.
-# The top is built by a make of its own once the partition's views exist, because the top's stage stamps hash
-# those views, and a stamp named before they exist would send every later make back to the top's synthesis.
-.PHONY: views
-views: routed-views-oam_group
+# The spare cell lists come from the spare checks on the final databases, and the changed partition's list shows
+# the spares that the ECO used. views builds release 2.1's views and views-base release 2.0's. The top is built
+# by a make of its own once the partition's views exist (eco-top-inputs for release 2.1), because the top's stage
+# stamps hash those views, and a stamp named before they exist would send every later make back to the top's
+# synthesis.
+.PHONY: views views-base
+views: eco-top-inputs
+	rm -f $(eco_group_work)/eco_checks/layout/trunk_layers.rpt $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt
+	-$(MAKE) --no-print-directory layout-oam_group $(eco_group_checks)
+	-$(MAKE) --no-print-directory layout-oam_egress $(eco_top_checks)
+	cp $(eco_group_work)/eco_checks/layout/trunk_layers.rpt $(eco_group_views)/oam_group_trunk_layers.rpt
+	cp $(oam_egress_work)/eco_checks/layout/trunk_layers.rpt $(eco_top_views)/oam_egress_trunk_layers.rpt
+	$(MAKE) --no-print-directory check-lef $(eco_top_checks)
+	$(MAKE) --no-print-directory check-spares-eco-oam_group check-spares-eco-oam_egress
+
+views-base: routed-views-oam_group
 	$(MAKE) --no-print-directory views-oam_egress
 	rm -f $(CHECK_GROUP_OUT)/layout/trunk_layers.rpt $(CHECK_TOP_OUT)/layout/trunk_layers.rpt
 	-$(MAKE) --no-print-directory layout-oam_group

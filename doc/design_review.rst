@@ -18,6 +18,9 @@ are under `APS alarm enable review`_. Release 2.0's spare cells, its clock
 changes and the metal-only ECO procedure (the plan's Clocking, Spare cells
 and ECO sections) were read against the requirements before their scripts
 were written, and the findings are under `Spare cell and clock review`_.
+Release 2.1's loss-of-OAM switch (the interface's new section and the plan's
+ECO section) was read against the requirements before its ECO script was
+written, and the findings are under `Loss-of-OAM switch review`_.
 
 First review
 ------------
@@ -622,3 +625,76 @@ Spare cell and clock review
      - The check writes the list into each level's views, and the plan gives
        the top's steps for a partition's metal ECO.
      - ``make views``
+
+Loss-of-OAM switch review
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The plan's new RTL line, read alone, keeps LOOAM set at a word with a
+       basic OAM block, and the plan did not say what equivalence compares
+       the changed netlist with.
+     - high
+     - The plan shows both lines in their place (the term is taken only by a
+       word without a basic OAM block) and names the patched RTL's
+       synthesis for ``equiv`` and the patched RTL for ``rtl``.
+     - ``signoff`` equiv and rtl of ``oam_group_eco``
+   * - L-2
+     - A path that carries no word keeps LOOAM, SF and RDI after a write of
+       0, and a later non-zero limit keeps that LOOAM set at a word without
+       OAM, which the table's row for 0 to *L* did not show.
+     - medium
+     - The interface says that the limit acts only through words, and the
+       table has a row for a path whose LOOAM was still set.
+     - partition and top bench cases of the patch (limit written back after
+       an idle path)
+   * - L-3
+     - "No LOOAM change is pending" is false when an earlier change bit is
+       still set; a count after 1,022 words is 1,022, not 1,023; the ``irq``
+       condition left out other partitions' bits.
+     - low
+     - Each statement is made exact.
+     - partition and top bench cases of the patch
+   * - L-4
+     - A held net freed by the route procedures makes ``nets_rerouted`` 27,
+       over the goal of 26, though the stage did what the plan says.
+     - medium
+     - Not changed: the goal is the count derived from the netlist, a freed
+       net fails it, and such a run is a failed attempt with its cause. The
+       stage stops if its own count of changed nets differs.
+     - ``signoff`` frozen of ``oam_group_eco``
+   * - L-5
+     - The spare check fails on the changed database, because it requires
+       every group free; 886 free spares counted the tie cells.
+     - medium
+     - The check takes the stage's list of used spares and checks the rest
+       as free; the plan gives 758 free logic cells besides the 128 tie cells.
+     - ``make check-spares-eco-oam_group``
+   * - L-6
+     - Writing 0 to probe the release declares LOOAM on nearly every path of
+       a release 2.0 partition, and a write of 1,024 turns LOOAM off
+       unnoticed.
+     - medium
+     - The interface warns against the probe, tells the reader to take the
+       release from the device's identification, and notes the 1,024 case.
+       No release bit is added: it would change the register map in a
+       metal-only change that the release asks to keep to one function.
+     - the interface; the integration notes' weaknesses
+   * - L-7
+     - The AND2 at the flop's D lands on the sink's critical loop path
+       (86.4 ps of slack) with no worked delay.
+     - medium
+     - The AND2 gates the AND3's third term instead, which also feeds the
+       diagnostic capture of the new state (``diag_data[19]``), a consumer
+       that gating the D alone would have missed. That term has 162.7 ps and
+       95.9 ps of slack in release 2.0.
+     - ``signoff`` timing and equiv of ``oam_group_eco``; the release 2.1
+       run record

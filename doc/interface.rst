@@ -324,63 +324,72 @@ the path's LOOAM state when the new count is equal to or greater than
 ``LOOAM_LIMIT`` (see the plan, *Defects*). A limit of 0 turns LOOAM detection
 off for every path of the partition: a word whose stage 4 reads a limit of 0
 leaves its path's LOOAM state at 0, so it clears a LOOAM state that is set
-and never sets one. The count goes on as with any other limit. A basic OAM
-block clears it, and every other word increments it, saturating at 1,023. Every
-non-zero limit acts as in release 2.0, and the reset value stays 768.
+and never sets one. The limit acts only through words. A path that carries no
+word keeps its LOOAM state, and with it SF, the RDI that it sends back and its
+defect-second flag, until its next word or a partition reset. The count goes
+on as with any other limit. A basic OAM block clears it, and every other word
+increments it, saturating at 1,023. Every non-zero limit acts as in release
+2.0, and the reset value stays 768. Bits [31:10] of a write are ignored, so a
+write of 1,024 also sets the limit to 0.
 
 A write of ``LOOAM_LIMIT`` in cycle *t* takes effect at the end of cycle
 *t+1*. The first word of a path that the new limit acts on is the first one
 whose stage 4 is in cycle *t+2* or later, which is a word received in cycle
 *t-1* or later. A word whose stage 4 is in cycle *t+1* or earlier reads the
-old limit. In the table, that first word of path P is received in cycle *n*, and
-its results are applied at the end of cycle *n+4* as for every word.
+old limit. In the table, that first word of path P is received in cycle *n*,
+and its results are applied at the end of cycle *n+4* as for every word. The
+count *k* is P's count before the word.
 
 .. list-table::
    :header-rows: 1
 
    * - write
-     - state of P before the word
+     - LOOAM of P before the word
      - at the end of cycle *n+4*
    * - any value to 0
-     - LOOAM set
+     - set
      - LOOAM clears (``PATH_STATUS`` [1] reads 0), whether or not the word
        holds a basic OAM block, and the LOOAM change bit (``PATH_STATUS``
        [5]) is set
    * - any value to 0
-     - LOOAM clear
-     - LOOAM stays clear, and no LOOAM change is pending
-   * - 0 to *L*, 1 to 1,023
-     - count *k* (up to 1,023)
-     - for a word without a basic OAM block, LOOAM is set if
-       min(*k* + 1, 1,023) is equal to or greater than *L*; a word with a
-       basic OAM block clears the count and the state
+     - clear
+     - LOOAM stays clear, and the word sets no LOOAM change bit
+   * - 0 to *L* (1 to 1,023)
+     - clear
+     - a word without a basic OAM block sets LOOAM if min(*k* + 1, 1,023)
+       is equal to or greater than *L*. A word with a basic OAM block clears
+       the count and leaves LOOAM clear
+   * - 0 to *L* (1 to 1,023)
+     - set (P carried no word while the limit was 0)
+     - a word without a basic OAM block leaves LOOAM set, as in release 2.0,
+       and a word with a basic OAM block clears it
 
-A path that has gone 1,022 words or more without a basic OAM block has a
-count of 1,023, so it declares LOOAM at its first word without a basic OAM
-block that a non-zero limit acts on, whatever the limit. A path that carries
-no word keeps its LOOAM state, and a diagnostic read of its sink state shows
-the state's LOOAM bit (bit [19]) as its last word left it, until its next
-word.
+A path whose count has reached 1,022 or more declares LOOAM at its first word
+without a basic OAM block that a non-zero limit acts on, whatever the limit.
+A diagnostic read of a path's sink state shows the state's LOOAM bit (bit
+[19]) as the path's last word left it.
 
 A LOOAM state that clears acts as any other defect change. If AIS of the path
 is 0, SF goes from 1 to 0, so the outgoing RDI of P is set to 0 and its report
 pending bit is set at the end of cycle *n+4*, and the report sender then sends
-RDI 0 for P. ``alarm`` is 1 from cycle *n+5* on, until software clears the
-change bit (see *Alarm*). ``IRQ_STATUS`` bit *g* shows the change in cycle
-*n+14*, and ``irq`` in the first cycle from *n+16* on with ``axi_phase`` 1, if
-``alarm`` was 0 before and the mask bit is set.
+RDI 0 for P. If no pending bit of the partition was set before, ``alarm``
+rises in cycle *n+5* and ``IRQ_STATUS`` bit *g* in cycle *n+14*. ``irq``
+rises in the first cycle from *n+16* on with ``axi_phase`` 1 if the mask bit
+of *g* is set and no other partition's bit of ``IRQ_STATUS & IRQ_MASK`` was
+set before.
 
 A partition reset sets ``LOOAM_LIMIT`` back to 768 and clears the path valid
-flops, so every path's count starts again at 0 with its first word. A read of
-``LOOAM_LIMIT`` taken in the first cycle with ``rst_n`` high returns 768.
+flops, so every path's count and LOOAM state start again at 0 with its first
+word. A read of ``LOOAM_LIMIT`` taken in the first cycle with ``rst_n`` high
+returns 768.
 
 Release 2.0 has no such switch: there a limit of 0 declares LOOAM at every
 word without a basic OAM block. The block has no release register, and no
 register access alone tells release 2.0 from release 2.1, because the two
-differ only in what words do at a limit of 0. A driver takes the release from
-the chip's identification, or checks a path that carries words without basic
-OAM blocks: with ``LOOAM_LIMIT`` at 0, release 2.0 sets the path's LOOAM and
-release 2.1 does not.
+differ only in what words do at a limit of 0. Take the release from the
+identification of the device that holds the block. Do not write 0 to find out:
+on release 2.0 that declares LOOAM on nearly every path that carries words,
+which sends RDI to every far end and raises ``alarm``.
 
 Diagnostic reads
 ~~~~~~~~~~~~~~~~

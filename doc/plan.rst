@@ -1624,26 +1624,35 @@ stage on release 2.0's final partition database
 Logic change
 ~~~~~~~~~~~~
 
-In the RTL the sink's LOOAM next state gains one factor, the limit's
-non-zero decode:
+In the RTL the sink's LOOAM next state, which a word without a basic OAM block
+takes (a word with one gives 0), gains one factor, the limit's non-zero decode:
 
 .. code-block:: systemverilog
 
+   // release 2.0
+   assign looam_next = state_current[19] || looam_count_next >= looam_limit;
+   // release 2.1
    assign looam_next = looam_limit != 10'd0 && (state_current[19] || looam_count_next >= looam_limit);
 
-In release 2.0's netlist the sink state's LOOAM bit (``state_result[19]``) and
-the LOOAM defect flop (``defects[1]``) have the same next state, and synthesis
-keeps one flop for both, ``u_sink.defects[1]``. Its D net
-(``sink_state_next[19]``) has one driver, an AND3, and no other load. The
-ECO puts an AND2 between that net and the flop's D, with the decode on its
-other input, so the state that is written back, the forwarding, the defect
-and everything after it take the new value. A word with a basic OAM block
-already gives 0 there, and the AND keeps it.
+The new state has two consumers in release 2.0's netlist. The sink state's
+LOOAM bit (``state_result[19]``) and the LOOAM defect flop (``defects[1]``)
+have the same next state, and synthesis keeps one flop for both,
+``u_sink.defects[1]``, whose QN feeds the write-back, the forwarding and the
+defect. The diagnostic capture of a word's new state
+(``u_regs.diag_data[19]``) takes a copy of the same logic. The flop's D is an
+AND3 of three terms: the basic OAM term (``u_sink.basic_found_taken`` through
+buffers), the term that holds the old state and the count compare, which ends
+the critical path of the sink's context loop, and a third term
+(``_17694_``, an OA21) from the forward select through the compare. The
+diagnostic copy is an AND2 of the second and third terms. The third term's
+net drives exactly these two pins, so the ECO puts an AND2 between it and
+both of them, with the decode on the AND2's other input. Both consumers then
+take the new next state, and the critical term is left as it is.
 
 The ten ``u_regs.cfg_looam_limit`` flops stand within 3 um of each other and
 of ``defects[1]``, near (30, 86) um. Like every register here they have only
 QN, so a NAND2 of two QN nets is the OR of two limit bits. Five NAND2 cells
-and four OR2 cells form the OR of the ten bits, and the AND2 gates the D:
+and four OR2 cells form the OR of the ten bits, and the AND2 gates the term:
 
 .. list-table::
    :header-rows: 1
@@ -1656,7 +1665,7 @@ and four OR2 cells form the OR of the ten bits, and the AND2 gates the D:
      - OR of bits 0 to 3, of bits 4 to 7, of bits 0 to 7, and of all ten
        bits (the decode)
    * - AND2x2, one
-     - the flop's new D: the old next state AND the decode
+     - the third term AND the decode, onto the AND3 and the diagnostic AND2
 
 The decode is combinational from the limit's flops, so that it reads the
 limit in the same stage-4 cycle as the compare. A decode held in a spare flop
@@ -1668,31 +1677,42 @@ Each gate takes the free spare of its kind nearest the mean of the pins that
 it connects, the NAND2 cells first, then the OR2 cells in the order above,
 then the AND2. Groups 41, 42, 49 and 50 lie around the flops, about 14 um
 away, and a fifth NAND2 comes from the next group out. No spare flop is used,
-so the scan chains stay as they are.
+so the scan chains stay as they are. Equivalence (``equiv``) compares the
+changed netlist with the synthesis of the patched RTL, and the RTL check
+(``rtl``) with the patched RTL itself.
 
 Timing
 ~~~~~~
 
-In release 2.0's final partition (run 042) the flop's D has 86.4 ps of setup
-slack at the slow corner with the grade, at the end of the sink's context loop
-from the forward select, and 96.0 ps of hold slack. The ECO adds the AND2 and
-about 25 um of wire to that loop path. The decode path starts at the limit
-flops, passes four gates and has most of the cycle. The extracted timing of
-the routed change at both corners and in both modes is the judge. A setup
-miss would move the gating to another point of the same function, and a hold
-miss would take spare buffers. No limit or margin changes.
+In release 2.0's final partition (run 042), at the slow corner with the grade,
+the third term's worst path has 162.7 ps of setup slack at ``defects[1]`` and
+95.9 ps at ``diag_data[19]``, and 119.9 ps and 164.2 ps of hold slack. The
+critical second term has 86.4 ps at ``defects[1]`` and 42.6 ps at
+``diag_data[19]``, and the ECO leaves it alone. Gating the flop's D instead
+would have put the AND2 and its wires on the second term, and the diagnostic
+copy would have needed a gate of its own on its 42.6 ps path. The AND2 and
+about 25 um of wire add one gate delay and the wire's to the third term. The
+decode path starts at the limit flops, passes four gates and has most of the
+cycle. The extracted timing of the routed change at both corners and in both
+modes is the judge. A setup miss would move the gating to the consumers of the
+LOOAM state, and a hold miss would take spare buffers. No limit or margin
+changes.
 
 Layout change and goals
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage follows `Metal-only ECO`_: it moves only spare pins and pins onto
 the changed nets and routes only those. The changed nets are the ten QN nets
-of the limit flops, which gain a NAND2 input each, ``sink_state_next[19]``,
-which loses the flop's D and gains the AND2's input, the ten new output nets
-of the spare gates, and the low tie net of each group that gives a spare,
-which loses that spare's inputs. That is 21 nets and one per group used, 26
-with five groups. The stage writes its list of changed nets, and
-``signoff/oam_group_eco.toml`` holds these goals:
+of the limit flops, which gain a NAND2 input each, the third term's net
+(``_17694_``), which loses its two loads and gains the AND2's input, the ten
+new output nets of the spare gates, and the low tie net of each group that
+gives a spare, which loses that spare's inputs. That is 21 nets and one per
+group used, 26 with five groups. The stage writes its list of changed nets
+and of used spares, and stops if the count differs from the one derived here.
+A held net that the route procedures free (DRT-1231, or a net that the
+router's remaining violations name) counts among the nets rerouted, so it
+fails the goal; such a run is a failed attempt with its cause, and the goal is
+not raised to pass it. ``signoff/oam_group_eco.toml`` holds these goals:
 
 .. list-table::
    :header-rows: 1
@@ -1708,5 +1728,5 @@ The partition's pins and LEF stay as they are. The top keeps its database
 and is streamed again with the new partition, and its timing views are
 written again on the new partition's Liberty
 (``signoff/oam_egress_eco.toml``, which keeps every kind and layer). After
-the ECO the partition's spare check finds the ten used spares and 886 free
-ones.
+the ECO the partition's spare check, given the stage's list, finds the ten
+used gates and 758 free logic cells besides the 128 tie cells.

@@ -180,15 +180,19 @@ latency-oam_egress:
 # Check the spare cells
 # The placed checks run in CI and leave their lists in the checks folders. The final checks write the lists that
 # go out with the hand-off views. The top's groups are named by their units, the AXI slave's group being 8.
+# A metal-only ECO sets SPARES_USED_GROUP or SPARES_USED_TOP to its list of used spares, which only the final
+# checks take, because the placed database never holds a used spare.
 SPARES_TOP_UNITS ?= $(foreach slice,0 1 2 3 4 5 6 7,$(slice) u_reg_spine.g_slice[$(slice)].) \
 	8 u_axi_slave. 9 u_alarm_aggregator. 10 u_report_port. 11 u_reg_bridge.
 SPARES_TOP_AXI_GROUP ?= 8
+SPARES_USED_GROUP ?=
+SPARES_USED_TOP ?=
 spares_settings_partition = SPARES_LEVEL=partition SPARES_GROUPS=64
 spares_settings_top = SPARES_LEVEL=top SPARES_GROUPS=12 SPARES_UNITS='$(SPARES_TOP_UNITS)' \
 	SPARES_AXI_GROUP=$(SPARES_TOP_AXI_GROUP) SPARES_AXI_CLOCK=clk_axi
 spares_check = @mkdir -p $(dir $(3)) $(dir $(4)); set -o pipefail; $(spares_settings_$(1)) CHECK_ODB=$(2) \
-	CHECK_CSV=$(3) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
-	$(CURDIR)/scripts/check_spares.tcl 2>&1 | tee $(4)
+	CHECK_CSV=$(3) SPARES_USED=$(5) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash \
+	-threads $(FLOW_THREADS) $(CURDIR)/scripts/check_spares.tcl 2>&1 | tee $(4)
 
 .PHONY: check-spares-oam_group check-spares-final-oam_group check-spares-oam_egress check-spares-final-oam_egress
 check-spares-oam_group: place-oam_group
@@ -197,7 +201,7 @@ check-spares-oam_group: place-oam_group
 
 check-spares-final-oam_group: final-oam_group
 	$(call spares_check,partition,$(CHECK_GROUP_ODB),$(FLOW_BUILD)/oam_group/views/oam_group_spares.csv,\
-		$(CHECK_GROUP_OUT)/spares_final.log)
+		$(CHECK_GROUP_OUT)/spares_final.log,$(SPARES_USED_GROUP))
 
 check-spares-oam_egress: place-oam_egress
 	$(call spares_check,top,$(CHECK_TOP_RESULTS)/3_place.odb,$(CHECK_TOP_OUT)/spares_placed.csv,\
@@ -205,7 +209,7 @@ check-spares-oam_egress: place-oam_egress
 
 check-spares-final-oam_egress: final-oam_egress
 	$(call spares_check,top,$(CHECK_TOP_ODB),$(FLOW_BUILD)/oam_egress/views/oam_egress_spares.csv,\
-		$(CHECK_TOP_OUT)/spares_final.log)
+		$(CHECK_TOP_OUT)/spares_final.log,$(SPARES_USED_TOP))
 
 # Metal-only ECO trial on the final partition
 # It runs in a folder of its own, from a copy of the final database, with the procedures of flow/lib/eco_change.tcl

@@ -20,6 +20,24 @@ set expected_groups [setting SPARES_GROUPS [expr {$level eq "partition" ? 64 : 1
 set clock_port [setting SPARES_CLOCK_PORT clk]
 set enable_port [setting SPARES_SCAN_ENABLE scan_en]
 
+# Read the list of used spares
+# The ECO stage writes it with one name a line. Without it every spare must be free.
+set used_path [setting SPARES_USED {}]
+set used_given [expr {$used_path ne ""}]
+set listed {}
+if {$used_given} {
+    if {[catch {open $used_path} file]} {
+        puts "check_spares: FAIL (cannot read SPARES_USED: $file)"
+        exit 2
+    }
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] ne ""} { lappend listed [string trim $line] }
+    }
+    close $file
+    set listed [lsort -unique $listed]
+    puts "check_spares: [llength $listed] used spares listed in $used_path"
+}
+
 puts "check_spares: reading $::env(CHECK_ODB) ($level level, $expected_groups groups expected)"
 if {[catch {read_db $::env(CHECK_ODB)} message]} {
     puts "check_spares: FAIL (cannot read the database: $message)"
@@ -85,6 +103,23 @@ proc is_repeater {master_name} {
     return [regexp {^(BUF|INV|HB)} $master_name]
 }
 
+# List the inputs that a spare's tie net holds from the start
+proc tied_inputs {inst kind} {
+    set pins {}
+    if {[string match TIE* $kind]} { return $pins }
+    foreach iterm [signal_pins $inst] {
+        if {![$iterm isInputSignal]} continue
+        if {$kind eq "SDFHx1" && [[$iterm getMTerm] getName] ne "D"} continue
+        lappend pins $iterm
+    }
+    return $pins
+}
+
+proc is_tie_net {net} {
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Name the mix of a group
 # Each kind is named in lower case at the end of its cell's name, spare_<group>_<kind>.
 set flavour _ASAP7_75t_L
@@ -109,6 +144,35 @@ foreach inst [$block getInsts] {
     dict set groups $group [dict get $kind_of $suffix] $inst
 }
 puts "check_spares: $spare_count cells named spare_ in [dict size $groups] groups"
+
+# Sort the spares into free and used
+# A spare is used once any input that its group's low tie net held has left that net.
+set used [dict create]
+set free_count 0
+dict for {group cells} $groups {
+    set tie_net [$block findNet spare_${group}_tie_low]
+    dict for {kind inst} $cells {
+        set moved {}
+        foreach iterm [tied_inputs $inst $kind] {
+            if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} { lappend moved [[$iterm getMTerm] getName] }
+        }
+        if {[llength $moved]} {
+            dict set used [$inst getName] $moved
+        } else {
+            incr free_count
+        }
+    }
+}
+if {$used_given} {
+    puts "check_spares: [dict size $used] spares used and $free_count free"
+    set names [lsort -dictionary [dict keys $used]]
+    foreach name [lrange $names 0 29] {
+        puts "check_spares: used $name ([join [dict get $used $name] {, }] off the tie net)"
+    }
+    if {[llength $names] > 30} {
+        puts "check_spares: and [expr {[llength $names] - 30}] more used spares"
+    }
+}
 
 # Find the clock tree
 # The partition's clock pin drives only the pin buffer once the tree is built, and the top's only its trunk's first
@@ -170,11 +234,13 @@ run_check mix {
         "[dict size $groups] groups of [llength $kinds] cells ($total cells), every master $flavour"}]
 }
 
-# Check that every group is free
-# Every gate input and the flop's D must be on the group's low tie net, which the group's TIELOx1 drives alone.
+# Check the tie nets
+# Every gate input and the flop's D of a free spare must be on the group's low tie net, which the group's TIELOx1
+# drives alone. Without a list of used spares every group must be free.
 run_check tie {
     set problems {}
     set held 0
+    set giving {}
     dict for {group cells} $groups {
         set tie_name spare_${group}_tie_low
         set tie_net [$block findNet $tie_name]
@@ -198,15 +264,13 @@ run_check tie {
         set expected {}
         set moved [dict create]
         dict for {kind inst} $cells {
-            if {[string match TIE* $kind]} continue
-            foreach iterm [signal_pins $inst] {
-                if {![$iterm isInputSignal]} continue
-                set pin [[$iterm getMTerm] getName]
-                if {$kind eq "SDFHx1" && $pin ne "D"} continue
+            foreach iterm [tied_inputs $inst $kind] {
                 lappend expected [pin_name $iterm]
                 set net [$iterm getNet]
                 if {$net eq $tie_net} {
                     incr held
+                } elseif {$used_given} {
+                    lappend giving $group
                 } else {
                     dict lappend moved $net [pin_name $iterm]
                 }
@@ -233,35 +297,53 @@ run_check tie {
             }
         }
     }
-    verdict tie [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : \
-        "every group free, $held inputs held by their own TIELOx1, every tie net dont_touch"}]
+    set giving [lsort -unique $giving]
+    set detail "every group free, $held inputs held by their own TIELOx1, every tie net dont_touch"
+    if {$used_given} {
+        set detail "[expr {[dict size $groups] - [llength $giving]}] groups free and [llength $giving] with used\
+            spares, $held inputs held by their own TIELOx1, every tie net dont_touch"
+    }
+    verdict tie [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : $detail}]
 }
 
-# Check that every output is open
-# The flop's QN is judged with the chains.
+# Check that every free output is open
+# The flop's QN is judged with the chains and a used spare's output with the used spares. A high tie output may
+# hold inputs of used spares alone.
 run_check outputs {
     set problems {}
     set open 0
+    set holding 0
     dict for {group cells} $groups {
         dict for {kind inst} $cells {
             if {$kind in {SDFHx1 TIELOx1}} continue
+            if {$used_given && [dict exists $used [$inst getName]]} continue
             foreach iterm [signal_pins $inst] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
                     set loads [lmap bterm [$net getBTerms] {$bterm getName}]
+                    set others $loads
                     foreach load [$net getITerms] {
-                        if {$load ne $iterm} { lappend loads [pin_name $load] }
+                        if {$load eq $iterm} continue
+                        lappend loads [pin_name $load]
+                        if {![dict exists $used [[$load getInst] getName]]} { lappend others [pin_name $load] }
                     }
-                    lappend problems "[pin_name $iterm] drives [join $loads {, }]"
+                    if {$used_given && $kind eq "TIEHIx1" && ![llength $others]} {
+                        incr holding
+                    } else {
+                        lappend problems "[pin_name $iterm] drives [join $loads {, }]"
+                    }
                 } else {
                     incr open
                 }
             }
         }
     }
-    verdict outputs [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : \
-        "$open gate and high tie outputs open"}]
+    set detail "$open gate and high tie outputs open"
+    if {$used_given} {
+        set detail "$open free gate and high tie outputs open, $holding high ties holding used spares"
+    }
+    verdict outputs [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : $detail}]
 }
 
 # Follow a net back through buffers to the port that drives it
@@ -339,6 +421,29 @@ proc scan_target {net} {
     return ""
 }
 
+# Find the load of a used flop's output that carries the chain on
+# The new logic shares the net with the scan link, so every load is tried. Returns the load, which is a port at
+# the chain's end, and the next scan input.
+proc chain_link {net} {
+    if {[llength [$net getBTerms]]} {
+        set port [lindex [$net getBTerms] 0]
+        return [list $port "port [$port getName]"]
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "SI"} {
+            return [list $load "flop [[$load getInst] getName]"]
+        }
+        if {![regexp {^(BUF|HB)} $master]} continue
+        set next [[[$load getInst] findITerm Y] getNet]
+        if {$next eq "NULL"} continue
+        set target [scan_target $next]
+        if {$target ne ""} { return [list $load $target] }
+    }
+    return {"" ""}
+}
+
 # Check the flops' scan pins
 # Placement buffers the scan enable port and splits its net by fanout, so an SE is accepted on the port's net or
 # on a net that the port drives through buffers alone. Inverters or logic on the way would change the mode.
@@ -365,7 +470,12 @@ run_check scan {
         set input [[$flop findITerm SI] getNet]
         set output [[$flop findITerm QN] getNet]
         set source [expr {$input eq "NULL" ? "" : [scan_source $input]}]
-        set target [expr {$output eq "NULL" ? "" : [scan_target $output]}]
+        set target ""
+        if {$output ne "NULL" && $used_given && [dict exists $used [$flop getName]]} {
+            set target [lindex [chain_link $output] 1]
+        } elseif {$output ne "NULL"} {
+            set target [scan_target $output]
+        }
         if {$input eq "NULL"} {
             lappend problems "[$flop getName]/SI is open"
         } elseif {$source eq ""} {
@@ -374,7 +484,8 @@ run_check scan {
         if {$output eq "NULL"} {
             lappend problems "[$flop getName]/QN is open"
         } elseif {$target eq ""} {
-            lappend problems "[$flop getName]/QN is on [$output getName], which does not go on to one scan input alone"
+            set alone [expr {$used_given && [dict exists $used [$flop getName]] ? "" : " alone"}]
+            lappend problems "[$flop getName]/QN is on [$output getName], which does not go on to one scan input$alone"
         }
         if {$source ne "" && $target ne ""} { incr chained }
     }
@@ -762,13 +873,123 @@ run_check clock {
     verdict clock [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : $detail}]
 }
 
+# Check the used spares against their list
+# Every input of a used spare must be on a driven net and its output must drive a load. A used flop's QN must
+# drive a load besides its scan link, because a state bit that nothing reads changes nothing. An input left on a
+# tie net is reported and passes, because an ECO can hold an input on purpose.
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distances {inst ends} {
+    lassign [centre $inst] x y
+    set rows {}
+    foreach end $ends {
+        lassign $end label object
+        lassign [centre $object] ex ey
+        lappend rows [list [expr {(abs($ex - $x) + abs($ey - $y)) / $::dbu}] $label]
+    }
+    if {![llength $rows]} { return "" }
+    set rows [lsort -real -index 0 $rows]
+    set shown [lmap row [lrange $rows 0 2] {format "%.2f um (%s)" {*}$row}]
+    if {[llength $rows] > 3} {
+        lappend shown "[expr {[llength $rows] - 3}] more up to [format %.2f [lindex $rows end 0]] um"
+    }
+    return [join $shown {, }]
+}
+
+if {$used_given} {
+    run_check used {
+        set problems {}
+        set spares [dict create]
+        dict for {group cells} $groups {
+            dict for {kind inst} $cells { dict set spares [$inst getName] $kind }
+        }
+
+        # Compare the list with the database
+        foreach name $listed {
+            if {[dict exists $spares $name]} {
+                if {![dict exists $used $name]} { lappend problems "$name is listed but free" }
+            } elseif {[$block findInst $name] eq "NULL"} {
+                lappend problems "$name is listed but is no cell of the database"
+            } else {
+                lappend problems "$name is listed but is no spare of the mix"
+            }
+        }
+        foreach name [lsort -dictionary [dict keys $used]] {
+            if {$name ni $listed} { lappend problems "$name is used but not listed" }
+        }
+
+        # Judge the inputs and outputs of each used spare
+        set held 0
+        foreach name [lsort -dictionary [dict keys $used]] {
+            set inst [$block findInst $name]
+            set kind [dict get $spares $name]
+            set drivers {}
+            foreach iterm [expr {$kind eq "SDFHx1" ? [list [$inst findITerm D]] : [signal_pins $inst]}] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend problems "[pin_name $iterm] is open"
+                    continue
+                }
+                set source [driver_of $net]
+                set ports {}
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} { lappend ports $bterm }
+                }
+                if {$source eq "" && ![llength $ports]} {
+                    lappend problems "[pin_name $iterm] is on [$net getName], which nothing drives"
+                } elseif {[is_tie_net $net]} {
+                    incr held
+                    puts "check_spares: [pin_name $iterm] of used $name stays held on [$net getName]"
+                } elseif {$source ne ""} {
+                    lappend drivers [list [pin_name $source] [$source getInst]]
+                } else {
+                    lappend drivers [list "port [[lindex $ports 0] getName]" [lindex $ports 0]]
+                }
+            }
+            set loads {}
+            foreach iterm [signal_pins $inst] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set link [expr {$kind eq "SDFHx1" ? [lindex [chain_link $net] 0] : ""}]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && $load ne $link} {
+                        lappend loads [list [pin_name $load] [$load getInst]]
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {$bterm ne $link} { lappend loads [list "port [$bterm getName]" $bterm] }
+                }
+            }
+            if {![llength $loads]} {
+                set output [expr {$kind eq "SDFHx1" ? "QN drives nothing besides its scan link" : "output drives nothing"}]
+                lappend problems "$name's $output"
+            }
+            set sources [distances $inst $drivers]
+            set sinks [distances $inst $loads]
+            puts "check_spares: $name [expr {$sources eq "" ? "has no driver" : "drivers at $sources"}],\
+                [expr {$sinks eq "" ? "no load" : "loads at $sinks"}]"
+        }
+        set detail "[dict size $used] used spares as listed, every input driven ($held held on a tie net),\
+            every output loaded"
+        if {![dict size $used]} {
+            set detail "no spare used, as listed"
+        }
+        verdict used [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : $detail}]
+    }
+}
+
 # Write the spare cells' list
 set csv_path [setting CHECK_CSV {}]
 if {$csv_path ne ""} {
     run_check list {
         file mkdir [file dirname $csv_path]
         set file [open $csv_path w]
-        puts $file "name,kind,x_um,y_um,orientation,clock_net,si_net,qn_net,group"
+        puts $file "name,kind,x_um,y_um,orientation,clock_net,si_net,qn_net,group,state"
         set rows 0
         foreach group [lsort -dictionary [dict keys $groups]] {
             foreach kind $kinds {
@@ -779,8 +1000,9 @@ if {$csv_path ne ""} {
                 if {$kind eq "SDFHx1"} {
                     set nets [lmap pin {CLK SI QN} {net_name [[$inst findITerm $pin] getNet]}]
                 }
+                set state [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]
                 puts $file [join [concat [list [$inst getName] $kind [um [$box xMin]] [um [$box yMin]] [$inst getOrient]] \
-                    $nets [list $group]] ,]
+                    $nets [list $group $state]] ,]
                 incr rows
             }
         }

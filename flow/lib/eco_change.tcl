@@ -135,6 +135,40 @@ proc rewired_nets {before after changed} {
     return $rewired
 }
 
+# Measure places in database units
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Record every cell's name, master, place, orientation and status
+proc cell_table {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend rows [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+    return [lsort -index 0 $rows]
+}
+
+# List the cells that differ between two cell tables
+proc changed_cells {before after} {
+    set changes {}
+    if {[llength $after] != [llength $before]} {
+        lappend changes "cell count went from [llength $before] to [llength $after]"
+    }
+    foreach row_before $before row_after $after {
+        if {$row_before ne $row_after} {
+            lappend changes "$row_before -> $row_after"
+        }
+    }
+    return $changes
+}
+
 proc find_pin {inst_name pin_name} {
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL"} {

@@ -11,24 +11,6 @@ source $::env(PROJECT_DIR)/flow/lib/eco_change.tcl
 set block [ord::get_db_block]
 set session_start [clock seconds]
 
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# Record every cell
-proc cell_table {} {
-    set rows {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        lappend rows [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-            [$inst getPlacementStatus]]
-    }
-    return [lsort -index 0 $rows]
-}
 set cells_before [cell_table]
 set dbu [$block getDbUnitsPerMicron]
 set guided 0
@@ -149,17 +131,10 @@ puts $out [join $rewired \n]
 close $out
 
 # Compare the cells
-set cells_after [cell_table]
 set differ 0
-if {[llength $cells_after] != [llength $cells_before]} {
-    puts "trial: cell count went from [llength $cells_before] to [llength $cells_after]"
-    set differ 1
-}
-foreach row_before $cells_before row_after $cells_after {
-    if {$row_before ne $row_after} {
-        puts "trial: cell differs: $row_before -> $row_after"
-        incr differ
-    }
+foreach change [changed_cells $cells_before [cell_table]] {
+    puts "trial: cell differs: $change"
+    incr differ
 }
 puts "trial: $differ cells moved, resized, added or removed"
 set guided 0

@@ -1,0 +1,250 @@
+# Loss-of-OAM switch on spare cells
+# A LOOAM_LIMIT of 0 gates the sink's LOOAM next state. The OR of the ten limit bits comes from five NAND2 and four
+# OR2 spares, and a spare AND2 gates the third term of the AND3 that drives u_sink.defects[1]. That term also
+# feeds the diagnostic capture of the new state, and it is off the context loop's critical term. Only the changed
+# nets are routed, with the procedures of flow/lib/eco_change.tcl, and no cell changes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+source $::env(PROJECT_DIR)/flow/lib/eco_change.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set session_start [clock seconds]
+set cells_before [cell_table]
+
+proc um {value} {
+    return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+proc place_text {point} {
+    return "([um [lindex $point 0]], [um [lindex $point 1]]) um"
+}
+
+proc mean_point {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Find the sink's LOOAM flop and the AND3 that drives its D
+set flop [$block findInst {u_sink.defects\[1\]$_DFF_P_}]
+if {$flop eq "NULL"} {
+    error "looam_eco: no u_sink.defects\[1\] flop"
+}
+set next_state [[$flop findITerm D] getNet]
+set and3 [[$next_state getFirstOutput] getInst]
+if {![string match AND3* [[$and3 getMaster] getName]] || [llength [$next_state getITerms]] != 2} {
+    error "looam_eco: [$next_state getName] is not an AND3's net with the flop's D as its only load"
+}
+puts "looam_eco: [$next_state getName] from [$and3 getName] ([[$and3 getMaster] getName]) at\
+    [place_text [inst_center $and3]]"
+
+# Find the third term, whose other load is the diagnostic copy
+set term [[$and3 findITerm C] getNet]
+set term_driver [[$term getFirstOutput] getInst]
+set term_loads {}
+foreach iterm [$term getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend term_loads $iterm
+    }
+}
+if {[llength $term_loads] != 2} {
+    error "looam_eco: [$term getName] has [llength $term_loads] loads, not the AND3 and the diagnostic copy"
+}
+set copy_pin ""
+foreach iterm $term_loads {
+    if {[$iterm getInst] ne $and3} {
+        set copy_pin $iterm
+    }
+}
+set copy [$copy_pin getInst]
+
+# Follow the copy to the diagnostic capture flop within three cells
+set frontier [list $copy]
+set reached ""
+for {set depth 0} {$depth < 3 && $reached eq ""} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[$load getInst] getName] eq {u_regs.diag_data\[19\]$_SDFFE_PN0N_} && \
+                        [[$load getMTerm] getName] eq "D"} {
+                    set reached [$load getInst]
+                }
+                lappend next [$load getInst]
+            }
+        }
+    }
+    set frontier $next
+}
+if {$reached eq ""} {
+    error "looam_eco: [$copy getName] does not reach u_regs.diag_data\[19\] within three cells"
+}
+puts "looam_eco: term [$term getName] from [$term_driver getName] ([[$term_driver getMaster] getName]) feeds\
+    [$and3 getName]/C and [$copy getName]/[[$copy_pin getMTerm] getName], which reaches [$reached getName]"
+
+# Find the limit flops' QN nets
+set limit_nets {}
+set limit_points {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    set found ""
+    set prefix "u_regs.cfg_looam_limit\\\[$bit\\\]"
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            set found $inst
+        }
+    }
+    if {$found eq ""} {
+        error "looam_eco: no flop for LOOAM_LIMIT bit $bit"
+    }
+    set qn [[$found findITerm QN] getNet]
+    lappend limit_nets [$qn getName]
+    lappend limit_points [inst_center $found]
+    puts "looam_eco: limit bit $bit in [$found getName] at [place_text [inst_center $found]], QN [$qn getName]"
+}
+
+# Pick the free spare of a kind nearest a point
+set taken [dict create]
+proc free_spare {kind point} {
+    set best ""
+    set best_gap ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp "^spare_(\\d+)_$kind\$" [$inst getName] -> group] || [dict exists $::taken [$inst getName]]} {
+            continue
+        }
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || \
+                    [[$iterm getNet] getName] ne "spare_${group}_tie_low")} {
+                set free 0
+            }
+        }
+        set gap [distance [inst_center $inst] $point]
+        if {$free && ($best eq "" || $gap < $best_gap)} {
+            set best $inst
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "looam_eco: no free $kind spare"
+    }
+    dict set ::taken [$best getName] 1
+    puts "looam_eco: [$best getName] at [place_text [inst_center $best]], [um $best_gap] um from\
+        [place_text $point]"
+    return $best
+}
+
+# Open the global routing for incremental changes
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set changed {}
+
+# OR pairs of limit bits from their QN nets
+set pair_gates {}
+for {set pair 0} {$pair < 5} {incr pair} {
+    set low [expr {2 * $pair}]
+    set high [expr {$low + 1}]
+    set gate [free_spare nand2x1 [mean_point [list [lindex $limit_points $low] [lindex $limit_points $high]]]]
+    set out looam_limit_bits_${low}_${high}
+    lappend changed {*}[connect_spare_input [$gate getName] A [lindex $limit_nets $low]]
+    lappend changed {*}[connect_spare_input [$gate getName] B [lindex $limit_nets $high]]
+    lappend changed {*}[connect_spare_output [$gate getName] Y $out]
+    lappend pair_gates $gate
+}
+
+# Join the pairs into the decode
+set or_gates [dict create]
+foreach {name inputs} {
+    looam_limit_bits_0_3 {looam_limit_bits_0_1 looam_limit_bits_2_3}
+    looam_limit_bits_4_7 {looam_limit_bits_4_5 looam_limit_bits_6_7}
+    looam_limit_bits_0_7 {looam_limit_bits_0_3 looam_limit_bits_4_7}
+    looam_limit_nonzero {looam_limit_bits_0_7 looam_limit_bits_8_9}
+} {
+    set points {}
+    foreach input $inputs {
+        lappend points [inst_center [[[find_net $input] getFirstOutput] getInst]]
+    }
+    set gate [free_spare or2x2 [mean_point $points]]
+    lappend changed {*}[connect_spare_input [$gate getName] A [lindex $inputs 0]]
+    lappend changed {*}[connect_spare_input [$gate getName] B [lindex $inputs 1]]
+    lappend changed {*}[connect_spare_output [$gate getName] Y $name]
+    dict set or_gates $name $gate
+}
+
+# Gate the third term and move its two loads onto the gated net
+set decode_gate [dict get $or_gates looam_limit_nonzero]
+set gate [free_spare and2x2 [mean_point [list [inst_center $decode_gate] [inst_center $term_driver] \
+    [inst_center $and3] [inst_center $copy]]]]
+set term_name [$term getName]
+lappend changed {*}[connect_spare_input [$gate getName] A $term_name]
+lappend changed {*}[connect_spare_input [$gate getName] B looam_limit_nonzero]
+lappend changed {*}[connect_spare_output [$gate getName] Y looam_term_gated]
+lappend changed {*}[reconnect_pin [$and3 getName] C looam_term_gated]
+lappend changed {*}[reconnect_pin [$copy getName] [[$copy_pin getMTerm] getName] looam_term_gated]
+set changed [lsort -unique $changed]
+
+# Compare the changed nets with the count that the plan derives
+set groups [lsort -unique [lmap name [dict keys $taken] {regsub {^spare_(\d+)_.*$} $name {\1}}]]
+set expected [expr {21 + [llength $groups]}]
+puts "looam_eco: [dict size $taken] spares from groups [join $groups {, }], [llength $changed] changed nets,\
+    $expected derived"
+if {[llength $changed] != $expected} {
+    error "looam_eco: [llength $changed] changed nets, not the $expected that the plan derives"
+}
+
+# Report each used spare's distance to its drivers and loads
+foreach name [lsort -dictionary [dict keys $taken]] {
+    set inst [$block findInst $name]
+    set gaps {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend gaps "[[$other getInst] getName]/[[$other getMTerm] getName]\
+                    [um [distance [inst_center $inst] [inst_center [$other getInst]]]]"
+            }
+        }
+    }
+    puts "looam_eco: $name ([[$inst getMaster] getName]) at [place_text [inst_center $inst]] to [join $gaps {, }]"
+}
+set out [open $::env(RESULTS_DIR)/looam_changed.txt w]
+puts $out [join $changed \n]
+close $out
+set out [open $::env(RESULTS_DIR)/looam_spares.txt w]
+puts $out [join [lsort -dictionary [dict keys $taken]] \n]
+close $out
+
+# Route the changed nets
+set route_start [clock seconds]
+if {[catch {route_changed_nets $changed $::env(RESULTS_DIR)/looam_free.txt \
+        $::env(REPORTS_DIR)/looam_drc.rpt} result]} {
+    puts "looam_eco: session stopped after [expr {[clock seconds] - $route_start}] s of routing: $result"
+    exit 1
+}
+lassign $result violations rewired
+puts "looam_eco: route took [expr {[clock seconds] - $route_start}] s, $violations violations,\
+    [llength $rewired] held nets rewired: $rewired"
+
+# Compare the cells
+set cell_changes [changed_cells $cells_before [cell_table]]
+foreach change $cell_changes {
+    puts "looam_eco: cell differs: $change"
+}
+if {$violations > 0 || [llength $rewired] > 0 || [llength $cell_changes] > 0} {
+    puts "looam_eco: FAIL ($violations violations, [llength $rewired] held nets rewired,\
+        [llength $cell_changes] cells changed)"
+    exit 1
+}
+
+# Write the routed database for the finishing stage
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "looam_eco: PASS, session took [expr {[clock seconds] - $session_start}] s"
