@@ -1230,6 +1230,25 @@ orientation, clock net and chain) into the level's hand-off views
 (``oam_group_spares.csv`` and ``oam_egress_spares.csv``), and the placed
 checks into the level's checks folder.
 
+After a metal-only ECO the final check is given the ECO stage's list of used
+spares, one cell name a line, in ``SPARES_USED_GROUP`` or ``SPARES_USED_TOP``.
+It then sorts every logic spare into free and used by the rule above and
+prints both counts with the used cells. It fails when the used cells differ
+from the list in either direction, or when the list names a cell that is not
+a spare. Free spares are held to every rule above. A used spare keeps the
+rules that a metal-only ECO cannot change: master, place, orientation, FIRM,
+``dont_touch``, supplies, site grid and group, and for a flop its clock and
+its place in the chain. Every input of a used gate and a used flop's D must
+be on a driven net, and every used output must drive a load. A used flop's QN
+must drive a load besides its scan link, because a state bit that nothing
+reads changes nothing. An input that stays on a tie net passes but is listed,
+and a group's high tie may hold inputs of used spares. The mix and coverage
+rules count every group with its used spares, and the check prints the
+distance from each used spare to its drivers and loads. The spare cells' list
+ends with a ``state`` column of ``free`` or ``used``. Without a list every
+spare must be free. ``make check-spares-eco-oam_group`` runs the check on
+release 2.1's partition with the stage's list.
+
 Equivalence and gate simulation compare the final netlist, spares included,
 with the synthesized one. The spare gates have no load and the spare flops'
 QN reaches only the next flop's SI, which the functional mode does not select

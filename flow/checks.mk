@@ -181,12 +181,15 @@ latency-oam_egress:
 # The placed checks run in CI and leave their lists in the checks folders. The final checks write the lists that
 # go out with the hand-off views. The top's groups are named by their units, the AXI slave's group being 8.
 # A metal-only ECO sets SPARES_USED_GROUP or SPARES_USED_TOP to its list of used spares, which only the final
-# checks take, because the placed database never holds a used spare.
+# checks take, because the placed database never holds a used spare. It points SPARES_GROUP_LIST and
+# SPARES_TOP_LIST at its own views.
 SPARES_TOP_UNITS ?= $(foreach slice,0 1 2 3 4 5 6 7,$(slice) u_reg_spine.g_slice[$(slice)].) \
 	8 u_axi_slave. 9 u_alarm_aggregator. 10 u_report_port. 11 u_reg_bridge.
 SPARES_TOP_AXI_GROUP ?= 8
 SPARES_USED_GROUP ?=
 SPARES_USED_TOP ?=
+SPARES_GROUP_LIST ?= $(FLOW_BUILD)/oam_group/views/oam_group_spares.csv
+SPARES_TOP_LIST ?= $(FLOW_BUILD)/oam_egress/views/oam_egress_spares.csv
 spares_settings_partition = SPARES_LEVEL=partition SPARES_GROUPS=64
 spares_settings_top = SPARES_LEVEL=top SPARES_GROUPS=12 SPARES_UNITS='$(SPARES_TOP_UNITS)' \
 	SPARES_AXI_GROUP=$(SPARES_TOP_AXI_GROUP) SPARES_AXI_CLOCK=clk_axi
@@ -200,7 +203,7 @@ check-spares-oam_group: place-oam_group
 		$(CHECK_GROUP_OUT)/spares_placed.log)
 
 check-spares-final-oam_group: final-oam_group
-	$(call spares_check,partition,$(CHECK_GROUP_ODB),$(FLOW_BUILD)/oam_group/views/oam_group_spares.csv,\
+	$(call spares_check,partition,$(CHECK_GROUP_ODB),$(SPARES_GROUP_LIST),\
 		$(CHECK_GROUP_OUT)/spares_final.log,$(SPARES_USED_GROUP))
 
 check-spares-oam_egress: place-oam_egress
@@ -208,7 +211,7 @@ check-spares-oam_egress: place-oam_egress
 		$(CHECK_TOP_OUT)/spares_placed.log)
 
 check-spares-final-oam_egress: final-oam_egress
-	$(call spares_check,top,$(CHECK_TOP_ODB),$(FLOW_BUILD)/oam_egress/views/oam_egress_spares.csv,\
+	$(call spares_check,top,$(CHECK_TOP_ODB),$(SPARES_TOP_LIST),\
 		$(CHECK_TOP_OUT)/spares_final.log,$(SPARES_USED_TOP))
 
 # Metal-only ECO trial on the final partition

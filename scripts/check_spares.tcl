@@ -149,9 +149,14 @@ puts "check_spares: $spare_count cells named spare_ in [dict size $groups] group
 # A spare is used once any input that its group's low tie net held has left that net.
 set used [dict create]
 set free_count 0
+set tie_count 0
 dict for {group cells} $groups {
     set tie_net [$block findNet spare_${group}_tie_low]
     dict for {kind inst} $cells {
+        if {[string match TIE* $kind]} {
+            incr tie_count
+            continue
+        }
         set moved {}
         foreach iterm [tied_inputs $inst $kind] {
             if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} { lappend moved [[$iterm getMTerm] getName] }
@@ -164,7 +169,7 @@ dict for {group cells} $groups {
     }
 }
 if {$used_given} {
-    puts "check_spares: [dict size $used] spares used and $free_count free"
+    puts "check_spares: [dict size $used] spares used, $free_count free and $tie_count tie cells"
     set names [lsort -dictionary [dict keys $used]]
     foreach name [lrange $names 0 29] {
         puts "check_spares: used $name ([join [dict get $used $name] {, }] off the tie net)"
@@ -873,10 +878,7 @@ run_check clock {
     verdict clock [expr {![llength $problems]}] [expr {[llength $problems] ? [summary $problems] : $detail}]
 }
 
-# Check the used spares against their list
-# Every input of a used spare must be on a driven net and its output must drive a load. A used flop's QN must
-# drive a load besides its scan link, because a state bit that nothing reads changes nothing. An input left on a
-# tie net is reported and passes, because an ECO can hold an input on purpose.
+# Measure the Manhattan distance from a cell to the pins that it meets
 proc centre {object} {
     set box [$object getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -899,6 +901,10 @@ proc distances {inst ends} {
     return [join $shown {, }]
 }
 
+# Check the used spares against their list
+# Every input of a used spare must be on a driven net and its output must drive a load. A used flop's QN must
+# drive a load besides its scan link, because a state bit that nothing reads changes nothing. An input left on a
+# tie net is reported and passes, because an ECO can hold an input on purpose.
 if {$used_given} {
     run_check used {
         set problems {}

@@ -111,12 +111,16 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 
 # Pick the free spare of a kind nearest a point
+# With groups given, only those groups' spares count, so that the change takes as few tie nets as it can.
 set taken [dict create]
-proc free_spare {kind point} {
+proc free_spare {kind point {groups {}}} {
     set best ""
     set best_gap ""
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp "^spare_(\\d+)_$kind\$" [$inst getName] -> group] || [dict exists $::taken [$inst getName]]} {
+            continue
+        }
+        if {[llength $groups] && $group ni $groups} {
             continue
         }
         set free 1
@@ -159,7 +163,8 @@ for {set pair 0} {$pair < 5} {incr pair} {
     lappend pair_gates $gate
 }
 
-# Join the pairs into the decode
+# Join the pairs into the decode, in the groups that give the NAND2 cells
+set nand_groups [lmap gate $pair_gates {regsub {^spare_(\d+)_.*$} [$gate getName] {\1}}]
 set or_gates [dict create]
 foreach {name inputs} {
     looam_limit_bits_0_3 {looam_limit_bits_0_1 looam_limit_bits_2_3}
@@ -171,7 +176,7 @@ foreach {name inputs} {
     foreach input $inputs {
         lappend points [inst_center [[[find_net $input] getFirstOutput] getInst]]
     }
-    set gate [free_spare or2x2 [mean_point $points]]
+    set gate [free_spare or2x2 [mean_point $points] $nand_groups]
     lappend changed {*}[connect_spare_input [$gate getName] A [lindex $inputs 0]]
     lappend changed {*}[connect_spare_input [$gate getName] B [lindex $inputs 1]]
     lappend changed {*}[connect_spare_output [$gate getName] Y $name]
@@ -181,7 +186,7 @@ foreach {name inputs} {
 # Gate the third term and move its two loads onto the gated net
 set decode_gate [dict get $or_gates looam_limit_nonzero]
 set gate [free_spare and2x2 [mean_point [list [inst_center $decode_gate] [inst_center $term_driver] \
-    [inst_center $and3] [inst_center $copy]]]]
+    [inst_center $and3] [inst_center $copy]]] $nand_groups]
 set term_name [$term getName]
 lappend changed {*}[connect_spare_input [$gate getName] A $term_name]
 lappend changed {*}[connect_spare_input [$gate getName] B looam_limit_nonzero]
