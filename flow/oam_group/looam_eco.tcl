@@ -1,7 +1,7 @@
 # Loss-of-OAM switch on spare cells
-# A LOOAM_LIMIT of 0 gates the sink's LOOAM next state. The OR of the ten limit bits comes from five NAND2 and four
-# OR2 spares, and a spare AND2 gates the third term of the AND3 that drives u_sink.defects[1]. That term also
-# feeds the diagnostic capture of the new state, and it is off the context loop's critical term. Only the changed
+# A LOOAM_LIMIT of 0 gates the sink's LOOAM next state. The OR of the ten limit bits comes from spares of the four
+# groups around the limit flops, and a spare AND2 gates the third term of the AND3 that drives u_sink.defects[1].
+# That term also feeds the diagnostic capture of the new state, and it is off the context loop's critical term. Only the changed
 # nets are routed, with the procedures of flow/lib/eco_change.tcl, and no cell changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -151,8 +151,11 @@ global_route -start_incremental
 set changed {}
 
 # OR pairs of limit bits from their QN nets
+# Bits 8 and 9 take an AND2 in one of the four NAND2 groups, which gives their NOR, and an INVx2 turns it back.
+# A fifth NAND2 would come from a group about 25 um out, and that wire took the QN nets of bits 8 and 9, which
+# SDFHx1 cells drive, to 118 and 122 ps of slew at the slow corner (limit 120 ps).
 set pair_gates {}
-for {set pair 0} {$pair < 5} {incr pair} {
+for {set pair 0} {$pair < 4} {incr pair} {
     set low [expr {2 * $pair}]
     set high [expr {$low + 1}]
     set gate [free_spare nand2x1 [mean_point [list [lindex $limit_points $low] [lindex $limit_points $high]]]]
@@ -162,9 +165,16 @@ for {set pair 0} {$pair < 5} {incr pair} {
     lappend changed {*}[connect_spare_output [$gate getName] Y $out]
     lappend pair_gates $gate
 }
-
-# Join the pairs into the decode, in the groups that give the NAND2 cells
 set nand_groups [lmap gate $pair_gates {regsub {^spare_(\d+)_.*$} [$gate getName] {\1}}]
+set gate [free_spare and2x2 [mean_point [lrange $limit_points 8 9]] $nand_groups]
+lappend changed {*}[connect_spare_input [$gate getName] A [lindex $limit_nets 8]]
+lappend changed {*}[connect_spare_input [$gate getName] B [lindex $limit_nets 9]]
+lappend changed {*}[connect_spare_output [$gate getName] Y looam_limit_bits_8_9_clear]
+set gate [free_spare invx2 [inst_center $gate] $nand_groups]
+lappend changed {*}[connect_spare_input [$gate getName] A looam_limit_bits_8_9_clear]
+lappend changed {*}[connect_spare_output [$gate getName] Y looam_limit_bits_8_9]
+
+# Join the pairs into the decode, in the same groups
 set or_gates [dict create]
 foreach {name inputs} {
     looam_limit_bits_0_3 {looam_limit_bits_0_1 looam_limit_bits_2_3}
@@ -196,8 +206,9 @@ lappend changed {*}[reconnect_pin [$copy getName] [[$copy_pin getMTerm] getName]
 set changed [lsort -unique $changed]
 
 # Compare the changed nets with the count that the plan derives
+# The ten QN nets, the third term, each used spare's output and each used group's low tie net.
 set groups [lsort -unique [lmap name [dict keys $taken] {regsub {^spare_(\d+)_.*$} $name {\1}}]]
-set expected [expr {21 + [llength $groups]}]
+set expected [expr {11 + [dict size $taken] + [llength $groups]}]
 puts "looam_eco: [dict size $taken] spares from groups [join $groups {, }], [llength $changed] changed nets,\
     $expected derived"
 if {[llength $changed] != $expected} {
