@@ -23,7 +23,7 @@ vectors:
 # Run the landing checks
 # Each step runs on its own, so that one failure does not hide the others, and the runner prints one closing line.
 CI_THREADS ?= 12
-CI_STEPS := ci-bench-oam_group ci-bench-oam_egress reset-x \
+CI_STEPS := ci-bench-oam_group ci-bench-oam_egress ci-bench-eco-oam_group ci-bench-eco-oam_egress reset-x \
 	ci-flow-oam_group ci-early-oam_group ci-early-oam_egress
 
 ci:
@@ -33,6 +33,9 @@ ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-$*
 
 # Run the benches of the ECO's patched copy
+# The top's mutants take about twelve minutes at four threads, more than the landing's budget leaves, and the
+# partition's copy mutates the module that the ECO changes, so the top's copy runs without them in CI. make
+# signoff runs them.
 ci_eco_checks_oam_group := lock,design,bench,coverage,mutants
 ci_eco_checks_oam_egress := lock,design,bench,coverage
 ci-bench-eco-%: eco-source

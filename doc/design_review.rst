@@ -676,7 +676,7 @@ Loss-of-OAM switch review
        every group free; 886 free spares counted the tie cells.
      - medium
      - The check takes the stage's list of used spares and checks the rest
-       as free; the plan gives 758 free logic cells besides the 128 tie cells.
+       as free; the plan gives 757 free logic cells besides the 128 tie cells.
      - ``make check-spares-eco-oam_group``
    * - L-6
      - Writing 0 to probe the release declares LOOAM on nearly every path of

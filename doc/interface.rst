@@ -372,8 +372,8 @@ A diagnostic read of a path's sink state shows the state's LOOAM bit (bit
 A LOOAM state that clears acts as any other defect change. If AIS of the path
 is 0, SF goes from 1 to 0, so the outgoing RDI of P is set to 0 and its report
 pending bit is set at the end of cycle *n+4*, and the report sender then sends
-RDI 0 for P. If no pending bit of the partition was set before, ``alarm``
-rises in cycle *n+5* and ``IRQ_STATUS`` bit *g* in cycle *n+14*. ``irq``
+RDI 0 for P. If ``alarm`` was 0 before, it rises in cycle *n+5* and
+``IRQ_STATUS`` bit *g* in cycle *n+14*. ``irq``
 rises in the first cycle from *n+16* on with ``axi_phase`` 1 if the mask bit
 of *g* is set and no other partition's bit of ``IRQ_STATUS & IRQ_MASK`` was
 set before.

@@ -1669,22 +1669,31 @@ both of them, with the decode on the AND2's other input. Both consumers then
 take the new next state, and the critical term is left as it is.
 
 The ten ``u_regs.cfg_looam_limit`` flops stand within 3 um of each other and
-of ``defects[1]``, near (30, 86) um. Like every register here they have only
-QN, so a NAND2 of two QN nets is the OR of two limit bits. Five NAND2 cells
-and four OR2 cells form the OR of the ten bits, and the AND2 gates the term:
+of ``defects[1]``, near (30, 86) um, and groups 41, 42, 49 and 50 lie around
+them, 10 um to 17 um away. Like every register here the flops have only QN, so
+a NAND2 of two QN nets is the OR of two limit bits, and an AND2 of two QN
+nets their NOR. The four groups hold four NAND2 cells, so bits 8 and 9 take an
+AND2 and an inverter. Eleven cells form the decode and gate the term:
 
 .. list-table::
    :header-rows: 1
 
    * - cells
      - function
-   * - NAND2x1, five
-     - OR of limit bits 0 and 1, 2 and 3, 4 and 5, 6 and 7, 8 and 9
+   * - NAND2x1, four
+     - OR of limit bits 0 and 1, 2 and 3, 4 and 5, 6 and 7
+   * - AND2x2 and INVx2
+     - NOR of bits 8 and 9, and its inverse, their OR
    * - OR2x2, four
      - OR of bits 0 to 3, of bits 4 to 7, of bits 0 to 7, and of all ten
        bits (the decode)
    * - AND2x2, one
      - the third term AND the decode, onto the AND3 and the diagnostic AND2
+
+A fifth NAND2 would have come from group 51, about 25 um from bits 8 and 9.
+Their QN nets already carry five and six loads from SDFHx1 drivers, and a
+trial route with that wire (run 044) put their slews at 118.4 ps and
+121.7 ps at the slow corner with the grade, against the grade's 120 ps.
 
 The decode is combinational from the limit's flops, so that it reads the
 limit in the same stage-4 cycle as the compare. A decode held in a spare flop
@@ -1693,9 +1702,10 @@ cycle would see a limit of 0 with the decode still 1 and set LOOAM, which the
 new function forbids.
 
 Each gate takes the free spare of its kind nearest the mean of the pins that
-it connects, the NAND2 cells first, then the OR2 cells in the order above,
-then the AND2. Groups 41, 42, 49 and 50 lie around the flops, about 14 um
-away, and a fifth NAND2 comes from the next group out. No spare flop is used,
+it connects, the NAND2 cells first, then the AND2 and the inverter of bits 8
+and 9, then the OR2 cells in the order above, then the gating AND2. Every
+gate after the NAND2 cells comes from the groups that give them, so that the
+change takes as few tie nets as it can. No spare flop is used,
 so the scan chains stay as they are. Equivalence (``equiv``) compares the
 changed netlist with the synthesis of the patched RTL, and the RTL check
 (``rtl``) with the patched RTL itself.
@@ -1710,9 +1720,10 @@ critical second term has 86.4 ps at ``defects[1]`` and 42.6 ps at
 ``diag_data[19]``, and the ECO leaves it alone. Gating the flop's D instead
 would have put the AND2 and its wires on the second term, and the diagnostic
 copy would have needed a gate of its own on its 42.6 ps path. The AND2 and
-about 25 um of wire add one gate delay and the wire's to the third term. The
-decode path starts at the limit flops, passes four gates and has most of the
-cycle. The extracted timing of the routed change at both corners and in both
+about 26 um of wire add one gate delay and the wire's to the third term. The
+decode path starts at the limit flops, passes four or five gates and has most
+of the cycle. The limit flops' QN nets, driven by SDFHx1 cells, take the new
+wires, so their slews are checked too. The extracted timing of the routed change at both corners and in both
 modes is the judge. A setup miss would move the gating to the consumers of the
 LOOAM state, and a hold miss would take spare buffers. No limit or margin
 changes.
@@ -1722,12 +1733,12 @@ Layout change and goals
 
 The stage follows `Metal-only ECO`_: it moves only spare pins and pins onto
 the changed nets and routes only those. The changed nets are the ten QN nets
-of the limit flops, which gain a NAND2 input each, the third term's net
-(``_17694_``), which loses its two loads and gains the AND2's input, the ten
-new output nets of the spare gates, and the low tie net of each group that
-gives a spare, which loses that spare's inputs. That is 21 nets and one per
-group used, 26 with five groups. The stage writes its list of changed nets
-and of used spares, and stops if the count differs from the one derived here.
+of the limit flops, which gain a spare input each, the third term's net
+(``_17694_``), which loses its two loads and gains the AND2's input, the
+eleven new output nets of the spare cells, and the low tie net of each of the
+four groups, which loses the used spares' inputs: 26 nets. The stage writes
+its lists of changed nets and used spares, and stops if its count differs from
+the one derived from the cells and groups that it used.
 A held net that the route procedures free (DRT-1231, or a net that the
 router's remaining violations name) counts among the nets rerouted, so it
 fails the goal; such a run is a failed attempt with its cause, and the goal is
@@ -1747,5 +1758,5 @@ The partition's pins and LEF stay as they are. The top keeps its database
 and is streamed again with the new partition, and its timing views are
 written again on the new partition's Liberty
 (``signoff/oam_egress_eco.toml``, which keeps every kind and layer). After
-the ECO the partition's spare check, given the stage's list, finds the ten
-used gates and 758 free logic cells besides the 128 tie cells.
+the ECO the partition's spare check, given the stage's list, finds the 11
+used gates and 757 free logic cells besides the 128 tie cells.
