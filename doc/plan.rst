@@ -1723,8 +1723,13 @@ copy would have needed a gate of its own on its 42.6 ps path. The AND2 and
 about 26 um of wire add one gate delay and the wire's to the third term. The
 decode path starts at the limit flops, passes four or five gates and has most
 of the cycle. The limit flops' QN nets, driven by SDFHx1 cells, take the new
-wires, so their slews are checked too. The extracted timing of the routed change at both corners and in both
-modes is the judge. A setup miss would move the gating to the consumers of the
+wires, so their slews are checked too. In the routed change of run 044, with extracted parasitics and the grade,
+the worst path through the gating AND2 has 47.0 ps of setup slack at the slow
+corner (to ``diag_data[19]``, 48.9 ps less than before) and 69.4 ps of hold
+slack at the fast corner, every path through the decode has more than 520 ps
+of setup slack, the worst limit QN slew is 97.8 ps, and the sink's critical
+term keeps 85.1 ps. ``signoff``'s timing at both corners and in both modes is
+the judge. A setup miss would move the gating to the consumers of the
 LOOAM state, and a hold miss would take spare buffers. No limit or margin
 changes.
 
