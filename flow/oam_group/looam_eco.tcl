@@ -1,7 +1,8 @@
 # Loss-of-OAM switch on spare cells
 # A LOOAM_LIMIT of 0 gates the sink's LOOAM next state. The OR of the ten limit bits comes from spares of the four
-# groups around the limit flops, and a spare AND2 gates the third term of the AND3 that drives u_sink.defects[1].
-# That term also feeds the diagnostic capture of the new state, and it is off the context loop's critical term. Only the changed
+# groups around the limit flops, and a spare AND2 gates the basic OAM term of the AND3 that drives
+# u_sink.defects[1] and of the diagnostic capture of the word's new state. That term is far off the context loop's
+# critical path. Only the changed
 # nets are routed, with the procedures of flow/lib/eco_change.tcl, and no cell changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -43,52 +44,76 @@ if {![string match AND3* [[$and3 getMaster] getName]] || [llength [$next_state g
 puts "looam_eco: [$next_state getName] from [$and3 getName] ([[$and3 getMaster] getName]) at\
     [place_text [inst_center $and3]]"
 
-# Find the third term, whose other load is the diagnostic copy
-set term [[$and3 findITerm C] getNet]
-set term_driver [[$term getFirstOutput] getInst]
-set term_loads {}
-foreach iterm [$term getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend term_loads $iterm
-    }
-}
-if {[llength $term_loads] != 2} {
-    error "looam_eco: [$term getName] has [llength $term_loads] loads, not the AND3 and the diagnostic copy"
-}
-set copy_pin ""
-foreach iterm $term_loads {
-    if {[$iterm getInst] ne $and3} {
-        set copy_pin $iterm
-    }
-}
-set copy [$copy_pin getInst]
-
-# Follow the copy to the diagnostic capture flop within three cells
-set frontier [list $copy]
-set reached ""
-for {set depth 0} {$depth < 3 && $reached eq ""} {incr depth} {
-    set next {}
-    foreach inst $frontier {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+# Follow a cell's outputs through logic to the diagnostic capture of bit 19 within four cells
+proc reaches_diagnostic {inst} {
+    set frontier [list $inst]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach cell $frontier {
+            if {[string match SDF* [[$cell getMaster] getName]]} {
                 continue
             }
-            foreach load [[$iterm getNet] getITerms] {
-                if {[[$load getInst] getName] eq {u_regs.diag_data\[19\]$_SDFFE_PN0N_} && \
-                        [[$load getMTerm] getName] eq "D"} {
-                    set reached [$load getInst]
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
                 }
-                lappend next [$load getInst]
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[[$load getInst] getName] eq {u_regs.diag_data\[19\]$_SDFFE_PN0N_} && \
+                            [[$load getMTerm] getName] eq "D"} {
+                        return 1
+                    }
+                    lappend next [$load getInst]
+                }
             }
         }
+        set frontier $next
     }
-    set frontier $next
+    return 0
 }
-if {$reached eq ""} {
-    error "looam_eco: [$copy getName] does not reach u_regs.diag_data\[19\] within three cells"
+
+# Find the basic OAM term's buffer tree
+# The flop's QN is the term (no basic OAM block in the word), and placement buffered it for its many loads.
+set basic_flop [$block findInst {u_sink.basic_found_taken$_DFF_P_}]
+if {$basic_flop eq "NULL"} {
+    error "looam_eco: no u_sink.basic_found_taken flop"
 }
-puts "looam_eco: term [$term getName] from [$term_driver getName] ([[$term_driver getMaster] getName]) feeds\
-    [$and3 getName]/C and [$copy getName]/[[$copy_pin getMTerm] getName], which reaches [$reached getName]"
+set tree [list [[$basic_flop findITerm QN] getNet]]
+for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+            lappend tree [[$cell findITerm Y] getNet]
+        }
+    }
+}
+
+# Find the term's pins at the AND3 and in the diagnostic copy
+# The copy ORs the word's new state, qualified by the term, with the current state of a read. Synthesis shares the
+# AND3's other two terms between both, because the current state implies them, so the gate must go on the term.
+set gated_pins {}
+foreach net $tree {
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match BUF* [[$cell getMaster] getName]]} {
+            continue
+        }
+        if {$cell eq $and3 || [reaches_diagnostic $cell]} {
+            lappend gated_pins $iterm
+            puts "looam_eco: basic OAM term [$net getName] at [$cell getName]/[[$iterm getMTerm] getName]\
+                ([[$cell getMaster] getName]) at [place_text [inst_center $cell]]"
+        }
+    }
+}
+set cells_gated [lsort -unique [lmap iterm $gated_pins {$iterm getInst}]]
+if {[llength $gated_pins] != 2 || [llength $cells_gated] != 2 || $and3 ni $cells_gated} {
+    error "looam_eco: the basic OAM term reaches [llength $gated_pins] pins at the AND3 and the diagnostic copy,\
+        not one at each"
+}
+set term_nets [lsort -unique [lmap iterm $gated_pins {[$iterm getNet] getName}]]
+set term_name [[[$and3 findITerm A] getNet] getName]
+if {[lsearch -exact $term_nets $term_name] < 0} {
+    set term_name [lindex $term_nets 0]
+}
 
 # Find the limit flops' QN nets
 set limit_nets {}
@@ -193,22 +218,25 @@ foreach {name inputs} {
     dict set or_gates $name $gate
 }
 
-# Gate the third term and move its two loads onto the gated net
+# Gate the basic OAM term and move its two pins onto the gated net
 set decode_gate [dict get $or_gates looam_limit_nonzero]
-set gate [free_spare and2x2 [mean_point [list [inst_center $decode_gate] [inst_center $term_driver] \
-    [inst_center $and3] [inst_center $copy]]] $nand_groups]
-set term_name [$term getName]
+set points [list [inst_center $decode_gate]]
+foreach iterm $gated_pins {
+    lappend points [inst_center [$iterm getInst]]
+}
+set gate [free_spare and2x2 [mean_point $points] $nand_groups]
 lappend changed {*}[connect_spare_input [$gate getName] A $term_name]
 lappend changed {*}[connect_spare_input [$gate getName] B looam_limit_nonzero]
-lappend changed {*}[connect_spare_output [$gate getName] Y looam_term_gated]
-lappend changed {*}[reconnect_pin [$and3 getName] C looam_term_gated]
-lappend changed {*}[reconnect_pin [$copy getName] [[$copy_pin getMTerm] getName] looam_term_gated]
+lappend changed {*}[connect_spare_output [$gate getName] Y looam_basic_gated]
+foreach iterm $gated_pins {
+    lappend changed {*}[reconnect_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] looam_basic_gated]
+}
 set changed [lsort -unique $changed]
 
 # Compare the changed nets with the count that the plan derives
-# The ten QN nets, the third term, each used spare's output and each used group's low tie net.
+# The ten QN nets, the term's nets, each used spare's output and each used group's low tie net.
 set groups [lsort -unique [lmap name [dict keys $taken] {regsub {^spare_(\d+)_.*$} $name {\1}}]]
-set expected [expr {11 + [dict size $taken] + [llength $groups]}]
+set expected [expr {10 + [llength $term_nets] + [dict size $taken] + [llength $groups]}]
 puts "looam_eco: [dict size $taken] spares from groups [join $groups {, }], [llength $changed] changed nets,\
     $expected derived"
 if {[llength $changed] != $expected} {
