@@ -664,8 +664,8 @@ Loss-of-OAM switch review
      - Each statement is made exact.
      - partition and top bench cases of the patch
    * - L-4
-     - A held net freed by the route procedures makes ``nets_rerouted`` 27,
-       over the goal of 26, though the stage did what the plan says.
+     - A held net freed by the route procedures makes ``nets_rerouted`` one
+       more than the goal, though the stage did what the plan says.
      - medium
      - Not changed: the goal is the count derived from the netlist, a freed
        net fails it, and such a run is a failed attempt with its cause. The
@@ -692,9 +692,10 @@ Loss-of-OAM switch review
      - The AND2 at the flop's D lands on the sink's critical loop path
        (86.4 ps of slack) with no worked delay.
      - medium
-     - The AND2 gates the AND3's third term instead, which also feeds the
-       diagnostic capture of the new state (``diag_data[19]``), a consumer
-       that gating the D alone would have missed. That term has 162.7 ps and
-       95.9 ps of slack in release 2.0.
-     - ``signoff`` timing and equiv of ``oam_group_eco``; the release 2.1
-       run record
+     - The AND2 gates the AND3's basic OAM term instead, at the AND3 and
+       where the term qualifies the diagnostic capture of the word's new
+       state (``diag_data[19]``), a consumer that gating the D alone would
+       have missed. The term has more than 750 ps of slack. A first route
+       that gated the AND3's third term failed equivalence, because the
+       capture shares that term with a read's current state (run 044).
+     - ``signoff`` timing and equiv of ``oam_group_eco``; run 044

@@ -1657,16 +1657,20 @@ The new state has two consumers in release 2.0's netlist. The sink state's
 LOOAM bit (``state_result[19]``) and the LOOAM defect flop (``defects[1]``)
 have the same next state, and synthesis keeps one flop for both,
 ``u_sink.defects[1]``, whose QN feeds the write-back, the forwarding and the
-defect. The diagnostic capture of a word's new state
-(``u_regs.diag_data[19]``) takes a copy of the same logic. The flop's D is an
-AND3 of three terms: the basic OAM term (``u_sink.basic_found_taken`` through
-buffers), the term that holds the old state and the count compare, which ends
-the critical path of the sink's context loop, and a third term
-(``_17694_``, an OA21) from the forward select through the compare. The
-diagnostic copy is an AND2 of the second and third terms. The third term's
-net drives exactly these two pins, so the ECO puts an AND2 between it and
-both of them, with the decode on the AND2's other input. Both consumers then
-take the new next state, and the critical term is left as it is.
+defect. The diagnostic capture (``u_regs.diag_data[19]``) takes the word's new
+state when the path's word is in stage 4, and the current state for a read.
+The flop's D is an AND3 of three terms: the basic OAM term (the QN of
+``u_sink.basic_found_taken``, through buffers), the term that holds the old
+state and the count compare, which ends the critical path of the sink's
+context loop, and a third term from the forward select through the compare.
+The capture takes the AND of the second and third terms once, for both of its
+cases: a word's new state is that AND qualified by the basic OAM term, and a
+read's current state is the current LOOAM bit ANDed with it, which the bit
+implies. So the AND itself cannot be gated. The ECO gates the basic OAM term
+instead, where it enters the AND3 and where it qualifies the capture's new
+state (an AO21 input), with one AND2 whose other input is the decode. Both
+consumers then take the new next state, a read still captures the current
+state, and the critical term is left as it is.
 
 The ten ``u_regs.cfg_looam_limit`` flops stand within 3 um of each other and
 of ``defects[1]``, near (30, 86) um, and groups 41, 42, 49 and 50 lie around
@@ -1688,7 +1692,7 @@ AND2 and an inverter. Eleven cells form the decode and gate the term:
      - OR of bits 0 to 3, of bits 4 to 7, of bits 0 to 7, and of all ten
        bits (the decode)
    * - AND2x2, one
-     - the third term AND the decode, onto the AND3 and the diagnostic AND2
+     - the basic OAM term AND the decode, onto the AND3 and the capture's AO21
 
 A fifth NAND2 would have come from group 51, about 25 um from bits 8 and 9.
 Their QN nets already carry five and six loads from SDFHx1 drivers, and a
@@ -1714,34 +1718,29 @@ Timing
 ~~~~~~
 
 In release 2.0's final partition (run 042), at the slow corner with the grade,
-the third term's worst path has 162.7 ps of setup slack at ``defects[1]`` and
-95.9 ps at ``diag_data[19]``, and 119.9 ps and 164.2 ps of hold slack. The
-critical second term has 86.4 ps at ``defects[1]`` and 42.6 ps at
-``diag_data[19]``, and the ECO leaves it alone. Gating the flop's D instead
-would have put the AND2 and its wires on the second term, and the diagnostic
-copy would have needed a gate of its own on its 42.6 ps path. The AND2 and
-about 26 um of wire add one gate delay and the wire's to the third term. The
-decode path starts at the limit flops, passes four or five gates and has most
-of the cycle. The limit flops' QN nets, driven by SDFHx1 cells, take the new
-wires, so their slews are checked too. In the routed change of run 044, with extracted parasitics and the grade,
-the worst path through the gating AND2 has 47.0 ps of setup slack at the slow
-corner (to ``diag_data[19]``, 48.9 ps less than before) and 69.4 ps of hold
-slack at the fast corner, every path through the decode has more than 520 ps
-of setup slack, the worst limit QN slew is 97.8 ps, and the sink's critical
-term keeps 85.1 ps. ``signoff``'s timing at both corners and in both modes is
-the judge. A setup miss would move the gating to the consumers of the
-LOOAM state, and a hold miss would take spare buffers. No limit or margin
-changes.
+the flop's D has 86.4 ps of setup slack at the end of the critical term and
+``diag_data[19]`` 42.6 ps. The basic OAM term leaves its flop and buffers
+by about 320 ps and has more than 750 ps of setup slack at the AND3, so the
+AND2 and about 26 um of wire there cost the loop nothing. The decode path
+starts at the limit flops, passes four or five gates and has most of the
+cycle. The limit flops' QN nets, driven by SDFHx1 cells, take the new wires,
+so their slews are checked too. Run 044's first route gated the third term
+(162.7 ps at ``defects[1]``, 95.9 ps at the capture), which met timing
+but not equivalence, as above. ``signoff``'s timing at both corners and in
+both modes is the judge. A setup miss would move the gating to the consumers
+of the LOOAM state, and a hold miss would take spare buffers. No limit or
+margin changes.
 
 Layout change and goals
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage follows `Metal-only ECO`_: it moves only spare pins and pins onto
 the changed nets and routes only those. The changed nets are the ten QN nets
-of the limit flops, which gain a spare input each, the third term's net
-(``_17694_``), which loses its two loads and gains the AND2's input, the
-eleven new output nets of the spare cells, and the low tie net of each of the
-four groups, which loses the used spares' inputs: 26 nets. The stage writes
+of the limit flops, which gain a spare input each, the two nets of the basic
+OAM term's buffer tree that lose the AND3's and the AO21's pins (one of them
+gains the AND2's input), the eleven new output nets of the spare cells, and
+the low tie net of each of the four groups, which loses the used spares'
+inputs: 27 nets. The stage writes
 its lists of changed nets and used spares, and stops if its count differs from
 the one derived from the cells and groups that it used.
 A held net that the route procedures free (DRT-1231, or a net that the
@@ -1757,7 +1756,7 @@ not raised to pass it. ``signoff/oam_group_eco.toml`` holds these goals:
    * - ``cells_moved``, ``cells_added``, ``cells_removed``, ``cells_resized``
      - 0
    * - ``nets_rerouted``
-     - at most 26
+     - at most 27
 
 The partition's pins and LEF stay as they are. The top keeps its database
 and is streamed again with the new partition, and its timing views are

@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 27
 
 [[macro]]
 name = "fakeregfile_128x64"
