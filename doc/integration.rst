@@ -9,6 +9,11 @@ place it in the switch chip, what it expects at its pins and which views you
 get. The function and the registers are in the specification (*MTN path OAM
 egress subsystem* and its interface document).
 
+Release 2.1 is release 2.0 with one change of function, made in the metal
+layers of the partition alone: a ``LOOAM_LIMIT`` of 0 turns loss-of-OAM
+detection off (see *Loss of OAM switch* below). Its base layers, its outline,
+pins and pin order, its LEF and the whole top layout are release 2.0's.
+
 Release 2.0 has release 1.2's function (the APS alarm enable, see *Alarm and
 interrupt* below) in its RTL and is a new layout of both levels with spare
 cells in the base layers (see *Spare cells* below), so that a later change
@@ -300,6 +305,29 @@ back as 0 in release 1.1, which tells a driver which release it runs on. The
 interface specification (*Alarm*) gives the exact cycles at ``alarm``,
 ``ALARM_STATUS``, ``IRQ_STATUS`` and ``irq``.
 
+Loss of OAM switch
+~~~~~~~~~~~~~~~~~~
+
+In release 2.0 a ``LOOAM_LIMIT`` of 0 declares LOOAM at every word without a
+basic OAM block, so a path that carries no basic OAM blocks by design shows a
+false LOOAM that software cannot turn off. From release 2.1 a limit of 0 turns
+LOOAM detection off for every path of that partition: each path's next word
+clears a LOOAM state that is set (with a LOOAM change bit, ``alarm`` and an
+RDI report of 0 if SF falls), and no word sets one. The word count goes on, so
+a later non-zero limit acts at once on a path that has been without OAM for
+that long. The limit acts only through words: a path that carries no word
+keeps its LOOAM state, SF and the RDI that it sends until its next word or a
+partition reset. Every non-zero limit acts as in release 2.0, and the reset
+value is still 768. Bits above [9] of a write are ignored, so a write of
+1,024 also turns LOOAM off. The interface specification (*Loss of OAM
+limit*) gives the exact cycles.
+
+No register tells release 2.0 from release 2.1: the two differ only in what
+words do at a limit of 0. Take the release from the identification of the
+device that holds the block. Do not write 0 to find out on a running device,
+because release 2.0 then declares LOOAM on nearly every path that carries
+words and sends RDI to every far end.
+
 Open items
 ~~~~~~~~~~
 
@@ -541,8 +569,11 @@ neither the tree nor the chains: take D off the tie net and load QN, which
 already drives the next flop's SI. A held 1 comes from the group's TIEHIx1.
 
 ``make views`` writes the list of every spare cell (name, kind, place,
-orientation, clock net, scan nets, group) into ``oam_group_spares.csv`` and
-``oam_egress_spares.csv`` beside the other views. The plan's *Metal-only ECO*
+orientation, clock net, scan nets, group, and whether it is free or used)
+into ``oam_group_spares.csv`` and ``oam_egress_spares.csv`` beside the other
+views. Release 2.1 uses 11 spares of the partition, in groups 41, 42, 49 and
+50 near (30, 86) um: four NAND2x1, two AND2x2, one INVx2 and four OR2x2. The
+top's spares are all free. The plan's *Metal-only ECO*
 gives the procedure for a change and its sign-off goals.
 
 Hand-off views
