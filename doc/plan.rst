@@ -1724,10 +1724,15 @@ by about 320 ps and has more than 750 ps of setup slack at the AND3, so the
 AND2 and about 26 um of wire there cost the loop nothing. The decode path
 starts at the limit flops, passes four or five gates and has most of the
 cycle. The limit flops' QN nets, driven by SDFHx1 cells, take the new wires,
-so their slews are checked too. Run 044's first route gated the third term
-(162.7 ps at ``defects[1]``, 95.9 ps at the capture), which met timing
-but not equivalence, as above. ``signoff``'s timing at both corners and in
-both modes is the judge. A setup miss would move the gating to the consumers
+so their slews are checked too. In run 044's final route, with extracted
+parasitics and the grade, every path through the gating AND2 has 500.8 ps of
+setup slack or more at the slow corner and 66.4 ps of hold slack at the fast
+corner, every decode path more than 470 ps of setup slack, and the worst
+limit QN slew is 99.6 ps. The critical term keeps 85.6 ps at ``defects[1]``
+and 41.5 ps at ``diag_data[19]``. Run 044's first route gated the third term
+(162.7 ps at ``defects[1]``, 95.9 ps at the capture before the change, 47.0
+ps at the capture after it), which met timing but not equivalence, as above.
+``signoff``'s timing at both corners and in both modes is the judge. A setup miss would move the gating to the consumers
 of the LOOAM state, and a hold miss would take spare buffers. No limit or
 margin changes.
 
