@@ -28,3 +28,17 @@ oam_group,setup_slack_ns,0.011344
 oam_group,synth_cells,35907
 oam_group,timed_endpoints,33028
 oam_group,wire_length_um,324403
+oam_group_eco,bench_cycles,1169
+oam_group_eco,bench_words_per_cycle,1
+oam_group_eco,cell_area_um2,6825.36
+oam_group_eco,core_area_um2,12573.4
+oam_group_eco,die_area_um2,13062.4
+oam_group_eco,excepted_endpoints,0
+oam_group_eco,exceptions,4
+oam_group_eco,hold_slack_ns,0.008072
+oam_group_eco,period_ns,1
+oam_group_eco,power_mw,57.3933
+oam_group_eco,setup_slack_ns,0.011344
+oam_group_eco,synth_cells,36007
+oam_group_eco,timed_endpoints,33028
+oam_group_eco,wire_length_um,324664
