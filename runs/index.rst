@@ -395,3 +395,11 @@ Area is standard cells and SRAMs.
      -
      - 0 (router)
      -
+   * - 044 the loss-of-OAM switch as a metal-only ECO on release 2.0's partition (four attempts, scratch copies of run 042's build)
+     - attempt 4: 27 changed nets routed in one session, 11 spares; ``oam_group_eco`` SIGNOFF PASS (29 checks, frozen with 27 nets rerouted and no cell changed) and recorded; attempt 3 failed equiv on ``diag_data[19]``
+     - +11.3 (partition)
+     - 0
+     - +8.1 (partition)
+     - 0
+     - 0
+     - 50,813 partition cells, 11 spares used
