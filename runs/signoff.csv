@@ -14,6 +14,21 @@ oam_egress,setup_slack_ns,0.003714
 oam_egress,synth_cells,6734
 oam_egress,timed_endpoints,26952
 oam_egress,wire_length_um,322246
+oam_egress_eco,bench_words_per_cycle,1
+oam_egress_eco,cell_area_um2,2499.22
+oam_egress_eco,core_area_um2,136843
+oam_egress_eco,die_area_um2,138087
+oam_egress_eco,excepted_endpoints,20
+oam_egress_eco,exceptions,9
+oam_egress_eco,hold_slack_ns,0.006171
+oam_egress_eco,max_delays_ns,0.5
+oam_egress_eco,multicycles,3
+oam_egress_eco,period_ns,1
+oam_egress_eco,power_mw,466.017
+oam_egress_eco,setup_slack_ns,0.003714
+oam_egress_eco,synth_cells,6734
+oam_egress_eco,timed_endpoints,26952
+oam_egress_eco,wire_length_um,322246
 oam_group,bench_cycles,1169
 oam_group,bench_words_per_cycle,1
 oam_group,cell_area_um2,6825.36
