@@ -654,9 +654,9 @@ timing view carries the long-life grade.
 Known weaknesses
 ----------------
 
-The weaknesses below are known in release 2.0 (run 042). None of them fails
-a check but the equiv row, and each one limits what a check or a figure
-shows.
+The weaknesses below are known in release 2.1 (runs 044 and 045). None of
+them fails a check but the equiv row, and each one limits what a check or a
+figure shows.
 
 .. list-table::
    :header-rows: 1
@@ -781,25 +781,27 @@ shows.
        partition under another clock tree, hold its pin's edge to 25 ps or
        time the partition again with your edge.
    * - The one-cycle ``IRQ_STATUS`` value of the interface's *Alarm* section
-       has no committed test (run 035).
-     - The top bench cannot meet a register write with a word at an exact
-       cycle, because the interface leaves open when a write reaches a
-       partition. A scratch bench that read inside the design showed both
-       phases as the interface gives them.
-     - Fix the request latency in the interface, or give the top bench a
-       mode that pins it.
-   * - The metal-only ECO procedure (``flow/lib/eco_change.tcl``) has not
-       been signed off on a change with a function (runs 040, 041 and 043).
-     - On release 1.2's change it changed 83 other nets, and OpenROAD's
-       ``check_drc`` shows 8 markers there that the start lacks. The trial of
-       three spare cells on release 2.0 (``make eco-trial-oam_group``) routes
-       its 5 changed nets clean, and ``signoff``'s frozen check counts 5 nets
-       rerouted, 0 cells changed and every base layer kept (run 043). The
-       trial has no function, so only the frozen check judges it: no DRC,
-       antenna check, extraction or timing has run on it, and each route
-       session takes 20 to 30 minutes however small the change.
-     - The next change signed off in full with a ``[frozen]`` table that
-       keeps every base layer.
+       is tested only in release 2.1's patched top bench (the ``looam`` case
+       of the ``aps_alarm,looam`` run), not in release 2.0's locked bench
+       (runs 035 and 044).
+     - The patched bench times a write's arrival at a partition from its
+       effect on the output stream (9 cycles for partition 6 and 10 for
+       partition 7 in the RTL), and then shows ``irq`` for exactly cycles
+       *n+16* and *n+17* when the one-cycle value falls in a cycle with
+       ``axi_phase`` 1, and no change when it falls in one with ``axi_phase``
+       0. Release 2.0's bench cannot change, so its sign-off does not cover
+       the case.
+     - Take the case into the base bench when the bench is next unlocked.
+   * - The metal-only ECO procedure (``flow/lib/eco_change.tcl``) has been
+       signed off on one change, release 2.1's (runs 044 and 045).
+     - Each route session takes 20 to 30 minutes however small the change,
+       and a first choice of gating point (the AND3's third term) routed and
+       met timing but failed equivalence, because synthesis shares that term
+       with a diagnostic read's current state. The stage finds its points by
+       structure and stops unless they are as the plan describes, so a
+       rebuilt netlist with other sharing stops the stage, not the chip.
+     - Equivalence of a candidate gating point on the netlist before the
+       route would save a route session.
    * - The spare flops are FIRM but not ``dont_touch``, because the resizer
        cannot put a hold buffer on a ``dont_touch`` flop's scan input (run
        038).
@@ -809,11 +811,12 @@ shows.
      - A resizer setting that keeps a cell's master and place while it may
        buffer the cell's input nets.
    * - ``signoff``'s equiv leaves the AXI slave's spare flop undecided (runs
-       038 and 042, and with ``signoff`` 1.6d), because it is an added
-       register on the divided clock.
-     - The top's ``signoff`` cannot pass while the flop is there, so release
-       2.0's top ends SIGNOFF OPEN and its ``--release`` fails; the row is
-       listed as a tool fault, and the spare check shows its pins in place.
+       038, 042, 044 and 045, and with ``signoff`` 1.6d), because it is an
+       added register on the divided clock.
+     - The top's ``signoff`` cannot pass while the flop is there, so the
+       tops of releases 2.0 and 2.1 end SIGNOFF OPEN and their
+       ``--release`` fails; the row is listed as a tool fault for each
+       configuration, and the spare check shows its pins in place.
      - A fix of the tool, or an equivalence setting for registers added
        after synthesis.
    * - The top's spare groups stand at the centre of each unit's named cells
@@ -821,3 +824,23 @@ shows.
      - A unit whose logic is mostly unnamed gates may lie off that centre; the
        alarm aggregator has 18 named cells.
      - Place the groups by the cells that the unit's registers drive.
+   * - No register tells release 2.0 from release 2.1 (design review L-6).
+     - A driver must take the release from the device's identification.
+       Writing 0 to ``LOOAM_LIMIT`` to probe it declares LOOAM on nearly
+       every path of a release 2.0 partition that carries words.
+     - A release bit in ``GROUP_INFO``, which needs a change of the register
+       map and a new sign-off.
+   * - At a ``LOOAM_LIMIT`` of 0 a path that carries no word keeps a LOOAM
+       state that was set, with its SF, RDI and defect-second flag, until its
+       next word or a partition reset (design review L-2).
+     - Software cannot clear such a path's LOOAM by the limit alone. The
+       interface states it, and the patched benches check it.
+     - A clear of every path's LOOAM state when the limit is written 0,
+       which the SRAM-held state does not allow without a sweep of the
+       paths.
+   * - Release 2.1's decode adds up to 14 um of wire to each ``LOOAM_LIMIT``
+       flop's QN net, whose SDFHx1 driver has five to seven loads (run 044).
+     - The worst of those slews is 99.6 ps at the slow corner with the
+       grade, against 120 ps. A next change on the same nets has little
+       room.
+     - A spare buffer beside the flops for the decode's inputs.
