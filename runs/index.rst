@@ -403,3 +403,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 50,813 partition cells, 11 spares used
+   * - 045 release 2.1, make signoff in a clean clone (commits d5615c5 to e953e28)
+     - ``signoff: 9 passed, 0 failed``; ``oam_group_eco`` SIGNOFF PASS and ``--release``; ``oam_egress_eco`` SIGNOFF OPEN on the equiv tool row
+     - +11.3 (partition), +3.7 (top and flat)
+     - 0
+     - +8.1 (partition), +6.2 (top and flat)
+     - 0
+     - 0
+     - 50,813 partition cells, 21,066 top cells
