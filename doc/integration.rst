@@ -13,6 +13,12 @@ Release 2.1 is release 2.0 with one change of function, made in the metal
 layers of the partition alone: a ``LOOAM_LIMIT`` of 0 turns loss-of-OAM
 detection off (see *Loss of OAM switch* below). Its base layers, its outline,
 pins and pin order, its LEF and the whole top layout are release 2.0's.
+Run 045, release 2.1's ``make signoff`` in a clean clone, signs off the
+changed partition (``oam_group_eco``: SIGNOFF PASS, and ``signoff
+--release``) and passes every project check of both levels, and the top ends
+SIGNOFF OPEN on the same equiv tool row as release 2.0's top. The figures
+below are release 2.0's; release 2.1 gives the same at the 0.1 ps of the
+reports (run 045).
 
 Release 2.0 has release 1.2's function (the APS alarm enable, see *Alarm and
 interrupt* below) in its RTL and is a new layout of both levels with spare
