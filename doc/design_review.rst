@@ -20,7 +20,10 @@ and ECO sections) were read against the requirements before their scripts
 were written, and the findings are under `Spare cell and clock review`_.
 Release 2.1's loss-of-OAM switch (the interface's new section and the plan's
 ECO section) was read against the requirements before its ECO script was
-written, and the findings are under `Loss-of-OAM switch review`_.
+written, and the findings are under `Loss-of-OAM switch review`_. The
+128-path derivative (the plan's section of that name and the interface at 128
+paths) was read against the requirements before its floorplan scripts
+changed, and the findings are under `Derivative review`_.
 
 First review
 ------------
@@ -699,3 +702,104 @@ Loss-of-OAM switch review
        that gated the AND3's third term failed equivalence, because the
        capture shares that term with a read's current state (run 044).
      - ``signoff`` timing and equiv of ``oam_group_eco``; run 044
+
+Derivative review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - The insertion budget did not say whether its figures include the
+       grade's derate. Read as underated, 400 ps of trunk and 170 ps of tree
+       land at 611.6 to 618.4 ps once derated, and the ``rx`` hold budget
+       would count the derate twice.
+     - high
+     - The plan states that every insertion figure is a late arrival at the
+       slow corner with the grade, read flat from the clock pin, and that the
+       hold budget's 7.3% is the derate's share of that arrival.
+     - the project's insertion check on both levels
+   * - D-2
+     - The split had no figure behind it: the fastest line reaches the far
+       pin in 386.7 ps, leaving 13.3 ps for three branch levels that cost
+       40.8 ps in the standard trunk, and the tree must lose 17 to 27 ps
+       over a larger core. The standard trunk and tree give about 621 ps.
+     - high
+     - The plan says so, measures the first tree of each level before
+       routing, and names the levers (narrower channels, about 12 ps;
+       single-load segments; fewer tree levels). A target that the rebuilt
+       trunk and tree still miss stands in the pending list with its figure.
+     - insertion and skew of the first tree (run 047)
+   * - D-3
+     - Moving the partition's clock pin to its centre adds 64.4 um to the
+       trunk (423 to 459 ps at the pin), beyond the 400 ps share and the
+       420 ps that the ``rx`` hold budget covers.
+     - medium
+     - The plan takes the split at the partition's first clock buffer if the
+       pin moves, and derives the ``rx`` hold budget again for the new pin.
+     - flat ``rx`` hold timing of the derivative
+   * - D-4
+     - The plan put the source-enable select in stage 3. A ``PATH_CONFIG``
+       write in cycle 100 would then miss a word of its path received in
+       cycle 99, against the interface.
+     - medium
+     - Text only: the RTL reads the enable flops in stage 4 for the path in
+       the stage-3 register, which keeps the interface's cycles. The plan
+       now says so.
+     - the 128-path benches (``registers`` and ``forwarding`` runs);
+       placed timing of the select
+   * - D-5
+     - Selects and decodes that grow with ``PATHS`` had no timing: the
+       report sender's one-cycle round-robin loop with its 128:1 REI and RDI
+       select, the incoming report read in the cycle of its clear, the
+       7-to-128 decode of ``rpt_in_*``, ``pm_tick`` to 512 flags, and the
+       stage-4 select of the source enable.
+     - medium
+     - Placed timing at the slow corner with scan, gates, OCV, the grade and
+       uncertainty reports these paths, and any that misses by more than
+       about 5% of the period is restructured in the RTL before the freeze,
+       keeping the interface's cycles.
+     - placed timing of ``oam_group128`` (run 046)
+   * - D-6
+     - Two products in one repository read against "one design" and a
+       kickoff size of about 212,000 cells.
+     - medium
+     - Not changed: the derivative is a new product on the accepted range.
+       Main builds only the derivative; the standard part's releases rebuild
+       from their own commits, and its 64-path benches stay on main because
+       both products share the RTL.
+     - the README's release table
+   * - D-7
+     - 2,386 sites by 477 rows give 52.03%, and 53.0% with the spares.
+     - low
+     - Not changed: 52.0% is within the floorplan check's tolerance, and the
+       plan now says that the figure leaves out the spares, as in the
+       standard partition.
+     - the floorplan check on the placed partition
+   * - D-8
+     - The top's outline did not follow from the stated rules (1,152.9 by
+       151.95 um against 1,154.358 by 152.55 um).
+     - low
+     - The plan gives the snaps (25.92 um, 1.728 um pitch, 15.12 um, site and
+       row) and the 0.54 um core edge that make the figure.
+     - the top's floorplan log
+   * - D-9
+     - 12 of the 100 grid points fall on the SRAM stacks and their halos.
+     - low
+     - The plan says that those groups move out of the stack as in the
+       standard partition, and that a site beside a stack can lie up to
+       about 14 um from a group.
+     - the spare check on the final partition
+   * - D-10
+     - The partition's power was not built from its stated parts (21.9 mW of
+       57.06 mW unnamed).
+     - low
+     - The plan gives the make-up (34.06 mW SRAMs, 23 mW logic) and the
+       derivative's 64.5 mW.
+     - ``signoff`` power and IR at both levels

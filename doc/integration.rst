@@ -574,10 +574,9 @@ chain with its SE on the scan enable, so that a change that uses it touches
 neither the tree nor the chains: take D off the tie net and load QN, which
 already drives the next flop's SI. A held 1 comes from the group's TIEHIx1.
 
-``make views`` writes the list of every spare cell (name, kind, place,
+The spare checks write the list of every spare cell (name, kind, place,
 orientation, clock net, scan nets, group, and whether it is free or used)
-into ``oam_group_spares.csv`` and ``oam_egress_spares.csv`` beside the other
-views. Release 2.1 uses 11 spares of the partition, in groups 41, 42, 49 and
+into each level's ``*_spares.csv`` beside the other views. Release 2.1 uses 11 spares of the partition, in groups 41, 42, 49 and
 50 near (30, 86) um: four NAND2x1, two AND2x2, one INVx2 and four OR2x2. The
 top's spares are all free. The plan's *Metal-only ECO*
 gives the procedure for a change and its sign-off goals.
@@ -585,8 +584,11 @@ gives the procedure for a change and its sign-off goals.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels into ``build/oam_group/views/``
-and ``build/oam_egress/views/``. The top's views are built on the partition's,
+``make views`` builds the derivative's views of both levels into
+``build/oam_group128/views/`` and ``build/oam_egress128/views/``, and ``make
+views-standard`` the standard part's into ``build/oam_group/views/`` and
+``build/oam_egress/views/`` (release 2.1's exact views come from its own
+commit). The top's views are built on the partition's,
 so make builds the partition's views first, in a make of their own. Every
 timing view carries the long-life grade.
 
@@ -656,6 +658,29 @@ timing view carries the long-life grade.
      - ``build/<level>/checks/layout/trunk_layers.rpt``
      - ``make checks-<level>`` on the final database
      - the trunk is every clock net above the leaf nets
+
+128-path derivative
+-------------------
+
+The derivative monitors 128 paths in each partition instead of 64, with
+release 2.1's function. Its top is ``oam_egress128`` and its partition
+``oam_group128``, which wrap ``oam_egress`` and ``oam_group`` with ``PATHS``
+set to 128. Its ports have the standard part's names, widths, clocks, edges
+and port budgets, so you connect it in the same way, at the pin positions of
+its own outline.
+
+The standard part sends 0 in ``rpt_out_path[6]`` with every report. In the
+derivative the bit is live and carries bit 6 of the path, so connect it to the
+ingress instance and time it like the other bits. In the same way
+``rpt_in_path[6]`` = 1 names paths 64 to 127 of the group in [9:7], where the
+standard part takes such a report and ignores it. A driver can tell the two
+products apart from ``GROUP_INFO``, which reads 128 in the derivative and 64 in
+the standard part. The interface specification (*Paths per partition*) lists
+every address and range that changes.
+
+The plan gives the derivative's sizes and derives its partition and top
+outlines from its own netlist. The figures elsewhere in these notes are the
+standard part's.
 
 Known weaknesses
 ----------------

@@ -4,7 +4,17 @@ MTN path OAM egress subsystem: interface
 This document gives what is seen at the ports and registers of ``oam_egress``
 and of its partition ``oam_group``. The functions behind them are described in
 *MTN path OAM egress subsystem* (the plan), and the two documents together are
-the specification. Cycle numbers count core clock cycles. "At the end of cycle
+the specification.
+
+The block is built in two sizes, which differ only in ``PATHS``, the number of
+paths that each partition monitors. The standard part (top ``oam_egress``,
+partition ``oam_group``) has ``PATHS`` = 64. The 128-path derivative (top
+``oam_egress128``, partition ``oam_group128``) has ``PATHS`` = 128 and the same
+ports. What this document says of ``oam_egress`` and ``oam_group`` holds for
+both products, and *Paths per partition* gives each value that ``PATHS``
+sets.
+
+Cycle numbers count core clock cycles. "At the end of cycle
 *c*" means at the rising edge of ``clk`` that ends cycle *c*, and an input
 "in cycle *c*" is sampled at that edge.
 
@@ -172,7 +182,8 @@ whose stage 4 comes after the write has taken effect.
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Offsets are bytes within the partition. *p* is the path number.
+Offsets are bytes within the partition. *p* is the path number, below
+``PATHS`` (see *Paths per partition*).
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +266,68 @@ Offsets are bytes within the partition. *p* is the path number.
        [11:8] incoming REI, [12] incoming RDI
 
 Bits not named read as 0 and ignore writes.
+
+Paths per partition
+~~~~~~~~~~~~~~~~~~~
+
+A partition's path numbers are 7 bits wide at its ports and in its
+registers, so they can name paths 0 to 127 in both products. A partition
+monitors the paths below ``PATHS`` and treats a higher number as out of range,
+which happens only in the standard part. The derivative monitors every tag
+that ``rx_path`` can carry, so it counts no tag errors, ignores no incoming
+report and answers no per-path register with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard part (``oam_group``, ``oam_egress``)
+     - derivative (``oam_group128``, ``oam_egress128``)
+   * - ``PATHS``, and ``GROUP_INFO`` [7:0]
+     - 64 (``0x40``)
+     - 128 (``0x80``)
+   * - monitored paths *p*
+     - 0 to 63
+     - 0 to 127
+   * - ``PATH_STATUS`` (``0x400 + 4p``)
+     - ``0x400`` to ``0x4FC``
+     - ``0x400`` to ``0x5FC``
+   * - ``PATH_CONFIG`` (``0x600 + 4p``)
+     - ``0x600`` to ``0x6FC``
+     - ``0x600`` to ``0x7FC``
+   * - ``BIP_ERRORS`` (``0x800 + 8p``) and ``REI_COUNT`` (``0x804 + 8p``)
+     - ``0x800`` to ``0x9FC``
+     - ``0x800`` to ``0xBFC``
+   * - ``PATH_REPORT`` (``0xC00 + 4p``)
+     - ``0xC00`` to ``0xCFC``
+     - ``0xC00`` to ``0xDFC``
+   * - offsets of paths ``PATHS`` or more, answered with the error bit
+     - ``0x500`` to ``0x5FC``, ``0x700`` to ``0x7FC``, ``0xA00`` to
+       ``0xBFC`` and ``0xD00`` to ``0xDFC``
+     - none
+   * - ``DIAG_CTRL`` [6:0] values that start a read
+     - 0 to 63 (64 to 127 end at once with error)
+     - 0 to 127
+   * - valid words with a tag of ``PATHS`` or more (passed through, counted in
+       ``TAG_ERRORS``, their stage-2 slot left free for a diagnostic or counter
+       read)
+     - tags 64 to 127
+     - none, and ``TAG_ERRORS`` stays 0
+   * - ignored incoming reports (``rpt_in_path`` of ``PATHS`` or more)
+     - paths 64 to 127
+     - none
+   * - ``rpt_out_path`` [6]
+     - 0 in every cycle
+     - bit 6 of the sent path
+   * - round-robin wrap of the report sender
+     - from path 63 to path 0
+     - from path 127 to path 0
+   * - path valid flops
+     - 64 state valid and 64 counter valid
+     - 128 state valid and 128 counter valid
+
+``PATHS`` changes no cycle. Every latency and every cycle in this document
+holds for both products.
 
 Alarm
 ~~~~~
@@ -696,10 +769,16 @@ still be accepted, and it ends with SLVERR.
 Top reports
 ~~~~~~~~~~~
 
-An incoming report taken on the report port for group *g* reaches partition
-*g* a fixed number of cycles later, and reports taken in order reach their
-partitions in order. Outgoing reports from the eight partitions are merged in
-round-robin order over the partitions that have one to send, with the group
-number in ``rpt_out_path[9:7]``. No report is lost, duplicated or reordered
-within a partition. ``rpt_out_valid`` holds a report until
-``rpt_out_ready`` is high.
+The report port's 10-bit path is the group number *g* in bits [9:7] and the
+partition's path in bits [6:0], which is 128 *g* + *p* in both products. An
+incoming report taken on the report port is steered by ``rpt_in_path[9:7]`` to
+partition *g*, which receives ``rpt_in_path[6:0]`` unchanged on its own
+``rpt_in_path`` a fixed number of cycles later. Reports taken in order reach
+their partitions in order. A report whose path is ``PATHS`` or more is taken
+and steered like any other, and its partition ignores it. Outgoing reports
+from the eight partitions are merged in round-robin order over the partitions
+that have one to send. Each leaves with the group number in
+``rpt_out_path[9:7]`` and the partition's ``rpt_out_path`` in [6:0], so
+bit 6 follows the partition (see *Paths per partition*). No report is lost,
+duplicated or reordered within a partition. ``rpt_out_valid`` holds a report
+until ``rpt_out_ready`` is high.

@@ -1400,6 +1400,10 @@ The RTL has changed after the freeze as follows (run 021).
 APS alarm enable ECO
 --------------------
 
+This section and the two ECO sections after it describe the standard part's
+releases 1.2, 2.0 and 2.1. The scripts, configurations and make targets that
+they name stand at those releases' commits.
+
 Release 1.2 changes the partition's alarm as the interface specification
 describes under *Alarm*: an APS change raises ``alarm`` only while the new APS
 alarm enable (``ALARM_STATUS`` [8]) is 1. In release 1.2, release 1.1's RTL,
@@ -1638,7 +1642,9 @@ RTL, benches, constraints and flow scripts stay as they are, so that ``make``
 rebuilds its databases unchanged. The RTL and test change is a patch in
 ``eco/`` that ``make`` applies to a copy, and the layout change is a scripted
 stage on release 2.0's final partition database
-(``flow/oam_group/looam_eco.tcl``).
+(``flow/oam_group/looam_eco.tcl``). The change is now part of the RTL itself,
+and the ECO's patch, stage, configurations and make targets stand at release
+2.1's commit, from which release 2.1 rebuilds.
 
 Logic change
 ~~~~~~~~~~~~
@@ -1769,3 +1775,246 @@ written again on the new partition's Liberty
 (``signoff/oam_egress_eco.toml``, which keeps every kind and layer). After
 the ECO the partition's spare check, given the stage's list, finds the 11
 used gates and 757 free logic cells besides the 128 tie cells.
+
+128-path derivative
+-------------------
+
+The derivative serves groups of up to 128 paths, the top of the accepted
+range. It is built from the same RTL with ``PATHS`` = 128 and fills the four
+128x64 SRAMs of each partition to their full depth. Its partition is
+``oam_group128`` (``rtl/oam_group128.sv``, the standard partition with
+``PATHS`` = 128) and its top is ``oam_egress128`` (``rtl/oam_egress128.sv``,
+the standard top with ``PATHS`` = 128 and eight ``oam_group128`` partitions,
+chosen by the define ``OAM_GROUP_MODULE`` in its design description). The
+function is release 2.1's. The ports, clocks, modes, port budgets, grade and
+layers are the standard part's, and so is every target: 1.0 GHz at the slow
+corner with the grade, 52% starting utilization in a roughly square
+partition, the long top with eight partitions in one row and channels no
+wider than 12 um, 600 ps of insertion from the southwest corner pin (715 ps
+through the divider) less the plan's 30 ps margin, 100 ps and 80 ps of skew,
+the trunk share, the IR split of 0.4% and 1.6%, a latency of exactly 8 cycles
+and one word a cycle. The interface specification gives what ``PATHS``
+changes at the ports and registers.
+
+Sizes
+~~~~~
+
+The first synthesis at ``PATHS`` = 128 (slow corner, before scan, release
+2.1's RTL) against the standard partition's (release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``oam_group``
+     - ``oam_group128``
+   * - cells
+     - 35,911
+     - 51,780
+   * - flops
+     - 7,698
+     - 9,615
+   * - clock gates
+     - 174
+     - 302
+   * - cell area, SRAMs included
+     - 5,953 um2
+     - 7,911 um2
+   * - instances after the scan swap, SRAMs included
+     - 6,542 um2
+     - 8,634 um2
+
+The count lands on the plan's estimate of about 52,000 cells. The per-path
+arrays double, but the 528-bit datapath, its pipeline and the SRAMs do not,
+so the cells grow by 44% and the flops by 25%. Most of the new cells are the
+row logic of the per-path arrays (defects, pending, one-second flags and both
+report directions) and their 128-row selects: the register reads, the report
+sender's round-robin search and its REI and RDI select, the incoming report
+decode, and the source enable that stage 4 reads from its flops for the path
+in the stage-3 register. That select stands in stage 4, so a ``PATH_CONFIG``
+write keeps the cycles that the interface gives.
+
+Partition
+~~~~~~~~~
+
+At 52% starting utilization the 8,634 um2 of instances need a core of
+16,604 um2. The core is 128.84 by 128.79 um (2,386 sites by 477 rows, 52.03%)
+on a die of 131.00 by 130.95 um, 1.08 um wider on each side for the pins. As in
+the standard partition, the figure leaves out the spare cells, which the
+floorplan adds after the tap cells (53.4% with them, against the standard
+partition's 53.3%).
+Every rule of the standard floorplan holds and is applied by the same
+scripts, which find the SRAMs and ports by query:
+
+- The sink SRAMs stack on the west edge (MY) and the source and carry SRAMs on
+  the east edge (R0), with their pins facing the datapath. The stacks stand
+  from 49.41 um to 117.7 um, 12 um below the core's top for the stage-1
+  registers.
+- ``rx_*`` and ``tx_*`` pins stand on the north and south edges at the
+  standard 0.192 um pitch, so each stream's 536 pins span 102.7 um, inside
+  the 105.1 um band between the two stacks and their keep-outs (128.8 um less
+  two 8.36 um SRAMs, their 1.5 um halos and 2 um keep-outs). ``clk`` is at the
+  centre of the south edge.
+- The 122 control pins take the west edge on M4 from 1.08 um to 13.8 um,
+  below the sink stack, and ``scan_out`` the east edge.
+- Global placement aims at a density of 0.57, as in the standard partition.
+
+Top
+~~~
+
+The top's outline is derived from the partition's LEF by the same floorplan
+script as the standard top. Across, the die holds the west block (25 um,
+snapped up to 25.92 um), the eight partitions at a pitch of 141.696 um (the
+partition's width and a 10 um channel, snapped up to 1.728 um, so the
+channels are 10.69 um), a 5 um east channel, and a core edge of 0.54 um on
+each side: 0.54 + 25.92 + 7 x 141.696 + 131.004 + 5 - 0.54, snapped up to the
+site, plus 1.08 um, gives 1,154.358 um. Up, it holds the spine (15 um,
+snapped up to 15.12 um), the partition, the 6 um north strip and the edges:
+0.54 + (15.12 + 130.95 + 6 - 0.54, snapped down to the row) + 0.54 gives
+152.55 um. The die is 1,154.358 by 152.55 um (176,097 um2), against 1,016.766
+by 135.81 um for the standard top, so the strip is 137.6 um longer. The
+partitions' clock pins stand at 91.4 um to 1,083.3 um from the clock pin
+along the spine.
+
+Outlines
+~~~~~~~~
+
+These outlines join the derivative's limits at its RTL freeze as goals on
+``die_area_um2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+   * - ``oam_group128``
+     - 131.004 by 130.950 um
+     - 17,155 um2
+   * - ``oam_egress128``
+     - 1,154.358 by 152.550 um
+     - 176,097 um2
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups keep the standard mix and layout. The partition places them
+on a 10 by 10 grid (12.9 um apart across and up), because 8 by 8 would leave
+16.1 um between groups and 9 by 9 14.3 um, beyond the 14 um reach that the
+standard partition gives every site. That makes 100 groups, 1,400 cells and
+about 159 um2. The grid's outer columns (7.5 um and 123.5 um) fall on the
+SRAMs, and its rows from 46.2 um to 110.6 um on the stacks and their halos,
+so 12 points lie on the stacks. Those groups move out of the stack as in the
+standard partition (past the stack's end when the point lies within half a
+pitch of it, else across to the first free site on the side that faces the
+logic), so beside the stacks a site can lie up to about 14 um from a group.
+The top keeps one group per unit, each at its unit's centre.
+
+Power
+~~~~~
+
+The partition's power is estimated from release 1.2's measured 57.06 mW,
+which is 34.06 mW for the four SRAMs (an estimate from their Liberty model
+and the specification's 3 mW each) and 23 mW of logic: registers 10.58 mW,
+clock network 5.07 mW and combinational logic 7.36 mW. Scaled by the
+derivative's counts, the registers take 13.2 mW (flops), the clock network
+about 6.6 mW (flops and gates) and the combinational logic 10.6 mW (cells),
+about 30 mW of logic and 64.5 mW in all, with the four SRAMs unchanged. The logic's power density is then the
+standard partition's (1.8 mW per 1,000 um2 of core), and the drop inside a
+partition, which release 2.0 measures at 0.283%, is set by the local density
+because the top's M7 straps feed the partition's M6 pins every 2.16 um. The
+estimate is about 0.3%, against the partition's 0.4%, with the standard
+grid. At the top, eight partitions at about 64 mW give about 525 mW over
+176,097 um2, 2.98 mW per 1,000 um2 against the standard top's 3.37 (466 mW),
+with the same 40 um bump grid per rail, so the estimate is about 1.0%
+against the top's 1.6% (the standard top measures 1.122%). ``signoff``'s IR
+check with the derivative's bumps is the judge at both levels.
+
+Clock
+~~~~~
+
+The trunk keeps the standard topology, a balanced binary tree along the
+spine rooted at the row's midpoint (587.4 um), so every partition pin is as
+far from the clock pin as the farthest, about 1,083 um of trunk against 954
+um. The repeater rules are the standard's (SLVT BUFx12f, at most 125 um
+apart and 110 um before a branch point, a BUFx16f past 120 um), which the
+60 ps slew at the slow corner sets. The derivative's run from the root to a
+quarter point is 283 um and takes three repeaters, and the run from a quarter
+point to an eighth point is 141.7 um and takes two.
+
+Every insertion figure here is a late arrival at the slow corner with the
+grade (cell delays 1.113 and wires 1.05 of nominal), read in flat timing from
+the clock pin, as the project's insertion check reads it. The trunk's delay
+is set by its length. The line characterization gives
+0.357 ps/um for a repeated M6 line and 0.406 ps/um where each segment also
+ends at a branch repeater, so 387 to 440 ps over 1,083 um. The standard trunk
+reached the pins by 381.4 ps over 954 um (0.400 ps/um, run 033), which scales
+to 433 ps. A wider trunk wire does not help, because the extraction rules hold
+one width a layer, and M7 has about the same resistance as M6. The standard
+partition tree reaches its flops 154.4 to 188.3 ps after its pin (release
+2.0), and the derivative's tree spans a core 15% wider with 25% more flops.
+The standard trunk and tree would therefore land the far partitions' flops
+at about 620 to 630 ps, over the 600 ps target itself.
+
+The insertion budget from the clock pin is split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - standard part
+     - derivative
+   * - trunk, clock pin to partition pin
+     - 381.4 ps (run 033)
+     - 400 ps (0.369 ps/um over 1,083 um)
+   * - partition tree, pin to latest flop
+     - 188.6 ps (188.3 ps in release 2.0)
+     - 170 ps
+   * - margin
+     - 30 ps
+     - 30 ps
+   * - total
+     - 600 ps
+     - 600 ps
+
+No figure yet stands behind this split. The fastest line that the
+characterization gives reaches the farthest pin in 386.7 ps, which leaves
+13.3 ps for the three branch levels and the pin's stub, where the standard
+trunk spent 40.8 ps on them, and the tree share needs about 20 to 27 ps less
+than the standard tree over a larger core with 302 gates. The first clock
+tree of each level is therefore measured (insertion and skew from the clock
+pin, flat) before routing, and the budget and the redesign follow from those
+figures. The candidates are narrower channels (6 um in place of 10.69 um
+shortens the far pin's trunk by 32.8 um, about 12 ps), branch points at the
+ends of single-load segments, and fewer levels between the partition's pin
+and its clock gates. Moving the partition's clock pin towards its centre
+would hand the tree's first level to the trunk; the split is then taken at
+the partition's first clock buffer, and the ``rx`` hold budget below is
+derived again for the new pin, because it rests on the trunk's arrival at
+the pin. A target that the rebuilt trunk and tree still miss stands in the
+pending list with its figure. The skew targets (80 ps in a partition, 100 ps
+over the block) and the divider rule (AXI flops within 50 ps of the core
+flops' mean and within 715 ps of the pin) stay.
+
+The first trees (run 047, placement parasitics at the slow corner) miss both
+shares. The standard partition tree on ``oam_group128`` reaches its sinks
+185 to 229 ps after its pin, and the standard trunk script needs 13
+repeaters on the longer strip, where the standard top has 10, because each
+branch run is just longer than a whole number of repeater spans (141.7 um
+against 125 um, 253 um against two spans of 110 um). The trunk reaches the
+partition pins at a mean of 478.5 ps. The next trunk therefore sets its
+branch points at the ends of full spans, so that the stage count falls back
+towards the 9 or 10 that 1,083 um need, and the next partition tree has fewer
+stages between its pin and its gates. Run 048 gives the routed figures.
+
+Ingress hold
+~~~~~~~~~~~~
+
+The ``rx`` inputs keep 15 ps of hold at the partition pins out of the 50 ps
+outside the top, which covers a trunk that reaches the pins by up to 420 ps
+(`Sizes and margins`_). The 7.3% is the late derate's share of the late
+arrival itself, so it is not counted twice. At 433 ps the trunk's late
+derate (31.6 ps) and the 4.3 ps spread take 35.9 ps, 0.9 ps more than the
+budget leaves, so flat timing of the derivative's ``rx`` hold paths is
+checked, and the partition's ``rx`` hold budget drops to 14 ps if they
+miss.
