@@ -66,7 +66,7 @@
       "+test=irq",
       "+test=pm",
       "+test=overlap",
-      "+test=aps_alarm"
+      "+test=aps_alarm,looam"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,7 +43,7 @@
       "+test=tags",
       "+test=reports",
       "+test=defects",
-      "+test=limits",
+      "+test=limits,looam",
       "+test=diag",
       "+test=registers",
       "+test=reset",

@@ -73,14 +73,16 @@ class OamEgress:
     exact. Everything that the spine carries east reaches partition g g
     cycles after partition 0. AXI latency, the report merge, the alarm path
     and the tick path follow Timing, which the specification leaves open.
+    paths is the partitions' PATHS, and every partition model is built with it.
     """
 
-    def __init__(self, timing=None, group_factory=None):
+    def __init__(self, timing=None, group_factory=None, paths=64):
         if group_factory is None:
             from oam_group_model import OamGroup
             group_factory = OamGroup
         self.timing = timing or Timing()
-        self.groups = [group_factory() for _ in range(GROUPS)]
+        self.paths = paths
+        self.groups = [group_factory(paths) for _ in range(GROUPS)]
         self.cycle = 0
 
         # Reset synchronizers and the spine's reset chain, taken as asserted at power-up

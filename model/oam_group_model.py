@@ -288,7 +288,10 @@ class OamGroup:
             if count > COUNT_LIMIT:
                 count = COUNT_LIMIT
             state[S_LOOAM_COUNT] = count
-            if count >= self.looam_limit:
+            # Limit 0 turns detection off and clears the state
+            if not self.looam_limit:
+                state[S_LOOAM] = 0
+            elif count >= self.looam_limit:
                 state[S_LOOAM] = 1
         state[S_ACC] = acc
 

@@ -18,7 +18,8 @@ from oam_egress_model import (  # noqa: E402
 from oam_lib import LANE_BITS, LANE_MASK, LANES, fold  # noqa: E402
 
 GENERATOR = "tests/gen_oam_egress_cases.py"
-OUT_DIR = os.path.join(ROOT, "tests", "cases", "oam_egress")
+
+# PATHS of the partitions, set from the command line
 PATHS = 64
 MASK64 = (1 << 64) - 1
 NONE16 = 0xFFFF
@@ -89,6 +90,12 @@ COUNTER_LIMIT = 64 + 1030
 # A partition's alarm that changes in cycle c reaches IRQ_STATUS in cycle c+9 (interface, top timing)
 IRQ_STATUS_DELAY = 9
 
+# An align point's line comes this many cycles before the timed write takes effect in its partition
+ALIGN_LEAD = 5
+
+# Output lane code of a calibration word, which the testbench measures instead of checking
+CODE_CALIBRATION = 15
+
 
 def mix(key):
     z = (key + 0x9E3779B97F4A7C15) & MASK64
@@ -148,8 +155,10 @@ def with_b2b3(lane, b2b3):
 class Entry:
     """One AXI transaction of the bench's master."""
 
-    def __init__(self, issue, write, addr, wdata, ready_delay, limit, note, expect=None):
+    def __init__(self, issue, write, addr, wdata, ready_delay, limit, note, expect=None, timed=False, field=None):
         self.issue = issue
+        self.timed = timed
+        self.field = field
         self.write = write
         self.addr = addr
         self.wdata = wdata
@@ -182,6 +191,10 @@ class Case:
         self.exact_alarm = False
         self.exact_irq = []
         self.held_irq = []
+        self.align_next = False
+        self.calibration = {}
+        self.pulse = []
+        self.rises = []
 
     @property
     def now(self):
@@ -208,16 +221,19 @@ class Case:
     def sync(self):
         self.sync_next = True
 
-    def read(self, addr, ready_delay=0, limit=FLOP_LIMIT, note="", expect=None):
-        self.entries.append(Entry(self.now, 0, addr, 0, ready_delay, limit, note, expect))
+    def read(self, addr, ready_delay=0, limit=FLOP_LIMIT, note="", expect=None, field=None):
+        self.entries.append(Entry(self.now, 0, addr, 0, ready_delay, limit, note, expect, field=field))
 
-    def write(self, addr, data, ready_delay=0, limit=FLOP_LIMIT, note=""):
-        self.entries.append(Entry(self.now, 1, addr, data, ready_delay, limit, note))
+    def write(self, addr, data, ready_delay=0, limit=FLOP_LIMIT, note="", timed=False):
+        self.entries.append(Entry(self.now, 1, addr, data, ready_delay, limit, note, timed=timed))
+
+    def align(self):
+        self.align_next = True
 
     # One timeline line
     def tick(self, words=None):
         t = self.now
-        if self.sync_next:
+        if self.sync_next or self.align_next:
             if self.reports:
                 raise ValueError(f"{self.name}: sync at {t} while a report is offered")
             for back in range(1, 9):
@@ -231,8 +247,9 @@ class Case:
                 self.reports.pop(0)
         self.lines.append({"core": self.core_pin, "axi": self.axi_pin, "report": offered,
                            "out_ready": self.out_ready, "sync": self.sync_next,
-                           "measure": self.measure})
+                           "measure": self.measure, "align": self.align_next})
         self.sync_next = False
+        self.align_next = False
         if words:
             recipes = [None] * GROUPS
             for g, spec in words.items():
@@ -420,10 +437,13 @@ class Result:
         self.latency = None
         self.cycles = 0
         self.stalls = 0
+        self.align_phase = {}
+        self.write_delay = {}
+        self.phase = [None] * lines
 
 
 def simulate(case, timing):
-    model = OamEgress(timing)
+    model = OamEgress(timing, paths=PATHS)
     master = Master(case.entries)
     lines = case.lines
     result = Result(len(lines))
@@ -432,11 +452,28 @@ def simulate(case, timing):
     t = 0
     x = 0
     limit = len(lines) + 40000 + 100 * len(case.entries)
+    timed = [entry.issue for entry in case.entries if entry.timed]
+    accepted = 0
+    anchor = None
+    calibrating = set()
+    line_cycle = {}
     while t < len(lines):
         top = model.top_outputs()
         master.observe(x, top, prev, axi_pins)
+        if master.state == "resp" and master.accept == x and case.entries[master.index].timed:
+            anchor = (x, case.entries[master.index].addr >> 12 & 7)
+            calibrating.add(anchor[1])
+            accepted += 1
         line = lines[t]
         stall = line["sync"] and not master.done_before(t)
+        if line["align"] and not stall:
+            if accepted < sum(1 for issue in timed if issue <= t):
+                stall = True
+            else:
+                target = anchor[0] + result.write_delay[anchor[1]] - ALIGN_LEAD
+                if x > target:
+                    raise ValueError(f"{case.name}: align point at line {t} reached in cycle {x}, after {target}")
+                stall = x < target
         held = lines[t - 1] if stall else line
         inputs = {"rst_core_n": held["core"], "rst_axi_n": held["axi"]}
         axi_pins.append(held["axi"])
@@ -470,6 +507,15 @@ def simulate(case, timing):
                             for g in range(GROUPS)]
             result.rpt_in_ready[t] = out["rpt_in_ready"]
             result.irq[t] = out["irq"]
+            line_cycle[t] = x
+            result.phase[t] = top["axi_phase"]
+            if line["align"]:
+                result.align_phase[t] = top["axi_phase"]
+            # The first changed calibration word took effect 2 cycles after its own
+            g = case.calibration.get(t - 8)
+            if g in calibrating and result.tx[t][g][2] != join_lanes(recipe_lanes(case.seed, t - 8, g, case.rx[t - 8][g])):
+                result.write_delay[g] = line_cycle[t - 8] + 2 - anchor[0]
+                calibrating.discard(g)
             t += 1
         prev = top
         x += 1
@@ -536,6 +582,8 @@ def combine(case, results):
             for g in range(GROUPS):
                 a = base.tx[t][g]
                 b = other.tx[t][g]
+                if case.calibration.get(t - 8) == g:
+                    continue
                 if a[0] != b[0] or (a[0] and a[1:] != b[1:]):
                     raise ValueError(f"{case.name}: stream {g} at line {t} depends on timing "
                                      f"({names[0]} vs {name})")
@@ -557,6 +605,9 @@ def combine(case, results):
                 if latency is not None and latency > entry.limit:
                     raise ValueError(f"{case.name}: model latency {latency} over the limit "
                                      f"for entry {i} under {name}")
+        if entry.field is not None and any(o[0] != "done" or o[2] & entry.field[0] != entry.field[1] for o in outcomes):
+            raise ValueError(f"{case.name}: AXI entry {i} ({entry.note}) has outcomes {outcomes}, expected "
+                             f"{entry.field[1]:#x} under the mask {entry.field[0]:#x}")
         if entry.expect is not None and outcomes != [("done", OKAY, entry.expect)]:
             raise ValueError(f"{case.name}: AXI entry {i} ({entry.note}) has outcomes {outcomes}, "
                              f"expected {entry.expect:#x}")
@@ -577,6 +628,34 @@ def combine(case, results):
             if len({results[name].irq[t] for name in names}) != 1:
                 raise ValueError(f"{case.name}: irq at line {t} depends on timing inside an exact window")
             irq[t] = 2 | fast[t]
+
+    # An IRQ_STATUS value of one cycle shows on irq only if its cycle has axi_phase 1, which the testbench
+    # checks from the phase of the aligned line; check that every variant follows the same rule
+    shown = {name: set() for name in names}
+    for aligned, first, last in case.pulse:
+        for name in names:
+            result = results[name]
+            phase = result.align_phase[aligned]
+            wanted = [1 if phase and t - aligned in (16, 17) else 0 for t in range(first, last)]
+            if result.irq[first:last] != wanted:
+                raise ValueError(f"{case.name}: irq after the aligned line {aligned} under {name} is "
+                                 f"{result.irq[first:last]}, not a one-cycle value at axi_phase {phase}")
+            shown[name].add(phase)
+        for t in range(first, last):
+            irq[t] = 0
+    for name in names:
+        if case.pulse and shown[name] != {0, 1}:
+            raise ValueError(f"{case.name}: the one-cycle values under {name} fall at axi_phase {shown[name]} only")
+
+    # irq rises in the first cycle from c+16 on with axi_phase 1, for an alarm from the word of line c on
+    for word, first, last in case.rises:
+        for name in names:
+            result = results[name]
+            rise = next(t for t in range(word + 16, last) if result.phase[t])
+            wanted = [1 if t >= rise else 0 for t in range(first, last)]
+            if result.irq[first:last] != wanted:
+                raise ValueError(f"{case.name}: irq under {name} does not rise in line {rise} for the alarm "
+                                 f"of the word of line {word}")
 
     # Check irq in every line of a window in which it must hold its value, register traffic included
     for first, last, value in case.held_irq:
@@ -614,6 +693,9 @@ def encode_stream(case, base):
             recipe = case.rx.get(source, [None] * GROUPS)[g]
             if recipe is None or not recipe[0] or recipe[1] != path:
                 raise ValueError(f"{case.name}: no input word for group {g} at line {t}")
+            if case.calibration.get(source) == g:
+                row.append((1, path, [CODE_CALIBRATION] * LANES, index[source], 0, 0, 0))
+                continue
             lanes_in = rx_lanes[source][g]
             lanes_out = split_lanes(data)
             codes = []
@@ -703,6 +785,7 @@ def write_case(case, results, out_dir, verbose=False):
     order, index, tx_lines = encode_stream(case, base)
     phase, out_low, core_active = reset_windows(case.lines)
     n = len(case.lines)
+    pulse_lines = {t for _, first, last in case.pulse for t in range(first, last)}
     header = f"// generated by {GENERATOR}: {case.name}, {case.title}\n"
     stem = os.path.join(out_dir, case.name)
 
@@ -720,6 +803,7 @@ def write_case(case, results, out_dir, verbose=False):
             if t >= 2:
                 value |= (2 | ready) << 22
             value |= phase[t] << 20 | irq[t] << 18
+            value |= int(t in pulse_lines) << 17 | int(line["align"]) << 16
             value |= out_low[t] << 15
             measured = t >= 8 and case.lines[t - 8]["measure"]
             value |= core_active[t] << 14 | (1 if measured else 0) << 13
@@ -757,7 +841,7 @@ def write_case(case, results, out_dir, verbose=False):
             second = done[1] if len(done) > 1 else first
             if len(done) > 1:
                 flags |= 4
-            value = 0xE << 188 | entry.issue << 172 | entry.write << 170 | flags << 166
+            value = 0xE << 188 | entry.issue << 172 | int(entry.timed) << 171 | entry.write << 170 | flags << 166
             value |= entry.addr << 150 | entry.wdata << 118
             value |= first[1] << 116 | first[2] << 84 | second[1] << 82 | second[2] << 50
             value |= 0xFFFFFFFF << 18 | entry.ready_delay << 14 | entry.limit
@@ -813,11 +897,28 @@ def group_paths(rng, count, high=PATHS):
     return [sorted(rng.sample(range(high), count)) for _ in range(GROUPS)]
 
 
-# Per-path sweeps, every path of every group at once with one word of each group in each stream line
+# Paths that a group takes through the per-path sweeps
+# At 64 paths every group takes every path. At more paths each group takes a quarter of them (groups g and g + 4
+# the same quarter), because those partitions simulate more slowly and the bench must keep within its run time.
+# Every path is still swept in two groups. Bits 1:0 of the path, both inverted from path 64 up, choose the quarter,
+# so that path 0 follows the last path in groups 0 and 4. The BIP error sweep in pm takes every path of every group,
+# because its reports show each report row at no register cost, and reads every PATH_STATUS at its end.
+@functools.lru_cache(maxsize=None)
+def swept(g):
+    if PATHS <= 64:
+        return tuple(range(PATHS))
+    return tuple(p for p in range(PATHS) if (p ^ 3 * (p >> 6)) & 3 == g & 3)
+
+
+def swept_count():
+    return sum(len(swept(g)) for g in range(GROUPS))
+
+
+# Per-path sweeps, every swept path of every group at once with one word of each group in each stream line
 def every_path(case, kinds_of, rei=None):
     for p in range(PATHS):
         case.tick({g: {"path": p, "kinds": kinds_of(g, p), "rei": rei(g, p) if rei else 0}
-                   for g in range(GROUPS)})
+                   for g in range(GROUPS) if p in swept(g)})
 
 
 def kinds_with(rng, kind, lanes=LANES):
@@ -832,8 +933,9 @@ def sweep_incoming(case):
     def reports(rei, rdi):
         for p in range(PATHS):
             for g in range(GROUPS):
-                case.report(g, p, rei(g, p), rdi(g, p))
-        case.idle(PATHS * GROUPS + 2)
+                if p in swept(g):
+                    case.report(g, p, rei(g, p), rdi(g, p))
+        case.idle(swept_count() + 2)
 
     # Reports of a disabled source stay until a later block takes them
     reports(lambda g, p: 1 + (3 * p + g) % 7, lambda g, p: (p + g) & 1)
@@ -842,15 +944,15 @@ def sweep_incoming(case):
     case.idle(12)
     case.sync()
     for g in range(GROUPS):
-        case.read(partition_address(g, PATH_REPORT(g)))
-        case.read(partition_address(g, PATH_REPORT(PATHS - 1 - g)))
+        case.read(partition_address(g, PATH_REPORT(swept(g)[g])))
+        case.read(partition_address(g, PATH_REPORT(swept(g)[-1 - g])))
 
     # Enable every source but every fourth, which keeps its reports for the next round
     for g in range(GROUPS):
         case.write(partition_address(g, SRC_INTERVAL), 1)
-        for p in range(PATHS):
+        for p in swept(g):
             case.write(partition_address(g, PATH_CONFIG(p)), 1)
-        for p in range(g % 4, PATHS, 4):
+        for p in swept(g)[g % 4::4]:
             case.write(partition_address(g, PATH_CONFIG(p)), 0)
     case.sync()
     case.idle(4)
@@ -861,10 +963,10 @@ def sweep_incoming(case):
     case.idle(12)
     case.sync()
     for g in range(GROUPS):
-        case.read(partition_address(g, PATH_REPORT(g % 4)))
-        case.read(partition_address(g, PATH_REPORT(g + 8)))
+        case.read(partition_address(g, PATH_REPORT(swept(g)[g % 4])))
+        case.read(partition_address(g, PATH_REPORT(swept(g)[g + 8])))
     for g in range(GROUPS):
-        for p in range(g % 4, PATHS, 4):
+        for p in swept(g)[g % 4::4]:
             case.write(partition_address(g, PATH_CONFIG(p)), 1)
     case.sync()
     case.idle(4)
@@ -893,7 +995,8 @@ def sweep_defects(case):
             if value & 1:
                 lanes[slots[0]] = FAULT
             lanes[slots[1]] = CS
-            if (p + g) & 1:
+            # Half of the swept paths get an APS change, which above 64 paths needs another bit than bit 0
+            if (p + g + (p >> 1 if PATHS > 64 else 0)) & 1:
                 lanes[slots[2]] = APS
             if step < 2 or not value & 2:
                 lanes[slots[3]] = BASIC
@@ -905,6 +1008,8 @@ def sweep_defects(case):
         for p in range(PATHS):
             words = {}
             for g in range(GROUPS):
+                if p not in swept(g):
+                    continue
                 value = target(g, p)
                 words[g] = {"path": p, "kinds": kinds(g, p), "rdi": (value >> 2) & 1,
                             "cs": rng.choice((1, 2)) if value & 8 else rng.choice((0, 3)),
@@ -913,14 +1018,14 @@ def sweep_defects(case):
     case.idle(12)
     case.sync()
     for g in range(GROUPS):
-        for p in range(PATHS):
+        for p in swept(g):
             case.read(partition_address(g, PATH_STATUS(p)))
         case.read(partition_address(g, ALARM_STATUS))
     case.read(A_IRQ_STATUS)
 
     # Clear every pending bit path by path, so that each alarm falls only after the last path of its group
     for g in range(GROUPS):
-        for p in range(PATHS):
+        for p in swept(g):
             case.write(partition_address(g, PATH_STATUS(p)), 0x1F0 if p % 2 else 0xFFFFFFFF)
         case.read(partition_address(g, ALARM_STATUS))
     case.sync()
@@ -968,7 +1073,8 @@ def sweep_errors(case):
                 p = others[g][i]
                 words[g] = basic(p, (1 << counts(g, p)[step - 1]) - 1 if step else 0, faulted(g, p))
             case.tick(words)
-        if step == 1:
+        # Above 64 paths the drained reports alone show these sums, because the reads would take too long
+        if step == 1 and PATHS <= 64:
             case.idle(12)
             case.sync()
             for g in groups:
@@ -1003,6 +1109,15 @@ def sweep_errors(case):
     case.write(A_PM_PERIOD, PM_PERIOD_RESET)
     case.idle(80)
     case.sync()
+
+    # Above 64 paths, give every path a word without BIP errors after the tick, so that each row's current
+    # errored-second flag is read back clear beside its last flags
+    if PATHS > 64:
+        case.idle(2)
+        for p in range(PATHS):
+            case.tick({g: {"path": p, "kinds": kinds_with(rng, BASIC, LANES - 1)} for g in groups})
+        case.idle(12)
+        case.sync()
     for g in groups:
         for p in range(PATHS):
             case.read(partition_address(g, PATH_STATUS(p)))
@@ -1035,8 +1150,9 @@ def case_workload():
                 path = last[g]
             else:
                 path = rng.choice(paths[g])
+            # A tag at or above PATHS, or one of the upper half where every tag is monitored
             if (step + 7 * g) % 64 == 17:
-                path = PATHS + rng.randrange(128 - PATHS)
+                path = min(PATHS, 64) + rng.randrange(128 - min(PATHS, 64))
             flip = 0xFF if path == errored[g] and step < 150 else 0
             words[g] = case.random_word(g, path, basic=0.5, bip_flip=flip)
             last[g] = path
@@ -1089,14 +1205,19 @@ def case_workload():
 
 def case_regs():
     case = Case("regs", 102, "register map and SLVERR")
+
+    # Paths 64 to 127 are above PATHS at 64 paths and ordinary paths at 128
+    def upper(p):
+        return "a path above PATHS" if p >= PATHS else f"path {p}"
+
     power_up(case)
     for g in range(GROUPS):
-        for p in range(PATHS):
+        for p in swept(g):
             case.read(partition_address(g, PATH_STATUS(p)))
     case.sync()
     case.idle(2)
-    case.tick({3: {"path": PATHS + 36, "kinds": [DATA] * 8}, 5: {"path": PATHS, "kinds": [IDLE] * 8}})
-    case.tick({3: {"path": 127, "kinds": [DATA] * 8}, 5: {"path": PATHS + 15, "kinds": [DATA] * 8}})
+    case.tick({3: {"path": 100, "kinds": [DATA] * 8}, 5: {"path": 64, "kinds": [IDLE] * 8}})
+    case.tick({3: {"path": 127, "kinds": [DATA] * 8}, 5: {"path": 79, "kinds": [DATA] * 8}})
     case.tick({1: {"path": 5, "kinds": [DATA, IDLE, BASIC, DATA, DATA, IDLE, DATA, DATA]}})
     case.tick({1: {"path": 5, "kinds": [DATA] * 8}})
     case.idle(12)
@@ -1137,17 +1258,26 @@ def case_regs():
     case.write(partition_address(6, PATH_CONFIG(PATHS - 1)), 0xFFFFFFFF)
     case.read(partition_address(6, PATH_CONFIG(PATHS - 1)))
     case.write(partition_address(6, PATH_CONFIG(PATHS - 1)), 0)
-    case.read(partition_address(6, PATH_CONFIG(PATHS)), note="path above PATHS")
-    case.write(partition_address(6, PATH_CONFIG(PATHS)), 1, note="path above PATHS")
-    case.read(partition_address(6, PATH_CONFIG(PATHS + 15)), note="path above PATHS")
-    case.read(partition_address(6, PATH_CONFIG(0)), note="no alias of a path above PATHS")
-    case.read(partition_address(7, PATH_STATUS(127)), note="path above PATHS")
+    case.read(partition_address(6, PATH_CONFIG(64)), note=upper(64))
+    case.write(partition_address(6, PATH_CONFIG(64)), 1, note=upper(64))
+    case.read(partition_address(6, PATH_CONFIG(79)), note=upper(79))
+    case.read(partition_address(6, PATH_CONFIG(0)), note="no alias of path 64")
+    case.read(partition_address(7, PATH_STATUS(127)), note=upper(127))
+
+    # Only PATH_REPORT has offsets for paths of 128 or more, which the map leaves unmapped
+    if PATHS > 127:
+        case.read(partition_address(6, PATH_CONFIG(64)), note="written path 64")
+        case.read(partition_address(7, PATH_REPORT(127)))
+        case.read(partition_address(7, PATH_REPORT(128)), note="path 128")
+        case.write(partition_address(7, PATH_REPORT(143)), 1, note="path 143")
+        case.read(partition_address(7, PATH_REPORT(255)), note="path 255")
     case.read(partition_address(7, 0x020), note="unmapped partition offset")
     case.read(partition_address(7, 0x3FC), note="unmapped partition offset")
     case.read(partition_address(7, 0xE00), note="unmapped partition offset")
     case.read(partition_address(1, BIP_ERRORS(5)), limit=COUNTER_LIMIT)
     case.read(partition_address(1, REI_COUNT(5)), limit=COUNTER_LIMIT)
-    case.read(partition_address(1, BIP_ERRORS(PATHS + 10)), note="counter of a path above PATHS")
+    case.read(partition_address(1, BIP_ERRORS(74)), limit=FLOP_LIMIT if PATHS <= 74 else COUNTER_LIMIT,
+              note=f"counter of {upper(74)}")
     case.read(partition_address(1, PATH_REPORT(5)))
     case.read(partition_address(1, PATH_STATUS(5)))
     case.write(partition_address(1, DIAG_CTRL), 5)
@@ -1157,11 +1287,19 @@ def case_regs():
     case.write(partition_address(1, DIAG_CTRL), 0x105)
     case.read(partition_address(1, DIAG_CTRL))
     case.read(partition_address(1, DIAG_DATA_LO))
-    case.write(partition_address(1, DIAG_CTRL), 0x7F, note="diagnostic read of a path above PATHS")
+    case.write(partition_address(1, DIAG_CTRL), 0x7F, note=f"diagnostic read of {upper(127)}")
     case.read(partition_address(1, DIAG_CTRL))
     case.read(partition_address(1, ALARM_STATUS))
     case.write(A_PM_PERIOD, PM_PERIOD_RESET)
     case.read(A_PM_TICKS)
+
+    # Above 64 paths, every bit of both limits at 0 and at 1 in every partition
+    if PATHS > 64:
+        for g in range(GROUPS):
+            for value in (0x2AA, 0x155):
+                for offset in (SRC_INTERVAL, LOOAM_LIMIT):
+                    case.write(partition_address(g, offset), value ^ (offset << 4))
+                    case.read(partition_address(g, offset), expect=value ^ (offset << 4))
     finish(case)
     return case
 
@@ -1205,7 +1343,7 @@ def case_rst_core():
     # Read the BIP count first, so that the REI count is the second read of its path since the reset
     case.sync()
     for g in groups:
-        for p in range(PATHS):
+        for p in swept(g):
             case.read(partition_address(g, BIP_ERRORS(p)), limit=COUNTER_LIMIT)
             case.read(partition_address(g, REI_COUNT(p)), limit=COUNTER_LIMIT)
     finish(case)
@@ -1355,7 +1493,7 @@ def case_reports():
     for g in range(GROUPS):
         case.report(g, 10 + g, 5, g & 1)
     case.report(4, 10 + 4, 6, 1)
-    case.report(4, PATHS + 10, 3, 1)
+    case.report(4, 74, 3, 1)
     case.report(6, 127, 1, 0)
     case.idle(14)
     for g in (1, 4, 6):
@@ -1367,8 +1505,11 @@ def case_reports():
     case.idle(12)
     for g in range(GROUPS):
         case.read(partition_address(g, PATH_REPORT(10 + g)))
-    case.read(partition_address(4, PATH_REPORT(10)), note="no alias of a path above PATHS")
-    case.read(partition_address(6, PATH_REPORT(127 - PATHS)), note="no alias of a path above PATHS")
+    case.read(partition_address(4, PATH_REPORT(10)), note="no alias of path 74")
+    case.read(partition_address(6, PATH_REPORT(63)), note="no alias of path 127")
+    if PATHS > 74:
+        case.read(partition_address(4, PATH_REPORT(74)))
+        case.read(partition_address(6, PATH_REPORT(127)))
     case.sync()
     case.idle(4)
 
@@ -1683,6 +1824,223 @@ def case_aps_alarm():
     return case
 
 
+def case_looam():
+    case = Case("looam", 113, "LOOAM_LIMIT of 0 through AXI, one-cycle IRQ_STATUS values")
+    case.exact_alarm = True
+    rng = case.rng
+    power_up(case)
+
+    def plain():
+        kinds = [DATA] * LANES
+        if rng.random() < 0.3:
+            kinds[rng.randrange(LANES)] = IDLE
+        return kinds
+
+    def send(g, path, kinds=None):
+        return case.tick({g: {"path": path, "kinds": kinds or plain()}})
+
+    def limit(groups, value, timed=False):
+        for g in groups:
+            case.write(partition_address(g, LOOAM_LIMIT), value, timed=timed)
+
+    def clear(groups, paths):
+        for g in groups:
+            for p in paths:
+                case.write(partition_address(g, PATH_STATUS(p)), 0x1F0)
+
+    def settle():
+        case.sync()
+        case.idle(30)
+
+    # Start each window at a sync point, with no alarm set, and check irq in every line of it
+    def window(offset, *events, expect=None):
+        case.read(A_IRQ_STATUS, expect=0)
+        case.sync()
+        first = case.now
+        case.idle(offset)
+        rise = None
+        for words in events:
+            line = words()
+            rise = line if rise is None else rise
+        last_word = case.now - 1
+        case.idle(30)
+        case.exact_irq.append((first, case.now, last_word))
+        if rise is not None:
+            case.rises.append((rise, first, case.now))
+        case.read(A_IRQ_STATUS, expect=expect)
+
+    groups = (2, 5)
+    case.write(A_IRQ_MASK, 0xFF)
+    limit(groups, 10)
+    settle()
+
+    # LOOAM set on 40, 41, 42 (with AIS) and 46, 43 and 44 counting
+    for p in (40, 41, 42, 43, 44, 46):
+        case.tick({g: {"path": p, "kinds": kinds_with(rng, BASIC)} for g in groups})
+    for i in range(12):
+        for p in (40, 41, 42, 46) + ((43,) if i < 3 else ()) + ((44,) if i < 7 else ()):
+            case.tick({g: {"path": p, "kinds": kinds_with(rng, FAULT) if p == 42 else plain()} for g in groups})
+    case.idle(12)
+    case.sync()
+    for p in range(40, 47):
+        case.read(partition_address(2, PATH_STATUS(p)))
+    clear(groups, range(40, 47))
+    limit(groups + (3,), 0)
+    settle()
+
+    # The first word of each path after the write clears LOOAM, at words that alternate between the paths
+    def after_zero(g):
+        def words():
+            first = None
+            for p in (40, 41, 42, 40, 40, 43, 44, 41, 42) + (44,) * 6:
+                line = send(g, p, kinds_with(rng, FAULT) if p == 42 else None)
+                first = line if first is None else first
+            return first
+        return words
+
+    window(4, after_zero(2), expect=0x04)
+    for p in range(40, 47):
+        case.read(partition_address(2, PATH_STATUS(p)))
+    for p in (40, 41, 42):
+        case.read(partition_address(2, PATH_REPORT(p)))
+    clear((2,), range(40, 47))
+    settle()
+    window(5, after_zero(5), expect=0x20)
+    clear((5,), range(40, 47))
+    settle()
+
+    # 1,100 words without OAM at limit 0 in three groups, with the count read after 1,022 of them
+    for g, p in ((5, 50), (2, 51), (3, 52)):
+        send(g, p, kinds_with(rng, BASIC))
+    for i in range(1100):
+        case.tick({5: {"path": 50, "kinds": plain()}, 2: {"path": 51, "kinds": plain()},
+                   3: {"path": 52, "kinds": kinds_with(rng, BASIC) if i == 800 else plain()}})
+        if i == 1021:
+            case.idle(12)
+            case.sync()
+            case.write(partition_address(5, DIAG_CTRL), 50)
+            case.read(partition_address(5, DIAG_DATA_LO), field=(0xFFE00, 1022 << 9),
+                      note="count after 1,022 words, LOOAM clear")
+            case.sync()
+            case.idle(2)
+    case.idle(12)
+    case.sync()
+    case.read(A_IRQ_STATUS, expect=0, note="no alarm after 1,100 words at limit 0")
+    for g, p in ((5, 50), (2, 51), (3, 52), (5, 46)):
+        case.read(partition_address(g, PATH_STATUS(p)))
+
+    # The limit written back after the long run: 1023, 500 on a count of 300, and 1
+    limit((5,), 1023)
+    window(4, lambda: [send(5, 46), send(5, 50), send(5, 50)][1], expect=0x20)
+    for p in (46, 50):
+        case.read(partition_address(5, PATH_STATUS(p)))
+    clear((5,), (50,))
+    limit((3,), 500)
+    send(3, 52)
+    case.idle(8)
+    window(5, lambda: [send(3, 52) for _ in range(200)][-1], expect=0x08)
+    case.read(partition_address(3, PATH_STATUS(52)))
+    clear((3,), (52,))
+    limit((2,), 1)
+    window(4, lambda: send(2, 51), expect=0x04)
+    clear((2,), (51,))
+    settle()
+
+    # Calibrate the write delay of partitions 6 and 7 on the last path, whose source takes every word from the write on
+    for g in (6, 7):
+        case.write(partition_address(g, SRC_INTERVAL), 1)
+        case.sync()
+        case.idle(2)
+        case.write(partition_address(g, PATH_CONFIG(PATHS - 1)), 1, timed=True, note="calibration")
+        for _ in range(70):
+            case.calibration[send(g, PATHS - 1, kinds_with(rng, IDLE))] = g
+        case.idle(12)
+        case.sync()
+        case.idle(2)
+
+    # Words aligned to a write, the word at offset 2 with stage 4 in the cycle in which the write takes effect.
+    # Path 10 (count 9) sends at offsets 2 and 3 across a write of 0: the first reads 10 and sets LOOAM, the
+    # second clears it, which leaves the change bit and the defect second. Paths 11 and 12 (count 12) each send
+    # one word across a write of 5, at offset 2 (reads 0) and at offset 3 (reads 5).
+    limit((6,), 10)
+    settle()
+    for p in (10, 11, 12):
+        send(6, p, kinds_with(rng, BASIC))
+    for _ in range(9):
+        send(6, 10)
+    case.idle(12)
+    case.sync()
+    case.idle(2)
+
+    def aligned(value, path, offsets, field, note):
+        limit((6,), value, timed=True)
+        case.align()
+        for k in range(max(offsets) + 1):
+            send(6, path) if k in offsets else case.tick()
+        case.idle(12)
+        case.sync()
+        case.read(partition_address(6, PATH_STATUS(path)), field=field, note=note)
+        clear((6,), (path,))
+        case.sync()
+        case.idle(2)
+
+    aligned(0, 10, (2, 3), (0x2022, 0x2020), "LOOAM set at offset 2 and cleared at offset 3")
+    limit((6,), 0)
+    case.sync()
+    case.idle(2)
+    for _ in range(12):
+        case.tick({6: {"path": 11, "kinds": plain()}})
+        case.tick({6: {"path": 12, "kinds": plain()}})
+    case.idle(12)
+    case.sync()
+    case.idle(2)
+    aligned(5, 11, (2,), (0x0022, 0), "offset 2 reads the limit of 0")
+    limit((6,), 0)
+    case.sync()
+    case.idle(2)
+    aligned(5, 12, (3,), (0x0022, 0x0022), "offset 3 reads the limit of 5")
+    case.read(A_IRQ_STATUS)
+    clear((6,), (10, 11, 12))
+    settle()
+
+    # A word sets the LOOAM change bit at the edge before the aligned clear takes effect, so alarm is 1 for one
+    # cycle, and IRQ_STATUS nine cycles later
+    for g in (6, 7):
+        limit((g,), 1)
+        case.sync()
+        case.idle(2)
+        send(g, 20)
+        case.idle(12)
+        case.sync()
+        clear((g,), (20,))
+        limit((g,), 0)
+        case.read(A_IRQ_STATUS, expect=0)
+        case.sync()
+        case.idle(2)
+        case.write(partition_address(g, PATH_STATUS(20)), 0x020, timed=True, note="clear one cycle after the set")
+        case.align()
+        aligned = send(g, 20)
+        case.idle(30)
+        case.pulse.append((aligned, aligned, case.now))
+        case.read(partition_address(g, PATH_STATUS(20)), field=(0x1F2, 0), note="LOOAM and its change bit clear")
+        case.read(A_IRQ_STATUS, expect=0)
+        settle()
+
+    # A core reset in mid-traffic restores 768, read right after the release
+    limit(range(GROUPS), 0)
+    settle()
+    paths = group_paths(rng, 6)
+    case.traffic(40, range(GROUPS), paths, idle=0.05)
+    case.pins(core=0)
+    case.traffic(32, range(GROUPS), paths, idle=0.05)
+    case.pins(core=1)
+    case.read(partition_address(0, LOOAM_LIMIT), expect=768, note="first access after the core reset")
+    case.read(partition_address(7, LOOAM_LIMIT), expect=768)
+    case.traffic(20, range(GROUPS), paths, idle=0.05)
+    finish(case)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regs": case_regs,
@@ -1696,15 +2054,30 @@ CASES = {
     "pm": case_pm,
     "overlap": case_overlap,
     "aps_alarm": case_aps_alarm,
+    "looam": case_looam,
 }
 
 
 def main():
+    global PATHS, GENERATOR
     parser = argparse.ArgumentParser(description="Write the oam_egress test cases.")
     parser.add_argument("names", nargs="*", help="tests to write (default: all)")
-    parser.add_argument("--out", default=OUT_DIR)
+    parser.add_argument("--paths", type=int, default=64, help="PATHS of the partitions, 64 to 128 (default 64)")
+    parser.add_argument("--out", help="case folder (default tests/cases/oam_egress, with the number of paths "
+                                      "added to the name for any other than 64)")
     parser.add_argument("--verbose", action="store_true", help="list every AXI outcome and report")
     args = parser.parse_args()
+    for name in args.names:
+        if name not in CASES:
+            sys.exit(f"unknown test {name}; tests are {', '.join(CASES)}")
+    if not 64 <= args.paths <= 128:
+        sys.exit("--paths must be 64 to 128")
+    PATHS = args.paths
+    if PATHS != 64:
+        GENERATOR = f"{GENERATOR} --paths {PATHS}"
+    folder = "oam_egress" if PATHS == 64 else f"oam_egress{PATHS}"
+    args.out = args.out or os.path.join(ROOT, "tests", "cases", folder)
+    print(f"{PATHS} paths, cases in {os.path.relpath(args.out, ROOT)}", flush=True)
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or CASES:
         started = time.time()

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """OAM group test cases"""
 
+import argparse
 import os
 import random
 import sys
@@ -19,16 +20,18 @@ from oam_group_model import (  # noqa: E402
     LOOAM_LIMIT, PATH_CONFIG, PATH_REPORT, PATH_STATUS, REI_COUNT, SRC_INTERVAL,
     TAG_ERRORS, OamGroup)
 
+# PATHS of the partition under test and the case folder, both set from the command line
 PATHS = 64
+OUT_DIR = os.path.join(HERE, "cases", "oam_group")
 RESET_CYCLES = 32
 MAX_ROWS = 16000
 MAX_BLOCKS = 4096
 WAIT_LIMIT = 1024
 PHASE_CHARS = 40
 GENERATOR = "tests/gen_oam_group_cases.py"
-# Tags at or above PATHS, the lowest and highest of them included
-ABOVE = (PATHS, PATHS + 1, PATHS + 15, PATHS + 36, 127)
-OUT_DIR = os.path.join(HERE, "cases", "oam_group")
+# Tags of the upper half, the lowest and highest included
+# At 64 paths they are at or above PATHS. At 128 paths every tag is monitored, and these are ordinary paths.
+UPPER_TAGS = (64, 65, 79, 100, 127)
 AUTO = object()
 
 
@@ -124,6 +127,9 @@ class Run:
         # basic OAM block of a word would count the second one's fold.
         self.carry_basic = set()
         self.held_back = 0
+        # Status and report of the watched paths after each edge, PATH_REPORT in bits [31:16]
+        self.watch = ()
+        self.trace = []
         rng = self.rng
         self.data_pool = [data_block(rng.getrandbits(64)) for _ in range(640)]
         control_types = (0x78, 0x33, 0x66, 0x55, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF, 0x2D)
@@ -224,6 +230,7 @@ class Run:
         shown = model.tx_word
         out = model.step(inputs)
         self.rows.append((inputs, rx_index, out, defined, c > 0, self.measure))
+        self.trace.append({p: model.path_status(p) | model.path_report(p) << 16 for p in self.watch})
 
         # Far-end BIP8 check of source-built blocks
         if not rst_n:
@@ -294,8 +301,8 @@ class Run:
         if items and not self.cycle()["reg_rsp_valid"]:
             raise AssertionError(f"{self.name}: no response to the last request of a burst")
 
-    def read_paths(self, register, paths=range(PATHS)):
-        self.requests([(0, register(p), 0) for p in paths])
+    def read_paths(self, register, paths=None):
+        self.requests([(0, register(p), 0) for p in (range(PATHS) if paths is None else paths)])
 
     # Checks of the generated case
     def events(self, kind, path=None):
@@ -403,11 +410,11 @@ def start(run, src_interval=None, looam_limit=None, enable=()):
 class RandomTraffic:
     """Random words of random paths with OAM blocks at the least spacing."""
 
-    def __init__(self, run, paths=range(PATHS), hot=(), hot_share=0.0, idle_rate=0.08,
+    def __init__(self, run, paths=None, hot=(), hot_share=0.0, idle_rate=0.08,
                  basic_rate=0.3, error_rate=0.3, oam_rate=0.04, fault_rate=0.01, tag_rate=0.0,
                  spacing=16, repeat_rate=0.15, valid_rate=1.0):
         self.run = run
-        self.paths = list(paths)
+        self.paths = list(range(PATHS) if paths is None else paths)
         self.hot = list(hot)
         self.hot_share = hot_share
         self.idle_rate = idle_rate
@@ -429,8 +436,9 @@ class RandomTraffic:
         rng = self.run.rng
         if self.last is not None and rng.random() < self.repeat_rate:
             return self.last
+        # Take a tag of the upper half where no tag is out of range
         if self.tag_rate and rng.random() < self.tag_rate:
-            return rng.randrange(PATHS, 128)
+            return rng.randrange(min(PATHS, 64), 128)
         if self.hot and rng.random() < self.hot_share:
             return rng.choice(self.hot)
         return rng.choice(self.paths)
@@ -630,6 +638,48 @@ def test_forwarding(run):
             if not [e for e in run.events(case) if e[2] in groups[d] and lane in (None, e[3])]:
                 raise AssertionError(f"no {case} at distance {d}")
 
+    # Paths 64 apart differ only in bit 6 of the tag, so every forwarding compare must take all seven bits
+    if PATHS > 64:
+        run.phase("paths 64 apart, nearest word wins")
+        paths = (0, 64, 63, 127, 3, 67)
+        for p in paths:
+            run.write(config(p), 1)
+        run.quiet(8)
+        first = run.model.cycle
+        for _ in range(400):
+            p = rng.choice(paths)
+            lanes = run.data_lanes()
+            for k in range(LANES):
+                if rng.random() < 0.12:
+                    lanes[k] = idle_block()
+            roll = rng.random()
+            if roll < 0.25:
+                lanes[rng.randrange(LANES)] = Basic(rei=rng.randrange(16), errors=error_bits(rng, rng.randint(0, 2)))
+            elif roll < 0.3:
+                lanes[rng.randrange(LANES)] = local_fault_block()
+            run.send(p, lanes)
+            if rng.random() < 0.2:
+                run.cycle(word=None)
+        run.quiet(10)
+        for p in paths:
+            run.read(bip_errors(p))
+            run.read(rei_count(p))
+            run.read(status(p))
+            run.read(report(p))
+            for select in (0, 0x100):
+                run.write(DIAG_CTRL, p | select)
+                run.quiet(4)
+                run.read(DIAG_DATA_LO)
+                run.read(DIAG_DATA_HI)
+        sent = [c for c in range(first + 1, run.model.cycle) if run.rows[c][0].get("rx_valid")
+                and run.rows[c - 1][0].get("rx_valid") and run.rows[c - 1][0]["rx_path"] == PATHS - 1
+                and run.rows[c][0]["rx_path"] == 0]
+        if not sent:
+            raise AssertionError("no word of path 0 right after one of the last path")
+        for case in ("delete", "shift", "rewrite"):
+            if not [e for e in run.events(case) if e[0] > first and e[2] >= 64]:
+                raise AssertionError(f"no {case} on a path of the upper half")
+
 
 def test_lanes(run):
     start(run, src_interval=1, enable=range(0, 40))
@@ -813,11 +863,13 @@ def test_tags(run):
     start(run, src_interval=2, enable=range(4))
     rng = run.rng
     idle = idle_block()
+    above = PATHS <= UPPER_TAGS[0]
+    upper = [p for p in UPPER_TAGS if p < PATHS]
 
-    run.phase("tags at or above PATHS")
+    run.phase("tags at or above PATHS" if above else "tags of the upper half")
     for i in range(120):
         if i % 3 == 0:
-            p = rng.choice(ABOVE)
+            p = rng.choice(UPPER_TAGS)
         else:
             p = rng.randrange(4)
         lanes = run.data_lanes()
@@ -830,45 +882,56 @@ def test_tags(run):
         run.send(p, lanes)
         if rng.random() < 0.2:
             run.send(p, lanes)
-    for p in (PATHS, 127, PATHS + 15, PATHS, 101):
+    for p in (64, 127, 79, 64, 101):
         run.send(p, [idle] * LANES)
     run.quiet(10)
     run.read(TAG_ERRORS)
-    for p in range(4):
+    for p in list(range(4)) + upper:
         run.read(bip_errors(p))
         run.read(status(p))
 
-    run.phase("registers of paths at or above PATHS")
-    for p in ABOVE:
-        run.read(status(p), error=1)
-        run.read(config(p), error=1)
-        run.read(bip_errors(p), error=1)
-        run.read(rei_count(p), error=1)
-        run.read(report(p), error=1)
-    for p in (PATHS, PATHS + 15, 127):
-        run.write(status(p), 0x1F0, error=1)
-        run.write(config(p), 1, error=1)
-        run.write(bip_errors(p), 1, error=1)
-        run.write(report(p), 1, error=1)
+    run.phase("registers of paths at or above PATHS" if above else "registers of the upper half")
+    for p in UPPER_TAGS:
+        error = int(p >= PATHS)
+        run.read(status(p), error=error)
+        run.read(config(p), error=error)
+        run.read(bip_errors(p), error=error)
+        run.read(rei_count(p), error=error)
+        run.read(report(p), error=error)
+    for p in (64, 79, 127):
+        error = int(p >= PATHS)
+        run.write(status(p), 0x1F0, error=error)
+        run.write(config(p), 1, error=error)
+        run.write(bip_errors(p), 1, error=error)
+        run.write(report(p), 1, error=error)
 
-    run.phase("reports and diagnosis above PATHS")
-    run.cycle(rpt=(PATHS, 7, 1))
-    run.cycle(rpt=(PATHS + 15, 5, 1))
+    # Only PATH_REPORT has offsets for paths of 128 or more, which the map leaves unmapped
+    if not above:
+        run.phase("registers of paths 128 and more")
+        for p in (128, 143, 255):
+            run.read(report(p), error=1)
+            run.write(report(p), 1, error=1)
+        for p in upper:
+            run.read(config(p))
+
+    run.phase("reports and diagnosis above PATHS" if above else "reports and diagnosis of the upper half")
+    run.cycle(rpt=(64, 7, 1))
+    run.cycle(rpt=(79, 5, 1))
     run.cycle(rpt=(127, 3, 1))
     run.cycle(rpt=(16, 2, 0))
     run.quiet(3)
-    for p in (0, 15, 16, 47, PATHS - 1):
+    for p in sorted({0, 15, 16, 47, PATHS - 1, *upper}):
         run.read(report(p))
-    run.write(DIAG_CTRL, PATHS)
+    run.write(DIAG_CTRL, 64)
     run.read(DIAG_CTRL)
-    run.write(DIAG_CTRL, PATHS + 15)
+    run.write(DIAG_CTRL, 79)
     run.read(DIAG_CTRL)
     run.write(DIAG_CTRL, 127 | 0x100)
     run.quiet(3)
     run.read(DIAG_CTRL)
     run.read(DIAG_DATA_LO)
 
-    run.phase("tag words pass beside carries")
+    run.phase("tag words pass beside carries" if above else "path 90 passes beside carries")
     for _ in range(6):
         for p in range(4):
             run.send(p, run.data_lanes())
@@ -952,6 +1015,8 @@ def test_reports(run):
     run.ready = 1
     run.quiet(100)
     sweep_incoming(run)
+    if PATHS > 64:
+        sweep_beside_write(run)
 
 
 def test_defects(run):
@@ -1181,7 +1246,7 @@ def test_diag(run):
         run.read(DIAG_DATA_LO)
         run.read(DIAG_DATA_HI)
 
-    run.phase("idle slot taken by a tag above PATHS")
+    run.phase("idle slot taken by a tag above PATHS" if PATHS <= 110 else "slot taken by a word of path 110")
     run.traffic = traffic
     run.cycles(20)
     run.write(DIAG_CTRL, 11)
@@ -1859,6 +1924,32 @@ def sweep_incoming(run):
     run.quiet(8)
 
 
+# Incoming reports on every path while the write-back bus still holds another path's SF and REI increment
+# A report row clocked by a report must keep its outgoing RDI, REI and pending bit, which only its own write sets.
+def sweep_beside_write(run):
+    rng = run.rng
+    run.traffic = None
+    run.ready = 1
+    last = PATHS - 1
+
+    run.phase("reports in beside an SF write-back")
+    for _ in range(3):
+        lanes = run.data_lanes()
+        lanes[0] = local_fault_block()
+        lanes[3] = Basic(rei=5, errors=0x0F)
+        run.send(last, lanes)
+    run.quiet(8)
+    if not run.model.defects[last] & 1:
+        raise AssertionError(f"{run.name}: path {last} has no AIS before the reports")
+    order = list(range(last))
+    rng.shuffle(order)
+    for p in order:
+        run.cycle(rpt=(p, 1 + p % 3, p & 1))
+    run.quiet(2)
+    run.read_paths(report)
+    run.quiet(20)
+
+
 def sweep_outgoing(run):
     rng = run.rng
     fault = local_fault_block()
@@ -2360,6 +2451,371 @@ def test_aps_alarm(run):
     idle(25, 0x10, 0, "idle, APS change pending, enable 0")
     clear(25, 0x100)
     run.quiet(10)
+    if PATHS > 64:
+        sweep_alarm(run, enable, clear)
+
+
+# Each path alone raises the alarm and drops it again, with an APS, AIS, RDI or CSF change in turn
+def sweep_alarm(run, enable, clear):
+    rng = run.rng
+    model = run.model
+    fault = local_fault_block()
+
+    def alarm(c):
+        return run.rows[c][2]["alarm"]
+
+    def words(p):
+        defects = model.defects[p]
+        last = None
+        for _ in range(3):
+            lanes = run.data_lanes()
+            kind = p % 4
+            if kind == 0:
+                lanes[rng.randrange(LANES)] = aps_block(0x3C00 | p, run.spare())
+            elif kind == 1 and not defects & 1:
+                lanes[rng.randrange(LANES)] = fault
+            elif kind == 2:
+                lanes[rng.randrange(LANES - 1)] = Basic(rdi=1 - (defects >> 2 & 1))
+            elif kind == 3:
+                lanes[rng.randrange(LANES)] = client_signal_block(0 if defects & 8 else CS_LF)
+            last = run.send(p, lanes)
+        return last
+
+    run.phase("alarm from each path alone")
+    if model.pending_mask:
+        raise AssertionError(f"{run.name}: pending bits {model.pending_mask:#x} before the sweep")
+    enable(1, "enable set for the sweep")
+    for p in range(PATHS):
+        first = model.cycle
+        n = words(p)
+        run.quiet(6)
+        rise = [c for c in range(first, model.cycle) if alarm(c)]
+        if not rise or rise[0] > n + 5 or not all(alarm(c) for c in range(rise[0], model.cycle)):
+            raise AssertionError(f"{run.name}: path {p} alone does not hold the alarm from the word of cycle {n}")
+        t, _ = clear(p, 0x1F0)
+        if alarm(t + 1) != 1 or alarm(t + 2) != 0:
+            raise AssertionError(f"{run.name}: the clear of path {p} in cycle {t} does not drop the alarm")
+    enable(0, "enable cleared after the sweep")
+    run.quiet(10)
+
+
+# Status and report bits of the watched paths
+LOOAM = 0x002
+LOOAM_CHANGE = 0x020
+OUT_RDI = 0x10 << 16
+OUT_PENDING = 0x20 << 16
+
+
+def test_looam(run):
+    start(run, looam_limit=10)
+    rng = run.rng
+    fault = local_fault_block()
+    run.watch = (40, 41, 42, 43, 44, 45, 46, 50, 51, 52, 60)
+    run.ready = 1
+
+    def plain(p):
+        return run.send(p, run.data_lanes())
+
+    def basic(p):
+        lanes = run.data_lanes()
+        lanes[rng.randrange(LANES)] = Basic()
+        return run.send(p, lanes)
+
+    def faulty(p):
+        lanes = run.data_lanes()
+        lanes[rng.randrange(LANES)] = fault
+        return run.send(p, lanes)
+
+    def alarm(c):
+        return run.rows[c][2]["alarm"]
+
+    def words(p, first, last=None):
+        last = run.model.cycle if last is None else last
+        return [c for c in range(first, last)
+                if run.rows[c][0].get("rx_valid") and run.rows[c][0].get("rx_path") == p]
+
+    def count(p):
+        return run.model.sink_word(p) >> 9 & 0x3FF
+
+    # Cycles from first on at whose end a status or report bit of the path changes
+    def edges(p, mask, first):
+        return [c for c in range(first, run.model.cycle) if (run.trace[c][p] ^ run.trace[c - 1][p]) & mask]
+
+    def expect_edges(p, mask, first, expected, what):
+        found = edges(p, mask, first)
+        if found != expected:
+            raise AssertionError(f"{run.name}: {what}: path {p} bits {mask:#x} change at the end of cycles "
+                                 f"{found}, expected {expected}")
+
+    # Check that alarm is 0 from first and 1 from rise to the last cycle so far
+    def expect_alarm(first, rise, what):
+        wrong = [c for c in range(first, run.model.cycle) if alarm(c) != (rise is not None and c >= rise)]
+        if wrong:
+            raise AssertionError(f"{run.name}: {what}: alarm is {alarm(wrong[0])} in cycle {wrong[0]}, "
+                                 f"expected a rise in cycle {rise}")
+
+    def clear_pending(paths):
+        run.requests([(1, status(p), 0x1F0) for p in paths])
+        run.quiet(4)
+        if run.model.pending_mask:
+            raise AssertionError(f"{run.name}: pending bits left {run.model.pending_mask:#x}")
+
+    # Send words of a path in the three cycles before a write and the two after it, then wait
+    def write_across(p, value, make=None):
+        t = run.model.cycle + 3
+        for k in range(-3, 3):
+            run.scheduled[t + k] = {"word": (p, make() if make else run.data_lanes())}
+        run.cycles(3)
+        run.write(LOOAM_LIMIT, value)
+        run.quiet(8)
+        return t
+
+    run.phase("LOOAM set on four paths, two counting")
+    for p in (40, 41, 42, 43, 44, 46):
+        basic(p)
+    for i in range(12):
+        plain(40)
+        plain(41)
+        faulty(42)
+        plain(46)
+        if i < 3:
+            plain(43)
+        if i < 7:
+            plain(44)
+    run.quiet(10)
+    if [p for p in (40, 41, 42, 46) if not run.model.defects[p] & LOOAM] or run.model.defects[42] != 3:
+        raise AssertionError(f"{run.name}: LOOAM or AIS missing before the switch")
+    run.read_paths(status, range(40, 47))
+    clear_pending(range(40, 47))
+
+    # Path 40 sends in every cycle across the write, so its word of cycle t-2 has stage 4 in cycle t+1 and
+    # keeps LOOAM, and its word of cycle t-1 is the first to read the limit of 0
+    run.phase("limit 0 written in mid-traffic")
+    first = run.model.cycle
+    run.traffic = lambda: (41, run.data_lanes()) if rng.random() < 0.5 else (42, [fault] + run.data_lanes()[1:])
+    run.cycles(8)
+    t = run.model.cycle + 3
+    for k in range(-3, 3):
+        run.scheduled[t + k] = {"word": (40, run.data_lanes())}
+    run.cycles(3)
+    run.write(LOOAM_LIMIT, 0)
+
+    def mixed():
+        p = rng.choice((40, 41, 42, 43, 44, 45))
+        lanes = run.data_lanes()
+        if p == 42:
+            lanes[rng.randrange(LANES)] = fault
+        return p, lanes
+
+    run.traffic = mixed
+    run.cycles(90)
+    run.traffic = None
+    run.quiet(10)
+    if words(40, t - 3, t + 3) != list(range(t - 3, t + 3)):
+        raise AssertionError(f"{run.name}: path 40 is not back to back across the write")
+    cleared = {p: words(p, t - 1)[0] for p in (40, 41, 42)}
+    for p, n in cleared.items():
+        expect_edges(p, LOOAM, first, [n + 4], "LOOAM cleared by the first word at limit 0")
+        expect_edges(p, LOOAM_CHANGE, first, [n + 4], "LOOAM change pending")
+    for p in (40, 41):
+        n = cleared[p]
+        expect_edges(p, OUT_RDI, first, [n + 4], "RDI sent back follows SF")
+        if edges(p, OUT_PENDING, first)[:1] != [n + 4]:
+            raise AssertionError(f"{run.name}: no report pending for path {p} at the end of cycle {n + 4}")
+        sent = [c for c in range(n + 5, run.model.cycle) if run.rows[c][2]["rpt_out_valid"]
+                and run.rows[c][2]["rpt_out_path"] == p]
+        if not sent or run.rows[sent[0]][2]["rpt_out_rdi"]:
+            raise AssertionError(f"{run.name}: path {p} sent no report of RDI 0")
+    expect_edges(42, OUT_RDI | OUT_PENDING, first, [], "AIS keeps SF")
+    for p in (43, 44, 45):
+        expect_edges(p, LOOAM | LOOAM_CHANGE, first, [], "counting path at limit 0")
+    if count(44) < 10:
+        raise AssertionError(f"{run.name}: path 44 counts only {count(44)} words")
+    rise = min(cleared.values()) + 5
+    expect_alarm(first, rise, "alarm follows the first LOOAM change")
+    print(f"  {run.name}: limit 0 written in cycle {t}: LOOAM clears at the end of "
+          + ", ".join(f"cycle {n + 4} (path {p})" for p, n in cleared.items()) + f", alarm from cycle {rise}")
+    run.read_paths(status, range(40, 47))
+    run.read_paths(report, (40, 41, 42))
+
+    # A path that carries no word keeps its LOOAM state, and the tick keeps its defect second
+    run.phase("L-2 no word, LOOAM kept at limit 0")
+    run.write(DIAG_CTRL, 46)
+    run.quiet(4)
+    run.read(DIAG_DATA_LO)
+    if not run.model.diag_data >> 19 & 1 or not run.model.defects[46] & LOOAM:
+        raise AssertionError(f"{run.name}: path 46 lost its LOOAM state without a word")
+    run.cycle(tick=1)
+    run.quiet(3)
+    run.read(status(46))
+    if run.model.path_status(46) & 0x2002 != 0x2002:
+        raise AssertionError(f"{run.name}: path 46 reads {run.model.path_status(46):#x} after the tick")
+    clear_pending(range(40, 47))
+
+    # Other paths fill stage 2 in every cycle, so the read copies the new state of path 43's next word
+    run.phase("diagnostic copy of a word at limit 0")
+    for _ in range(12):
+        plain(43)
+    run.write(LOOAM_LIMIT, 10)
+    run.quiet(4)
+    plain(43)
+    run.quiet(4)
+    run.write(LOOAM_LIMIT, 0)
+    run.quiet(4)
+    if not run.model.defects[43] & LOOAM:
+        raise AssertionError(f"{run.name}: path 43 has no LOOAM before the copy")
+    run.traffic = lambda: (rng.choice((41, 42, 44)), run.data_lanes())
+    t = run.model.cycle
+    run.scheduled[t + 1] = {"word": (43, run.data_lanes())}
+    run.write(DIAG_CTRL, 43)
+    run.cycles(6)
+    run.traffic = None
+    run.quiet(6)
+    run.read(DIAG_CTRL)
+    run.read(DIAG_DATA_LO)
+    if not [e for e in run.events("diag_capture") if e[0] == t + 4 and e[2] == 43]:
+        raise AssertionError(f"{run.name}: no copy of path 43's word in cycle {t + 4}")
+    if run.model.diag_data >> 19 & 1 or run.model.diag_data >> 9 & 0x3FF != count(43):
+        raise AssertionError(f"{run.name}: the copy shows {run.model.diag_data:#x}")
+    clear_pending(range(40, 47))
+
+    run.phase("1,100 words without OAM at limit 0")
+    first = run.model.cycle
+    for p in (50, 51, 52):
+        basic(p)
+    for i in range(1100):
+        plain(50)
+        plain(51)
+        basic(52) if i == 800 else plain(52)
+        if i == 1021:
+            run.phase("L-3 count after 1,022 words")
+            run.write(DIAG_CTRL, 50)
+            run.quiet(4)
+            run.read(DIAG_DATA_LO)
+            if run.model.diag_data >> 9 & 0x7FF != 1022:
+                raise AssertionError(f"{run.name}: 1,022 words leave the state {run.model.diag_data:#x}")
+        if i % 300 == 299:
+            run.read(status(50))
+    run.quiet(8)
+    for p in (50, 51, 52):
+        expect_edges(p, LOOAM | LOOAM_CHANGE, first, [], "LOOAM at limit 0")
+    expect_alarm(first, None, "no alarm at limit 0")
+    if (count(50), count(51), count(52)) != (1023, 1023, 299):
+        raise AssertionError(f"{run.name}: counts {count(50)}, {count(51)}, {count(52)}")
+    run.write(DIAG_CTRL, 51)
+    run.quiet(4)
+    run.read(DIAG_DATA_LO)
+
+    # Path 50 sends back to back across the write, and its word of cycle t-1 declares LOOAM
+    run.phase("L-2 limit 0 to 1023 after a long run")
+    first = run.model.cycle
+    t = write_across(50, 1023)
+    plain(52)
+    plain(46)
+    run.quiet(8)
+    expect_edges(50, LOOAM, first, [t + 3], "LOOAM declared at 1023")
+    expect_edges(52, LOOAM, first, [], "count below 1023")
+    expect_edges(46, LOOAM | LOOAM_CHANGE, first, [], "LOOAM state kept through limit 0")
+    expect_alarm(first, t + 4, "alarm from the LOOAM set at 1023")
+    print(f"  {run.name}: limit 1023 written in cycle {t}: LOOAM set at the end of cycle {t + 3}")
+    run.read_paths(status, (46, 50, 52))
+    clear_pending(range(40, 53))
+
+    run.phase("limit 0 to 500 on a count of 300")
+    run.write(LOOAM_LIMIT, 0)
+    run.quiet(4)
+    first = run.model.cycle
+    run.write(LOOAM_LIMIT, 500)
+    run.quiet(4)
+    before = count(52)
+    sent = [plain(52) for _ in range(500 - before + 4)]
+    run.quiet(8)
+    n = sent[500 - before - 1]
+    expect_edges(52, LOOAM, first, [n + 4], "LOOAM declared at 500")
+    expect_alarm(first, n + 5, "alarm from the LOOAM set at 500")
+    print(f"  {run.name}: count {before} at limit 500: LOOAM set by word {500 - before} at the end of cycle {n + 4}")
+    run.read(status(52))
+    clear_pending(range(40, 53))
+
+    run.phase("limit 0 to 1 after a long run")
+    run.write(LOOAM_LIMIT, 0)
+    run.quiet(4)
+    first = run.model.cycle
+    run.write(LOOAM_LIMIT, 1)
+    run.quiet(4)
+    n = plain(51)
+    basic(45)
+    m = plain(45)
+    run.quiet(8)
+    expect_edges(51, LOOAM, first, [n + 4], "LOOAM declared at 1 on a count of 1023")
+    expect_edges(45, LOOAM, first, [m + 4], "LOOAM declared at 1 on a count of 1")
+    expect_alarm(first, n + 5, "alarm from the LOOAM set at 1")
+    run.read_paths(status, (45, 51))
+    clear_pending(range(40, 53))
+
+    # Each bit of the limit alone must count as non-zero, on a count of 1023
+    run.phase("each limit bit alone, count 1023")
+    first = run.model.cycle
+    expected = []
+    for value in [0] + [limit for bit in range(10) for limit in (1 << bit, 0)]:
+        run.write(LOOAM_LIMIT, value)
+        run.quiet(4)
+        expected.append(plain(51) + 4)
+        run.quiet(4)
+    expect_edges(51, LOOAM, first, expected, "LOOAM set by every limit bit and cleared at 0")
+    run.write(LOOAM_LIMIT, 1)
+    clear_pending(range(40, 53))
+
+    # Path 41 sends in every cycle across the write, with LOOAM set and then cleared at the edge
+    run.phase("limit 1 to 0, words back to back")
+    first = run.model.cycle
+    t = write_across(41, 0)
+    expect_edges(41, LOOAM, first, [t + 1, t + 3], "LOOAM set at limit 1 and cleared at 0")
+    run.read(status(41))
+    clear_pending(range(40, 53))
+
+    run.phase("partition reset in mid-traffic")
+    run.traffic = RandomTraffic(run, paths=range(40, PATHS), basic_rate=0.05, fault_rate=0.02)
+    run.cycles(120)
+    if not run.model.pending_mask:
+        raise AssertionError(f"{run.name}: no pending bit before the reset")
+    run.reset()
+    run.traffic = None
+
+    run.phase("access in the first cycle after reset")
+    first = run.model.cycle
+    run.cycle(word=(60, run.data_lanes()), req=(0, LOOAM_LIMIT, 0))
+    run.cycle()
+    out = run.cycle()
+    if not out["reg_rsp_valid"] or out["reg_rsp_rdata"] != 768:
+        raise AssertionError(f"{run.name}: LOOAM_LIMIT reads {out['reg_rsp_rdata']} after the reset")
+    sent = [first] + [plain(60) for _ in range(768)]
+    run.quiet(8)
+    expect_edges(60, LOOAM, first, [sent[767] + 4], "LOOAM at 768 after the reset")
+    print(f"  {run.name}: after the reset the 768th word of path 60 sets LOOAM at the end of cycle {sent[767] + 4}")
+    run.read(status(60))
+
+    # Bits [31:10] of the write are ignored
+    run.phase("write of 1,024 turns LOOAM off")
+    run.write(LOOAM_LIMIT, 5)
+    run.quiet(4)
+    first = run.model.cycle
+    plain(60)
+    run.quiet(4)
+    run.write(LOOAM_LIMIT, 0x400)
+    run.read(LOOAM_LIMIT, expect=0)
+    m = plain(60)
+    run.quiet(8)
+    expect_edges(60, LOOAM, first, [m + 4], "LOOAM cleared after a write of 1,024")
+    run.read(status(60))
+
+    run.phase("one-cycle reset, read right after")
+    run.write(LOOAM_LIMIT, 0)
+    run.reset(length=1, tick=0)
+    run.cycle(word=(60, run.data_lanes()), req=(0, LOOAM_LIMIT, 0))
+    run.cycles(3)
+    run.read(status(60), expect=0)
+    run.quiet(10)
 
 
 TESTS = {
@@ -2375,13 +2831,30 @@ TESTS = {
     "reset": (test_reset, 109),
     "meets": (test_meets, 110),
     "aps_alarm": (test_aps_alarm, 112),
+    "looam": (test_looam, 113),
 }
 
 
-def main(names):
-    for name in names or TESTS:
+def main():
+    global PATHS, OUT_DIR, GENERATOR
+    parser = argparse.ArgumentParser(description="Write the oam_group test cases.")
+    parser.add_argument("names", nargs="*", help="tests to write (default: all)")
+    parser.add_argument("--paths", type=int, default=64, help="PATHS of the partition, 64 to 128 (default 64)")
+    parser.add_argument("--out", help="case folder (default tests/cases/oam_group, with the number of paths "
+                                      "added to the name for any other than 64)")
+    args = parser.parse_args()
+    names = args.names
+    for name in names:
         if name not in TESTS:
             sys.exit(f"unknown test {name}; tests are {', '.join(TESTS)}")
+    if not 64 <= args.paths <= 128:
+        sys.exit("--paths must be 64 to 128")
+    PATHS = args.paths
+    folder = "oam_group" if PATHS == 64 else f"oam_group{PATHS}"
+    OUT_DIR = args.out or os.path.join(HERE, "cases", folder)
+    if PATHS != 64:
+        GENERATOR = f"{GENERATOR} --paths {PATHS}"
+    print(f"{PATHS} paths, cases in {os.path.relpath(OUT_DIR, ROOT)}", flush=True)
     for name in names or TESTS:
         function, seed = TESTS[name]
         began = time.time()
@@ -2397,4 +2870,4 @@ def main(names):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()
