@@ -42,13 +42,20 @@ if {$mode eq "func"} {
 # Partition report path
 # With PATHS at 64, bit 6 of each partition's outgoing report path is tied low inside the partition, and its
 # views have no arc there. Hold those pins at 0, so that the spine registers behind them are known constant.
-set_case_analysis 0 [get_pins {u_group*/rpt_out_path[6]}]
+# The 128-path partition drives the bit.
+set narrow_partitions [get_cells -quiet -filter "ref_name == oam_group" *]
+if {[llength $narrow_partitions] > 0} {
+    set_case_analysis 0 [get_pins -of_objects $narrow_partitions -filter "name == rpt_out_path[6]"]
+}
 
 # AXI clock
 # The AXI clock is the top's net clk_axi, driven by the clock mux's output gate. In shift the mux passes clk and
-# there is no divided clock.
+# there is no divided clock. A top that wraps oam_egress puts its instance name (u_egress.) in front of the net's
+# name, so the name is taken from the divider flop's.
 if {$mode ne "shift"} {
-    set axi_root [get_pins -quiet -of_objects [get_nets clk_axi] -filter {direction == output}]
+    set divider_name [get_property [lindex [get_cells *u_clock_divider.divider*] 0] full_name]
+    set top_prefix [string range $divider_name 0 [expr {[string first u_clock_divider. $divider_name] - 1}]]
+    set axi_root [get_pins -quiet -of_objects [get_nets ${top_prefix}clk_axi] -filter {direction == output}]
     if {[llength $axi_root] != 1} {
         error "oam_egress.sdc: expected one driver of clk_axi, found [llength $axi_root]"
     }
@@ -114,7 +121,7 @@ set_output_delay {*}$core -min 0 [get_ports axi_phase]
 # change has two core cycles to the next AXI edge, also when the resets overlap for one cycle. An assertion in
 # the slave checks that premise in every bench run. In shift the flops shift on every edge.
 if {$mode ne "shift"} {
-    set forcing [get_cells {u_axi_slave.ready_allowed* u_axi_slave.valid_allowed*}]
+    set forcing [get_cells {*u_axi_slave.ready_allowed* *u_axi_slave.valid_allowed*}]
     if {[llength $forcing] != 2} {
         error "oam_egress.sdc: expected the two AXI forcing flops, found [llength $forcing]"
     }

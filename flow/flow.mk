@@ -42,25 +42,27 @@ stage_hash = $(firstword $(shell { echo '$(call relative_paths,$(3))'; cat $(4) 
 # A second round takes back what the other corner's repairs broke and checks the result.
 ECO_SESSIONS := slow/func slow/shift fast/func fast/shift
 eco_run = cp $(2)/5_3_fillcell.odb $(2)/5_route.odb && rm -f $(2)/5_eco_swaps.tcl && \
-	$(3) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl && \
+	$(3) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract run RUN_SCRIPT=$(CURDIR)/flow/$(4)/eco.tcl && \
 	$(foreach round,1 2,$(foreach step,$(ECO_SESSIONS),$(3) ECO_STEP=$(step) \
-		RUN_LOG_NAME_STEM=5_4_eco_$(round)_$(subst /,_,$(step)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl &&)) true
+		RUN_LOG_NAME_STEM=5_4_eco_$(round)_$(subst /,_,$(step)) run RUN_SCRIPT=$(CURDIR)/flow/$(4)/eco.tcl &&)) true
 
 # Stage rules for a block
+# The second argument names the folder of the block's scripts and its SDC, which the 128-path derivative shares
+# with the standard partition.
 define block_stages
 $(1)_stamps := $(FLOW_BUILD)/$(1)/stamps
 $(1)_results := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_rtl := $$(call design_files,$(1))
 
 $(1)_synth_hash := $$(call stage_hash,$(1),Libraries,$$($(1)_rtl) $$(FLOW_DONT_USE),\
-	$$($(1)_rtl) $(CURDIR)/constraints/$(1).sdc $(CURDIR)/flow/grade.tcl \
+	$$($(1)_rtl) $(CURDIR)/constraints/$(2).sdc $(CURDIR)/flow/grade.tcl \
 	$(CURDIR)/scripts/scan_swap.tcl)
 $(1)_synth_hash := $$(call stage_hash,$(1),Synthesis,$$($(1)_synth_hash),)
 $(1)_floorplan_hash := $$(call stage_hash,$(1),Floorplan,$$($(1)_synth_hash),\
-	$$(wildcard $(CURDIR)/flow/$(1)/setup.tcl $(CURDIR)/flow/$(1)/floorplan.tcl $(CURDIR)/flow/$(1)/pdn.tcl \
-	$(CURDIR)/flow/$(1)/spares.tcl) $(CURDIR)/flow/lib/floorplan.tcl $(CURDIR)/flow/lib/spares.tcl)
+	$$(wildcard $(CURDIR)/flow/$(2)/setup.tcl $(CURDIR)/flow/$(2)/floorplan.tcl $(CURDIR)/flow/$(2)/pdn.tcl \
+	$(CURDIR)/flow/$(2)/spares.tcl) $(CURDIR)/flow/lib/floorplan.tcl $(CURDIR)/flow/lib/spares.tcl)
 $(1)_place_hash := $$(call stage_hash,$(1),Placement,$$($(1)_floorplan_hash),\
-	$$(wildcard $(CURDIR)/flow/$(1)/place.tcl) $(CURDIR)/flow/lib/port_buffers.tcl \
+	$$(wildcard $(CURDIR)/flow/$(2)/place.tcl) $(CURDIR)/flow/lib/port_buffers.tcl \
 	$(CURDIR)/scripts/scan_stitch.tcl $(CURDIR)/scripts/scan_common.tcl $(CURDIR)/flow/lib/place_repair.tcl)
 
 $$($(1)_stamps)/synth.$$($(1)_synth_hash):
@@ -83,7 +85,7 @@ $$($(1)_stamps)/place.$$($(1)_place_hash): $$($(1)_stamps)/floorplan.$$($(1)_flo
 	@touch $$@
 
 $(1)_cts_hash := $$(call stage_hash,$(1),Clock,$$($(1)_place_hash),\
-	$$(wildcard $(CURDIR)/flow/$(1)/clock.tcl) $(CURDIR)/flow/lib/post_cts.tcl)
+	$$(wildcard $(CURDIR)/flow/$(2)/clock.tcl) $(CURDIR)/flow/lib/post_cts.tcl)
 
 $$($(1)_stamps)/cts.$$($(1)_cts_hash): $$($(1)_stamps)/place.$$($(1)_place_hash)
 	@echo "flow: clock tree of $(1)"
@@ -92,7 +94,7 @@ $$($(1)_stamps)/cts.$$($(1)_cts_hash): $$($(1)_stamps)/place.$$($(1)_place_hash)
 	@touch $$@
 
 $(1)_route_hash := $$(call stage_hash,$(1),Routing,$$($(1)_cts_hash),)
-$(1)_eco_hash := $$(call stage_hash,$(1),ECO,$$($(1)_route_hash),$(CURDIR)/flow/$(1)/eco.tcl $(CURDIR)/flow/lib/eco.tcl)
+$(1)_eco_hash := $$(call stage_hash,$(1),ECO,$$($(1)_route_hash),$(CURDIR)/flow/$(2)/eco.tcl $(CURDIR)/flow/lib/eco.tcl)
 $(1)_final_hash := $$(call stage_hash,$(1),Finishing,$$($(1)_eco_hash),)
 
 $$($(1)_stamps)/route.$$($(1)_route_hash): $$($(1)_stamps)/cts.$$($(1)_cts_hash)
@@ -104,7 +106,7 @@ $$($(1)_stamps)/route.$$($(1)_route_hash): $$($(1)_stamps)/cts.$$($(1)_cts_hash)
 $$($(1)_stamps)/eco.$$($(1)_eco_hash): $$($(1)_stamps)/route.$$($(1)_route_hash)
 	@echo "flow: ECO of $(1)"
 	@rm -f $$(@D)/eco.*
-	$$(call eco_run,$(1),$$($(1)_results),$$(call orfs,$(1)))
+	$$(call eco_run,$(1),$$($(1)_results),$$(call orfs,$(1)),$(2))
 	@touch $$@
 
 $$($(1)_stamps)/final.$$($(1)_final_hash): $$($(1)_stamps)/eco.$$($(1)_eco_hash)
@@ -175,9 +177,10 @@ early-$(1): place-$(1)
 
 # Check the placed design against the floorplan and scan targets
 check-$(1): place-$(1)
-	CHECK_ODB=$$($(1)_results)/3_place.odb CHECK_SETUP=$(CURDIR)/flow/$(1)/setup.tcl \
+	CHECK_ODB=$$($(1)_results)/3_place.odb CHECK_SETUP=$(CURDIR)/flow/$(2)/setup.tcl \
 	MAX_ROUTING_LAYER=$$(shell awk '$$$$2 == "MAX_ROUTING_LAYER" { print $$$$4 }' $(CURDIR)/flow/$(1)/config.mk) \
 	openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(CURDIR)/scripts/check_floorplan.tcl
 endef
 
-$(eval $(call block_stages,oam_group))
+$(eval $(call block_stages,oam_group,oam_group))
+$(eval $(call block_stages,oam_group128,oam_group))

@@ -47,6 +47,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
+# Find the name that a wrapping top puts in front of its own cells and nets
+# At the top the partitions are the only blocks, and the hierarchy in front of their names (u_egress. in the
+# derivative, nothing in oam_egress) is put in front of every unit prefix and of the AXI clock net.
+set top_prefix ""
+if {$level eq "top"} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            regexp {^(.*\.)?[^.]+$} [$inst getName] -> top_prefix
+        }
+    }
+}
+
 proc verdict {name ok detail} {
     puts [format "check_spares: %-4s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
     if {!$ok} { lappend ::failures $name }
@@ -672,7 +684,7 @@ if {$level eq "partition"} {
         }
         set prefixes [dict create]
         foreach {group prefix} $units {
-            dict set prefixes $group [string map {\\ {}} $prefix]
+            dict set prefixes $group [string map {\\ {}} $top_prefix$prefix]
         }
         set sums [dict create]
         foreach inst [$block getInsts] {
@@ -802,7 +814,7 @@ proc leaf_flops {net} {
 set tree_depth [setting SPARES_TREE_DEPTH 5]
 set leaf_limit [setting SPARES_LEAF_FLOPS 16]
 set axi_group [setting SPARES_AXI_GROUP {}]
-set axi_clock [setting SPARES_AXI_CLOCK clk_axi]
+set axi_clock $top_prefix[setting SPARES_AXI_CLOCK clk_axi]
 run_check clock {
     set problems {}
     set depths {}

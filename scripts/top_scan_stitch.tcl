@@ -42,11 +42,14 @@ foreach port $scan_outs {
 # Collect the placed scan flops
 # The divider and the AXI registers hang from the divider's branch of the clock, ahead of the core registers
 # in shift and the divider ahead of every register in func, so they are kept apart from the core registers.
+# A wrapping top puts its instance name in front of the AXI clock net, as in front of the partitions.
 set west_edge ""
+set top_prefix ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set x [expr {[[$inst getBBox] xMin]}]
         if {$west_edge eq "" || $x < $west_edge} { set west_edge $x }
+        regexp {^(.*\.)?[^.]+$} [$inst getName] -> top_prefix
     }
 }
 set spine {}
@@ -55,9 +58,9 @@ set axi {}
 set divider {}
 foreach entry [placed_scan_flops $block top_scan_stitch] {
     lassign $entry inst x y clock
-    if {[string match u_clock_divider.divider* [$inst getName]]} {
+    if {[string match *u_clock_divider.divider* [$inst getName]]} {
         lappend divider $entry
-    } elseif {$clock eq "clk_axi"} {
+    } elseif {$clock eq "${top_prefix}clk_axi"} {
         lappend axi $entry
     } elseif {$x < $west_edge} {
         lappend west $entry

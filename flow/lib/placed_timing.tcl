@@ -46,12 +46,13 @@ puts $summary ""
 
 # Rank the units by their worst endpoint
 # Register names keep their unit's instance name through flat synthesis, so the first level of an endpoint's
-# name gives the unit. Endpoints within 100 ps of failing are counted as near-critical.
+# name gives the unit, after the instance of a size wrapper (u_group in oam_group128). Endpoints within 100 ps
+# of failing are counted as near-critical.
 set units {}
 set counts {}
 foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
     set pin [get_full_name [get_property $path endpoint]]
-    set inst [regsub {/[^/]+$} $pin {}]
+    set inst [regsub {^u_group\.} [regsub {/[^/]+$} $pin {}] {}]
     if {$inst eq $pin} {
         set unit port
     } elseif {![regexp {^([^.\\]+)(\\)?\.} $inst -> unit]} {

@@ -10,13 +10,15 @@ set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 file mkdir $view_dir
 puts "views: $design at the $corner corner[expr {$view_mode ne "" ? ", $view_mode constraints" : ""}]"
 
-# Load the placed or the final block with one corner
+# Load the placed, clock tree or final block with one corner
+# Views of the clock tree database let a top time its trunk against the partition's real clock pin load before
+# the partition is routed. A placed view's clock pin carries every flop's clock input.
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
 source $::env(PLATFORM_TCL)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/[dict get {place 3_place final 6_final} $stage].odb
+read_db $::env(RESULTS_DIR)/[dict get {place 3_place cts 4_cts final 6_final} $stage].odb
 
 # Read the constraints, without port drivers for the model
 # write_timing_model would count the clock port's driving cell into every arc. On the final block the port
@@ -32,6 +34,7 @@ if {$stage eq "final"} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
 } else {
+    set ::clock_tree_built [expr {$stage eq "cts"}]
     read_sdc $::env(SDC_FILE)
     estimate_parasitics -placement
 }

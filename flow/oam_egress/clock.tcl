@@ -11,12 +11,12 @@ set register_pins {}
 set divider_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "oam_group"} {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
         lassign [$iterm getAvgXY] found x y
         lappend partition_pins [list [expr {double($x) / $dbu}] $iterm]
     } elseif {![$iterm isInputSignal]} {
         continue
-    } elseif {[string match u_clock_divider.divider* [$inst getName]]
+    } elseif {[string match *u_clock_divider.divider* [$inst getName]]
               || ![string match SDFH* [[$inst getMaster] getName]]} {
         lappend divider_pins $iterm
     } else {
@@ -141,10 +141,11 @@ foreach half {0 1} {
 
         # Drive each partition pin from a last repeater below the pin
         # Routed straight onto the partitions' M5 pins, the pin nets took M4 for about 60 um each, which left 74.6%
-        # of the trunk on M6 and M7 and 78.6 ps of slew at a pin.
+        # of the trunk on M6 and M7 and 78.6 ps of slew at a pin. The buffers take the last part of the
+        # partition's name (u_group0), also where a wrapping top puts its own instance name in front.
         foreach entry $pair_pins {
             lassign $entry x iterm
-            set group [[$iterm getInst] getName]
+            set group [lindex [split [[$iterm getInst] getName] .] end]
             set leaf [clock_buffer clk_leaf_$group $repeater $x [expr {$partition_bottom - 2.0}] $fork]
             $iterm disconnect
             $iterm connect $leaf
@@ -241,7 +242,7 @@ puts "clock: [llength $register_pins] registers on [llength $taps] taps"
 # post_cts.tcl adds delay if it comes early. The branch buffer drives the wire to the divider's leaf alone, about
 # 125 um, which the trunk's rule gives a BUFx16f.
 foreach iterm $divider_pins {
-    if {[string match u_clock_divider.* [[$iterm getInst] getName]]} {
+    if {[string match *u_clock_divider.* [[$iterm getInst] getName]]} {
         set divider $iterm
     } else {
         set mux [$iterm getInst]
@@ -264,14 +265,24 @@ lassign [[$divider getInst] getLocation] x y
 set leaf_x [expr {double($x) / $dbu}]
 set leaf_y [expr {double($y) / $dbu}]
 set branch_length [expr {abs($branch_x - $leaf_x) + abs($leaf_y - ($trunk_y - 1.0))}]
-if {$branch_length > 130.0} {
-    error [format "clock: the divider branch would run %.1f um, over the 130 um that one repeater drives" \
-        $branch_length]
-}
 puts [format "clock: the divider branch leaves %s at %.1f um and runs %.1f um" [$west_last getName] $branch_x \
     $branch_length]
 set divider_branch [clock_buffer clk_branch_divider BUFx16f_ASAP7_75t_SL $branch_x [expr {$trunk_y - 1.0}] \
     $divider_feed]
+
+# Repeat a long branch half way up the strip
+# One BUFx16f drives at most 130 um of the trunk's rule. The 128-path top's taller strip puts the divider about
+# 142 um from the branch point, so a second BUFx16f stands on the branch's vertical run, where the wire turns up
+# the strip.
+if {$branch_length > 260.0} {
+    error [format "clock: the divider branch would run %.1f um, over the 260 um that two repeaters drive" \
+        $branch_length]
+}
+if {$branch_length > 130.0} {
+    set turn_y [expr {($trunk_y - 1.0) + ($branch_length - abs($branch_x - $leaf_x)) / 2.0}]
+    set divider_branch [clock_buffer clk_branch_divider_repeat BUFx16f_ASAP7_75t_SL $leaf_x $turn_y $divider_branch]
+    puts [format "clock: the divider branch takes a second repeater at %.1f um up" $turn_y]
+}
 
 # Repeat the branch beside the divider
 # The divider stands about 50 um up the strip, and the branch buffer's own load would leave the clock mux with
@@ -311,9 +322,15 @@ $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
 # Build the trees below the taps
 # The tree builder works only on the listed nets, so that the trunk is kept as built. The AXI clock net behind
 # the clock mux gets its own tree. Its long-wire repair is left off, because it also buffers the trunk's nets
-# (nine buffers in five nets when the repeaters stood 200 um apart).
+# (nine buffers in five nets when the repeaters stood 200 um apart). A wrapping top puts its instance name in
+# front of the net's name, as in front of the partitions'.
+regexp {^(.*\.)?[^.]+$} [[[lindex $partition_pins 0 1] getInst] getName] -> top_prefix
+set axi_net ${top_prefix}clk_axi
+if {[$block findNet $axi_net] eq "NULL"} {
+    error "clock: no AXI clock net $axi_net"
+}
 set tree_nets [lmap tap $taps {[lindex $tap 1] getName}]
-lappend tree_nets clk_axi
+lappend tree_nets $axi_net
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable \
     -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_buffer BUFx6f_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}]

@@ -130,7 +130,7 @@ proc choose_branch_delay {buffer measure} {
 # The view gives the derated late arrivals at the partition's register and SRAM clock pins, counted from its
 # clock pin. The Liberty model's clock tree paths are underated and read about 20 ps early at the slow corner.
 proc partition_clock {{corner slow}} {
-    set view [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) *oam_group_$corner.lib]
+    set view [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) */$::env(PARTITION_MASTER)_$corner.lib]
     if {$view eq ""} {
         error "clock_balance: no partition Liberty view at the $corner corner"
     }
@@ -161,6 +161,16 @@ proc partition_paths {{corner slow}} {
 proc partition_insertion {} {
     lassign [partition_clock] earliest mean latest
     return $mean
+}
+
+# Return the name of the AXI clock net, which the clock mux drives
+# The constraints create clk_axi on the mux's output pin, so the net is found from the clock's source.
+proc axi_clock_net {} {
+    set source [get_property [get_clocks clk_axi] sources]
+    if {[llength $source] != 1} {
+        error "clock_balance: clk_axi has [llength $source] source pins"
+    }
+    return [get_full_name [get_nets -of_objects $source]]
 }
 
 # Return the clock pins of the top's registers below a tap net, through the tree builder's buffers

@@ -32,7 +32,8 @@ proc summary {label pins} {
 
 # Report the partition clock pins
 puts "clock_report: corner $corner, stage $stage, late arrivals"
-set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == oam_group" *] -filter "name == clk"]
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION_MASTER)" *] \
+    -filter "name == clk"]
 foreach pin $partition_pins {
     puts [format "clock_report: %-26s arrival %7.1f ps  slew %5.1f ps" [get_full_name $pin] \
         [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
@@ -49,7 +50,8 @@ foreach tap $taps {
     lappend core_pins {*}$pins
 }
 set core_mean [summary "core registers" $core_pins]
-set axi_pins [tap_registers clk_axi]
+set axi_net [axi_clock_net]
+set axi_pins [tap_registers $axi_net]
 set axi_mean [summary "AXI registers" $axi_pins]
 puts [format "clock_report: AXI mean less core mean %7.1f ps" [expr {$axi_mean - $core_mean}]]
 
@@ -68,7 +70,7 @@ set last [tcl::mathfunc::max {*}$window]
 puts [format "clock_report: partition insertion view %.1f to %.1f ps" $earliest $latest]
 puts [format "clock_report: block-wide window %.1f to %.1f ps, skew %.1f ps over the partition flops, core and AXI\
     registers" $first $last [expr {$last - $first}]]
-set divider [get_pins -quiet -of_objects [get_cells -quiet u_clock_divider.divider*] -filter "name == CLK"]
+set divider [get_pins -quiet -of_objects [get_cells -quiet *u_clock_divider.divider*] -filter "name == CLK"]
 if {[llength $divider] != 1} {
     error "clock_report: expected one divider flop clock pin, found [llength $divider]"
 }
@@ -76,7 +78,12 @@ puts [format "clock_report: divider flop %s at %.1f ps, AXI registers %.1f ps af
     [get_property $divider arrival_max_rise] [expr {$axi_mean - [get_property $divider arrival_max_rise]}]]
 
 # Report the clock slews over 60 ps
-set clock_pins [get_pins -of_objects [get_nets -hierarchical clk*] -filter "direction == input"]
+# A wrapping top puts its instance name in front of the AXI clock net, so that net is added by name.
+set clock_nets [get_nets -hierarchical clk*]
+if {![string match clk* $axi_net]} {
+    lappend clock_nets {*}[get_nets $axi_net]
+}
+set clock_pins [get_pins -of_objects $clock_nets -filter "direction == input"]
 set worst 0.0
 set over {}
 foreach pin $clock_pins {

@@ -8,16 +8,17 @@ BLOCK_DIR = $(PROJECT_DIR)/flow/oam_egress
 # Libraries
 # The partitions enter as hardened blocks through the LEF and Liberty views of the placed oam_group. Their Liberty
 # is read only by the timing corners, because synthesis would put its cell in place of the RTL module and then
-# fail on the module's parameters.
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/oam_group/views
+# fail on the module's parameters. The scripts find the partitions by the master named here.
+export PARTITION_MASTER = oam_group
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/$(PARTITION_MASTER)/views
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/oam_group.lef
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/$(PARTITION_MASTER).lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/oam_group_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/oam_group_fast.lib
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/oam_group_typical.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_MASTER)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_MASTER)_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_MASTER)_typical.lib
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
-PARTITION_GDS ?= $(PROJECT_DIR)/build/oam_group/final.gds
+PARTITION_GDS ?= $(PROJECT_DIR)/build/$(PARTITION_MASTER)/final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -29,7 +30,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/oam_egress.sdc
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = oam_group
+export SYNTH_BLACKBOXES = $(PARTITION_MASTER)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth.tcl
 export CORNER = WC

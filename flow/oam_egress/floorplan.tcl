@@ -2,15 +2,16 @@
 
 # Find the partitions
 set block [ord::get_db_block]
+set partition_master $::env(PARTITION_MASTER)
 set partitions {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "oam_group"} {
+    if {[[$inst getMaster] getName] eq $partition_master} {
         lappend partitions [list [$inst getName] $inst]
     }
 }
 set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
 if {[llength $partitions] != 8} {
-    error "floorplan: expected 8 oam_group instances, found [llength $partitions]"
+    error "floorplan: expected 8 $partition_master instances, found [llength $partitions]"
 }
 set partition [[lindex $partitions 0] getMaster]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
@@ -78,11 +79,17 @@ for {set index 0} {$index < 8} {incr index} {
     set left [expr {$row_x + $index * $row_pitch}]
     lappend slice_fences [fence spine_slice$index [list $left $spine_middle [expr {$left + $partition_width}] $spine_top]]
 }
+# A wrapping top puts its instance name in front of the units, as it does in front of the partitions.
 set west_units {u_axi_slave u_reg_bridge u_alarm_aggregator u_pm_tick u_report_port u_clock_divider u_reset_sync
     u_reg_spine}
+regexp {^(.*\.)?[^.]+$} [[lindex $partitions 0] getName] -> top_prefix
 set fenced 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {![string equal -length [string length $top_prefix] $top_prefix $name]} {
+        continue
+    }
+    set name [string range $name [string length $top_prefix] end]
     if {[regexp {^u_reg_spine\.g_slice\\?\[([0-7])\\?\]\.} $name -> index]} {
         [lindex $slice_fences $index] addInst $inst
     } elseif {[lindex [split $name .] 0] in $west_units} {
@@ -104,7 +111,7 @@ foreach bterm [$block getBTerms] {
     }
     set target ""
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "oam_group"} {
+        if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
             set target $iterm
         }
     }

@@ -45,7 +45,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The halo is half a row, so that the top's M5 straps cross the rails of the row below each partition. With 1.08 um
 # they stopped 1.6 um short of the partitions, and the top row's VSS rail met no strap between the ends of the
 # spine and read 17.5 mV (2.50%, run 016).
-define_pdn_grid -name partition -macro -cells oam_group -halo {0.27 0.27 0.27 0.27} -voltage_domains CORE
+define_pdn_grid -name partition -macro -cells $::env(PARTITION_MASTER) -halo {0.27 0.27 0.27 0.27} -voltage_domains CORE
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.078 0.078}

@@ -101,7 +101,7 @@ proc place_buffer {inst x rows} {
 # spine, alternating so that neighbouring pins 0.19 um apart fit. West buffers sit in the row of their pin.
 set partition_top 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "oam_group"} {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
         set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
     }
 }

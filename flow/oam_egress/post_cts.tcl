@@ -313,7 +313,8 @@ report_taps $taps "after the halving"
 # own flops, which sit the partition's tree below their clock pins. Each tap gets a delay chain that brings its
 # registers to the mean partition clock pin plus the midpoint of the partition's tree paths, so that they land in
 # the same window as the partition flops. The rx hold margin is kept on the data path, not here.
-set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == oam_group" *] -filter "name == clk"]
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION_MASTER)" *] \
+    -filter "name == clk"]
 set target [expr {[mean_arrival $partition_pins] + [partition_insertion]}]
 puts [format "post_cts: partition clock pins at %.1f ps, register target %.1f ps" [mean_arrival $partition_pins] \
     $target]
@@ -327,7 +328,7 @@ set ::core_pins {}
 foreach tap $taps {
     lappend ::core_pins {*}[tap_registers ${tap}_net]
 }
-set ::axi_pins [tap_registers clk_axi]
+set ::axi_pins [tap_registers [axi_clock_net]]
 set axi_offset {expr {[mean_arrival $::axi_pins] - [mean_arrival $::core_pins]}}
 set divider_source [[[[ord::get_db_block] findInst clk_branch_divider] findITerm A] getNet]
 choose_branch_source clk_branch_divider [list $divider_source] $axi_offset

@@ -34,7 +34,7 @@ proc ::repair_timing_helper {args} {
 set block [ord::get_db_block]
 set divider ""
 foreach inst [$block getInsts] {
-    if {[string match u_clock_divider.divider* [$inst getName]]} { set divider $inst }
+    if {[string match *u_clock_divider.divider* [$inst getName]]} { set divider $inst }
 }
 if {$divider eq ""} {
     error "route: no divider flop"

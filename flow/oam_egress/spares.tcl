@@ -11,12 +11,21 @@ proc make_top_spares {} {
 
     # Find each unit's cells
     # Synthesis names only the registers and a few gates after their unit, so a unit's place is the centre of its
-    # named cells as global placement left them.
+    # named cells as global placement left them. A wrapping top puts its instance name in front of the units, as
+    # in front of the partitions.
+    set top_prefix ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            regexp {^(.*\.)?[^.]+$} [$inst getName] -> top_prefix
+        }
+    }
     set units {}
     for {set slice 0} {$slice < 8} {incr slice} {
-        lappend units "u_reg_spine.g_slice\[$slice\]."
+        lappend units "${top_prefix}u_reg_spine.g_slice\[$slice\]."
     }
-    lappend units u_axi_slave. u_alarm_aggregator. u_report_port. u_reg_bridge.
+    foreach unit {u_axi_slave. u_alarm_aggregator. u_report_port. u_reg_bridge.} {
+        lappend units $top_prefix$unit
+    }
     set members [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -48,7 +57,7 @@ proc make_top_spares {} {
             set box [$inst getBBox]
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-            if {$unit eq "u_axi_slave." && [string match SDFH* [[$inst getMaster] getName]]} {
+            if {$unit eq "${top_prefix}u_axi_slave." && [string match SDFH* [[$inst getMaster] getName]]} {
                 dict incr clocks [[[$inst findITerm CLK] getNet] getName]
             }
         }

@@ -3,12 +3,13 @@
 # Drop the partition parameters
 # The partitions are black boxes whose views carry no parameter, so every parameter that the front end copies
 # onto the instances (PATHS and values derived from it) is removed.
+set partition t:$::env(PARTITION_MASTER)
 set names {}
-foreach {match name} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump t:oam_group]] {
+foreach {match name} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump $partition]] {
     lappend names $name
 }
 foreach name [lsort -unique $names] {
-    setparam -unset $name t:oam_group
+    setparam -unset $name $partition
 }
 
 # Keep the spine slices apart

@@ -1,4 +1,4 @@
-# oam_group clock tree
+# Partition clock tree
 
 # Estimate clock wires on the trunk layers
 # The platform's clock wire is 51 ohm/um. The tree runs vertically on M5 (19 ohm/um) and horizontally on M6

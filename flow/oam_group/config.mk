@@ -41,6 +41,8 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 # The spare cell groups are made once the power grid and the tap cells stand, and are FIRM before the design's
 # own cells are placed.
 export POST_PDN_TCL = $(BLOCK_DIR)/spares.tcl
+# Eight columns over the 112.2 um core stand 14.0 um apart, the plan's reach.
+export SPARE_COLUMNS = 8
 export MAX_ROUTING_LAYER = M6
 
 # Placement

@@ -16,12 +16,12 @@ proc make_partition_spares {} {
         }
     }
 
-    # Place the groups on an 8 by 8 grid
+    # Place the groups on a square grid
     # Each group stands with its centre on a grid point, or at the free place nearest to it, in rows, which stop
     # at the macro halo. A point on an SRAM stack within half a pitch of the stack's end moves past the end, and
     # any other moves out sideways: a group moved sideways from the end left the core edge below the stack 15.8 um
     # from every group.
-    set columns 8
+    set columns $::env(SPARE_COLUMNS)
     set halo 0
     set reach [expr {round(0.5 * [$core dy] / $columns)}]
     set margin [expr {round(1.5 * $dbu)}]

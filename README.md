@@ -40,8 +40,8 @@ partition is signed off, and its top ends SIGNOFF OPEN on that equiv row
 | 1.0 | c05895b | first sign-off of both levels (run 031) | `make signoff` at that commit |
 | 1.1 | 941c416 | the partition tree's budget counted from its pin; signed off at both levels (run 033) | `make signoff` at that commit (`make signoff-base` at later 1.x commits) |
 | 1.2 | c5d7301 | the APS alarm enable as a scripted ECO on release 1.1's partition; signed off at both levels (run 037) | `make signoff` at that commit |
-| 2.0 | 47fcc4a | release 1.2's function in the RTL, spare cells at both levels, the tap balancer's trade and the split of wide tap nets, the partition roots placed by the timer and its large clock gates copied; partition signed off, top SIGNOFF OPEN on the equiv tool row (run 042) | `make signoff` at that commit, or `make signoff-base` on main |
-| 2.1 | e953e28 | a `LOOAM_LIMIT` of 0 turns LOOAM off, as a metal-only ECO on release 2.0's partition (11 spares, 27 nets); partition signed off with `--release`, top SIGNOFF OPEN on the equiv tool row (run 045) | `make signoff` at that commit or on main |
+| 2.0 | 47fcc4a | release 1.2's function in the RTL, spare cells at both levels, the tap balancer's trade and the split of wide tap nets, the partition roots placed by the timer and its large clock gates copied; partition signed off, top SIGNOFF OPEN on the equiv tool row (run 042) | `make signoff` at that commit |
+| 2.1 | e953e28 | a `LOOAM_LIMIT` of 0 turns LOOAM off, as a metal-only ECO on release 2.0's partition (11 spares, 27 nets); partition signed off with `--release`, top SIGNOFF OPEN on the equiv tool row (run 045) | `make signoff` at that commit |
 
 ## Targets and results
 
@@ -127,47 +127,53 @@ project's sign-off, and the only one: a level is signed off when a `signoff`
 run ends SIGNOFF PASS), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
-    make ci                 # the landing checks: the test command that CI runs
-    make signoff            # release 2.1: both levels to GDS, the ECO, signoff, the project's checks and the spare checks
-    make signoff-base       # the same for release 2.0, without the ECO
-    make views              # release 2.1's hand-off views of both levels, with the spare cell lists (views-base: release 2.0's)
-    make eco-oam_group      # the metal-only ECO stage alone, on release 2.0's final partition
-    make place-oam_group    # one stage of one level (synth, floorplan, place, cts, route, eco, final)
-    make checks-oam_egress  # flat timing, clock slew, insertion and skew, layout, view and abstract checks
-    make check-spares-oam_group  # the spare cell check on the placed partition
-    make eco-trial-oam_group     # the metal-only ECO trial on the final partition, in build/eco_trial, with signoff's frozen check
-    make vectors            # regenerate the test vectors in tests/cases/
+    make ci                        # the landing checks: the test command that CI runs
+    make signoff                   # the 128-path derivative: both levels to GDS, signoff and every project check
+    make signoff-standard          # the same for the 64-path part
+    make views                     # the derivative's hand-off views of both levels (views-standard: the 64-path part's)
+    make place-oam_group128        # one stage of one level (synth, floorplan, place, cts, route, eco, final)
+    make checks-oam_egress128      # flat timing, clock slew, insertion and skew, layout, latency, view and abstract checks
+    make check-spares-oam_group128 # the spare cell check on the placed partition
+    make scan-oam_egress128        # scan shift through every chain of the final top
+    make reset-x-128               # the four-state reset check on the derivative (reset-x: the 64-path part)
+    make vectors                   # regenerate the test vectors in tests/cases/
 
-Each level runs synthesis, floorplan (with the partition's spare cells),
-placement (with the top's spare cells), clock tree, routing, an ECO stage of
-flavour swaps and the final stage. Stages are stamped by the content of their
-inputs, so make restarts from the first stage whose inputs changed. Release
-2.1 then applies `eco/looam_limit_zero.patch` to a copy of the sources in
-`build/eco/src`, synthesizes the patched partition for equivalence, runs the
-metal-only ECO (`flow/oam_group/looam_eco.tcl`) on release 2.0's final
-partition in the flow variant `eco`, and streams release 2.0's top again with
-the changed partition.
+Every level has the same targets under its own name: `oam_group` and
+`oam_egress` for the 64-path part, `oam_group128` and `oam_egress128` for the
+derivative, which share the standard part's scripts and constraints and build
+in `build/oam_group128/` and `build/oam_egress128/`. Each level runs
+synthesis, floorplan (with the partition's spare cells), placement (with the
+top's spare cells), clock tree, routing, an ECO stage of flavour swaps and the
+final stage. Stages are stamped by the content of their inputs, so make
+restarts from the first stage whose inputs changed. A top reads its
+partition's views from `build/PARTITION/views/`, so the partition's views must
+exist before the top's make starts.
 
-Release 2.1's hand-off views land in `build/oam_group/eco_views/` and
-`build/oam_egress/eco_views/`, and release 2.0's in `build/oam_group/views/`
-and `build/oam_egress/views/` (GDS, LEF, Liberty for each corner, netlists,
-SPEF for each corner, SDC for each mode, the grade script, the trunk layer
-report, the spare cell list with each spare free or used).
+Hand-off views land in `build/LEVEL/views/` (GDS, LEF, Liberty for each
+corner, netlists, SPEF for each corner, SDC for each mode, the grade script,
+the trunk layer report, the spare cell list with each spare free or used).
+
+The top's bump feed points in its sign-off configuration follow from the die
+size. Once the derivative's top outline is known, write them with
+
+    python3 scripts/bump_sources.py WIDTH HEIGHT --write signoff/oam_egress128.toml
+
+where WIDTH and HEIGHT are the die size in um that the top's floorplan step
+prints.
 
 `make ci` runs `signoff` with lock, design, bench, coverage and mutants at
-both levels, the same on the patched copy (the top's without mutants, which
-`make signoff` runs), the four-state reset check, the partition flow through placement
-with its floorplan, scan, supply and spare cell checks, and `signoff --early`
-on the placed partition and the synthesized top. It prints one closing line,
+both levels of both parts, the four-state reset check on both tops, the
+derivative's partition flow through placement with its floorplan, scan,
+supply and spare cell checks, and `signoff --early` on that placed partition
+and on the derivative's synthesized top. It prints one closing line,
 `ci: N passed, N failed`.
 
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
-| `eco/` | release 2.1's RTL and test patch and the copy's design descriptions |
 | `rtl/`, `tb/`, `tests/`, `model/` | RTL, testbenches, vectors and Python reference model |
 | `constraints/` | SDC by level, both modes |
 | `flow/` | flow scripts by block, shared procs (spare cells, flavour swaps, ECO changes), the grade script |
-| `scripts/` | scan stitching and tracing, floorplan and supply checks, layout pictures, the project's sign-off scripts (`scripts/signoff/`) |
+| `scripts/` | scan stitching and tracing, floorplan and supply checks, layout pictures, the top's bump feed points, the project's sign-off scripts (`scripts/signoff/`) |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records, report excerpts, layout pictures |
