@@ -64,8 +64,11 @@ run_check macros {
     if {[llength $macros] != $::layout::macro_count} {
         lappend problems "[llength $macros] macros, expected $::layout::macro_count"
     }
+    # Keep the stacks above the lowest tenth, where the control pins enter, and below the room that the plan gives
+    # the stage-1 registers at the north edge. A tenth of the core at the north too would ask the 128-path
+    # partition for 12.9 um there, more than the plan's 12 um.
     set band_low [expr {[$core yMin] + [$core dy] / 10}]
-    set band_high [expr {[$core yMax] - [$core dy] / 10}]
+    set band_high [expr {[$core yMax] - round($::layout::stack_top_margin * $dbu)}]
     foreach inst $macros {
         set name [$inst getName]
         set box [$inst getBBox]
