@@ -2018,3 +2018,18 @@ derate (31.6 ps) and the 4.3 ps spread take 35.9 ps, 0.9 ps more than the
 budget leaves, so flat timing of the derivative's ``rx`` hold paths is
 checked, and the partition's ``rx`` hold budget drops to 14 ps if they
 miss.
+
+Derivative RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 06d7c34, with the outlines given
+under `Outlines`_ (``oam_group128`` 131.004 by 130.95 um, ``oam_egress128``
+1,154.358 by 152.55 um). That commit adds one change to release 2.1's RTL
+for the larger arrays: a status write's row select is decoded from the
+request port and registered with the request, so that the alarm's OR over
+128 rows no longer starts behind the offset decode (-22.0 ps placed before,
++1.7 ps after, run 046), with no cycle changed at the ports or registers.
+The first full pass (run 048) calls for no further RTL change: its misses
+are in the clock trees, the repair of one data net and the top's balance.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit and run record.

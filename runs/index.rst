@@ -411,3 +411,27 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 50,813 partition cells, 21,066 top cells
+   * - 046 ``oam_group128`` first synthesis and placement, before and after the status row select (commit 06d7c34)
+     - placement
+     - -22.0, then +1.7 (register paths); -4.6 (input ports, 350 ps budget)
+     - -28.1, then 0 (register paths)
+     -
+     -
+     -
+     - 51,780, then 52,100 synthesized cells; 8,634 um2 after the scan swap
+   * - 047 the derivative's first clock trees (commit 06d7c34)
+     - clock tree
+     - partition tree 184.9 to 228.7 ps, trunk to the partition pins 478.5 ps (placement parasitics)
+     -
+     -
+     -
+     -
+     -
+   * - 048 the derivative's first full pass at both levels (commit 8d7370f)
+     - GDS, ``signoff`` and the project's checks at both levels
+     - +7.2 (partition), -14.0 (top, on the partition's Liberty)
+     - 0 (partition), -0.39 ns (top)
+     - +7.9 (partition), -6.1 (top)
+     - 0
+     - 0
+     - 75,062 partition cells, 17,155 um2 partition die, 176,097 um2 top die

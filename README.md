@@ -2,123 +2,104 @@
 
 Ixworth-OAM monitors and regenerates the MTN path OAM of the eight 400G groups
 that leave a 3.2 Tb/s metro transport switch. Each group has one partition,
-`oam_group`, hardened once and placed eight times under the top level,
-`oam_egress`, which holds the AXI4-Lite slave, the register spine, alarm and
-interrupt aggregation, the one-second PM tick, the report port to the ingress
-instance, the clock divider and the reset synchronizers. A partition checks
-the received BIP8 of each path, integrates AIS, RDI, CSF and loss of OAM,
-filters APS, counts BIP errors and REI, and rewrites or inserts basic OAM
-blocks with fresh BIP8, REI and RDI at one 528-bit word per cycle and a fixed
-latency of 8 cycles. The target is ASAP7 at 1.0 GHz with the long-life grade
-(aging derate, tighter slews, clock trunks on upper layers).
+hardened once and placed eight times under the top level, which holds the
+AXI4-Lite slave, the register spine, alarm and interrupt aggregation, the
+one-second PM tick, the report port to the ingress instance, the clock divider
+and the reset synchronizers. A partition checks the received BIP8 of each
+path, integrates AIS, RDI, CSF and loss of OAM, filters APS, counts BIP errors
+and REI, and rewrites or inserts basic OAM blocks with fresh BIP8, REI and RDI
+at one 528-bit word per cycle and a fixed latency of 8 cycles. The target is
+ASAP7 at 1.0 GHz with the long-life grade (aging derate, tighter slews, clock
+trunks on upper layers).
 
-![oam_group of release 2.1, run 045: the 64 spare cell groups highlighted and the 27 nets of the metal-only loss-of-OAM switch drawn](runs/oam_group_release_2_1.png)
+Two products share the RTL. The standard part (`oam_group` and `oam_egress`,
+64 paths per group) was released up to 2.1 and rebuilds from its release
+commits. **Main now builds the 128-path derivative** (`oam_group128` and
+`oam_egress128`), with release 2.1's function in the RTL. The derivative has
+had its first full pass at both levels (run 048) and is **not signed off**.
 
-**Release 2.1 (commit e953e28) is release 2.0 with one change of function
-made in the metal layers alone:** a `LOOAM_LIMIT` of 0 now turns loss-of-OAM
-detection off (the interface's *Loss of OAM limit*). The RTL and test change
-is a patch in `eco/` that make applies to a copy, and a scripted stage
-connects 11 of the partition's spare cells and routes only the 27 nets that
-the change touches; no cell is added, moved, resized or removed, and the top's
-layout is release 2.0's, streamed again with the new partition. One `make
-signoff` in a clean clone (run 045) passes every step: the partition's ECO
-configuration is signed off (`oam_group_eco`: SIGNOFF PASS, every frozen goal
-met with 27 nets rerouted, and `signoff --release` passes), every project
-check of both levels passes on the changed design, and the top's ECO
-configuration ends SIGNOFF OPEN on the same equiv tool row as release 2.0's
-top. **The top is therefore not signed off.**
+![oam_group128 from the first full pass, run 048](runs/oam_group128_layout.png)
 
-Release 2.0 (commit 47fcc4a) is a new layout of both levels with spare cells
-in the base layers and release 1.2's APS alarm enable in the RTL. Its
-partition is signed off, and its top ends SIGNOFF OPEN on that equiv row
-(run 042).
-
-## Releases
+## Releases of the standard part
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
-| 1.0 | c05895b | first sign-off of both levels (run 031) | `make signoff` at that commit |
-| 1.1 | 941c416 | the partition tree's budget counted from its pin; signed off at both levels (run 033) | `make signoff` at that commit (`make signoff-base` at later 1.x commits) |
-| 1.2 | c5d7301 | the APS alarm enable as a scripted ECO on release 1.1's partition; signed off at both levels (run 037) | `make signoff` at that commit |
-| 2.0 | 47fcc4a | release 1.2's function in the RTL, spare cells at both levels, the tap balancer's trade and the split of wide tap nets, the partition roots placed by the timer and its large clock gates copied; partition signed off, top SIGNOFF OPEN on the equiv tool row (run 042) | `make signoff` at that commit |
-| 2.1 | e953e28 | a `LOOAM_LIMIT` of 0 turns LOOAM off, as a metal-only ECO on release 2.0's partition (11 spares, 27 nets); partition signed off with `--release`, top SIGNOFF OPEN on the equiv tool row (run 045) | `make signoff` at that commit |
+| 1.0 | c05895b | first sign-off of both levels (run 031) | a clone at that commit, `make signoff` |
+| 1.1 | 941c416 | the partition tree's budget counted from its pin; signed off at both levels (run 033) | a clone at that commit, `make signoff` |
+| 1.2 | c5d7301 | the APS alarm enable as a scripted ECO on release 1.1's partition; signed off at both levels (run 037) | a clone at that commit, `make signoff` |
+| 2.0 | 47fcc4a | release 1.2's function in the RTL, spare cells at both levels; partition signed off, top SIGNOFF OPEN on the equiv tool row (run 042) | a clone at that commit, `make signoff` |
+| 2.1 | e953e28 | a `LOOAM_LIMIT` of 0 turns LOOAM off, as a metal-only ECO on release 2.0's partition (11 spares, 27 nets); partition signed off with `--release`, top SIGNOFF OPEN on the equiv tool row (run 045) | a clone at that commit, `make signoff` (`make signoff-base` there for 2.0) |
 
-## Targets and results
+Release 2.1's figures are in run 045's record. On main, `make signoff-standard`
+builds the standard part from main's scripts, which are no longer release
+2.1's.
 
-Figures are release 2.1's from run 045 (`make signoff` in a clean clone,
-started at commit d5615c5 and moved forward to e953e28, which adds only the
-sign-off records and the top's pending row; the clone's base databases were
-built at d43f32c, whose stage inputs are the same, and are byte for byte
-run 042's), with release 2.0's from run 042 beside them. Insertion and skew
-are late arrivals at the slow corner with the grade.
+## The 128-path derivative: targets and results
 
-| target | limit | release 2.1 (run 045) | release 2.0 (run 042) |
+Figures are from run 048 (the first full pass, scripts of commit 8d7370f, the
+RTL frozen at 06d7c34), with release 2.1's standard part (run 045) beside
+them. The top of run 048 was built on the partition's clock-tree views and
+judged on its routed views (see the run record). Insertion and skew are late
+arrivals at the slow corner with the grade. Misses stand in `signoff/pending`
+with their figures.
+
+| target | limit | derivative (run 048) | standard, release 2.1 (run 045) |
 |---|---|---|---|
-| partition `signoff` | SIGNOFF PASS | PASS on `oam_group_eco`, 30 checks with the record, and `--release` | PASS on `oam_group`, 29 checks, and `--release` |
-| partition ECO goals (frozen: ports, clock tree, placement, base layers, pins, pin order, outline) | cells added, removed, moved, resized 0; nets rerouted at most 27 | 0, 0, 0, 0; 27 | no ECO |
-| partition setup / hold | 0 or better | +11.3 / +8.1 ps | +11.3 / +8.1 ps |
-| partition power, typical corner, bench workload | about 25 mW planned | 57.39 mW | 57.39 mW: SRAMs 34.06 (estimate), clock 5.18, registers 10.65, logic 7.51 |
-| partition IR drop | 0.4% | 0.283% | 0.283% |
-| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps | the same |
-| partition trunk on M5 and M6, SLVT share | 90%, at most 32% | 93.6%, 6.5% | 93.6%, 6.5% |
-| partition spare cells | plan's mix, 64 groups, every site within 15 um | 11 used (groups 41, 42, 49, 50), 757 logic cells and 128 tie cells free | 896 cells (1.8% of 50,813), 101.7 um2, every site within 14.26 um, all free |
-| top `signoff` | SIGNOFF PASS | OPEN on `oam_egress_eco`: 30 passed, equiv open (the same spare flop undecided, a tool fault); frozen keeps every kind and layer, 0 nets rerouted | OPEN on `oam_egress`: 29 passed, equiv open; `--release` FAIL on that row |
-| top setup / hold | 0 or better | +3.7 / +6.2 ps | +3.7 / +6.2 ps |
-| top power, IR drop | 1.6% IR | 466.0 mW, 1.122% | 466.0 mW, 1.122% |
-| flat timing across the hierarchy | 0 or better | setup +3.7 ps, hold +6.2 ps | setup +3.7 ps, hold +6.2 ps |
-| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps margin | core registers 514.8 to 563.5 ps, PASS; AXI registers up to 600.4 ps | core registers 514.8 to 563.5 ps, PASS; AXI registers up to 600.4 ps |
-| block-wide skew, flat | 100 ps | 85.6 ps | 85.6 ps |
-| clock slew, flat, both levels | 60 ps | 56.8 ps | 56.8 ps |
-| top trunk on M6 and M7, SLVT share | 90%, 32% | 93.8%, 6.6% with every partition copy | 93.8%, 6.6% with every partition copy |
-| scan shift through every chain, four-state reset | every chain flushes, no unknown control output | both pass at both levels (reset check on the patched RTL) | both pass at both levels |
-| port-to-port latency, throughput | 8 cycles, at least 1.0 word a cycle | exactly 8 at both levels, 1.000 | the same |
-| coverage, mutants (partition, patched design) | 90%, 26 of 30 | 100% lines and branches, 100% and 95% (control) | the same on the base design |
-| outlines | 114.37 by 114.21 um partition, 1,016.8 by 135.8 um top | 13,062 um2 and 138,087 um2 | the same |
+| partition `signoff` | SIGNOFF PASS | FAIL: 26 passed; data slew (11 pins, 177.3 ps), clock slew (3 pins at TT, 74.7 ps), no record row | PASS, and `--release` |
+| partition size | 52% starting utilization, square | 52,100 synthesized cells; 131.0 by 131.0 um die, start 53.5%, final 65.8% | 35,911 cells; 114.4 by 114.2 um |
+| partition setup / hold | 0 or better | +7.2 / +7.9 ps | +11.3 / +8.1 ps |
+| partition power, IR drop | 0.4% IR | 61.3 mW, 0.338% | 57.4 mW, 0.283% |
+| partition tree from its pin, skew, slew | 190 ps (derivative share 170 ps), 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (99 pins) | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
+| partition trunk on M5 and M6, SLVT share | 90%, 32% | 93.2%, 7.0% | 93.6%, 6.5% |
+| partition spare cells | every site within the plan's reach | 100 groups, 1,400 cells, within 13.01 um, all free | 64 groups, within 14.26 um |
+| top `signoff` | SIGNOFF PASS | FAIL: slack (setup -14.0 ps, hold -6.1 ps), equiv tool row; IR, LVS, clocks, electrical pass | OPEN on the equiv tool row |
+| top outline | long rectangle, channels at most 12 um | 1,154.4 by 152.6 um, channels 10.7 um | 1,016.8 by 135.8 um |
+| flat timing across the hierarchy | 0 or better | setup -19.1 ps, hold -6.3 ps FAIL | +3.7 / +6.2 ps |
+| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 599.5 to 670.0 ps FAIL; AXI up to 682.2 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
+| block-wide skew, flat | 100 ps | 82.7 ps | 85.6 ps |
+| clock slew, flat | 60 ps | 792 pins over (the partition's 99 in each copy) FAIL | 56.8 ps |
+| top trunk on M6 and M7, SLVT share | 90%, 32% | 93.9%, 7.0% with every copy | 93.8%, 6.6% |
+| latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 at both levels | the same |
+| coverage, mutants (partition bench) | 90%, 26 of 30 | 99.7% lines, 99.6% branches; 29 of 30 and 20 of 20 | 100%, 100% |
+| scan shift, four-state reset | every chain flushes, no unknown control output | partition PASS (8 chains, 9,843 flops); reset check PASS on both tops; top scan: see run 048 | PASS |
 
 ## Status
 
 Closed:
-- Specification, interface, design review (with the reviews of the ECOs, of
-  the spare cells and clock changes, S-1 to S-21, and of the loss-of-OAM
-  switch, L-1 to L-7), integration guide and Python reference model; RTL of
-  both levels at full size (eight partitions of 64 paths, 32 SRAMs) with
-  self-checking benches, mutants and coverage in CI, and the patched copy's
-  benches in CI too. `make ci` (through `.ci/run`, with an empty home) passed
-  on a clean clone of commit e177409 (`ci: 8 passed, 0 failed`, 41 minutes
-  at 6 threads beside run 045); the later commits change only run records,
-  pictures, the README and the integration notes.
-- Releases 1.0, 1.1 and 1.2, each signed off by one clean `make signoff` at
-  its commit (runs 031, 033 and 037), and release 2.0's partition (run 042).
-- Release 2.1's partition (runs 044 and 045): `oam_group_eco` ends SIGNOFF
-  PASS with every frozen goal met (no cell added, removed, moved or resized;
-  27 nets rerouted, the count derived from the netlist before the route), its
-  `signoff --release` passes, and both ECO configurations are recorded with
-  `signoff --record` in `runs/signoff.csv`; the release build's record check
-  passes at both. Equivalence and the RTL check compare the changed netlist
-  with the patched RTL and its synthesis, and mutants and coverage run on the
-  patched design.
-- Every project check of both levels passes on the changed design in run
-  045: flat timing, clock slew, insertion and skew, layout, latency, view and
-  abstract checks, scan shift through every chain, the four-state reset check
-  on the patched RTL, and both spare checks (the partition's finds its 11
-  used spares as the ECO stage lists them).
-- The metal-only ECO procedure (`flow/lib/eco_change.tcl`) is signed off on
-  a change with a function: the changed nets route alone in one session, and
-  every other net keeps its wires.
+- Release 2.1's function is in the RTL on main, and the 64-path benches with
+  every case, coverage and mutants pass at both levels, as do the 128-path
+  benches (`make ci`).
+- The derivative's specification: the interface at 128 paths, the plan's
+  *128-path derivative* with its sizes, outlines, pins, spare grid, power and
+  insertion budget, and the review of that text (design review D-1 to D-10).
+- First synthesis at 128 paths (51,780 cells against the plan's estimate of
+  about 52,000), both outlines derived at 52%, placed timing within 5% of the
+  period after one RTL change (run 046), and the RTL freeze.
+- The first full pass at both levels (run 048): both routed to GDS with no
+  overflow and no DRC violation, `signoff` in both modes at both levels,
+  flat timing and every project check run.
 
 Open:
-- The top is not signed off, in release 2.0 or 2.1: its `signoff` ends
-  SIGNOFF OPEN, because equiv leaves the next state of one added register,
-  the AXI slave's spare flop on the divided clock, undecided
-  (`oam_egress:equiv:registers` and `oam_egress_eco:equiv:registers`,
-  'tool:' rows; `signoff` 1.6d gives the same, and the top's final spare
-  checks stand in for it). `signoff --release` on the top therefore fails on
-  that row; it was not run again for release 2.1, whose top layout is
-  release 2.0's.
-- The one-cycle `IRQ_STATUS` case has a test in release 2.1's patched top
-  bench only; release 2.0's locked bench lacks it.
-- Known weaknesses, each with its effect and what would close it, are in the
-  integration guide, *Known weaknesses*.
+- Clock insertion: the standard trunk needs 13 repeaters on the longer strip
+  and the standard partition tree reaches 227.5 ps, so the far partitions'
+  flops land at up to 670.0 ps against 600 ps (runs 047 and 048). The plan
+  names the redesign (branch points at the ends of full repeater spans, fewer
+  partition tree stages); it is not built yet.
+- Clock slew in the partition's status rows (90.0 ps), 11 data pins over
+  120 ps on one partition net, and the top's setup and hold misses at the
+  far partition's `rx` inputs and the spine's report slices.
+- The top of run 048 was built on the partition's clock-tree views; `make
+  signoff` on the derivative (which builds it on the routed views) has not
+  run.
+- The top's equiv row (`spare_8_sdfhx1` undecided), a tool fault, as on the
+  standard top; neither top is signed off.
+- CI on a clean clone of commit 8d7370f failed one step: the floorplan
+  check's band asked the 128-path partition's SRAM stacks for 12.9 um at the
+  north edge where the plan gives 12 um. Commit 338b9ea takes the band from
+  the plan's figure; CI on it is given under *Using the repository*. On the
+  same run the partition's spare step, which peaks at 23 GB, was killed once
+  for memory while other runs shared the machine.
+- Known weaknesses are in the integration guide, *Known weaknesses*.
 
 ## Using the repository
 
