@@ -682,6 +682,16 @@ The plan gives the derivative's sizes and derives its partition and top
 outlines from its own netlist. The figures elsewhere in these notes are the
 standard part's.
 
+The derivative is not signed off. Its first full pass (run 048) misses the
+600 ps clock insertion at the far partitions (up to 670.0 ps), the 60 ps
+clock slew in the partition's status rows, the 120 ps data slew on one
+partition net, and setup and hold by up to 19.1 ps and 6.3 ps in flat timing.
+Its timing views are that pass's and carry those misses. Its 128-path top
+bench sweeps the per-path registers over part of the paths of each group, to
+stay within the bench's time, and four of the 30 drawn mutants and four of
+the 20 control mutants survive there (the bars are 26 and 14); the partition
+bench covers every row.
+
 Known weaknesses
 ----------------
 
