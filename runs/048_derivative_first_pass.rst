@@ -71,8 +71,20 @@ signoff/oam_egress128.toml`` read the routed partition's views::
         fail hold/func/FF: -0.006077 ns (at least 0), u_egress.u_group3/rpt_out_path[3] to u_egress.u_reg_spine.g_slice[3].forward_report_q[8]$_DFF_P_/D; 11 of 9128 endpoints miss, by 0.02974 ns in all
 
 The equiv row is the standard top's tool row (the AXI slave's spare flop).
-IR, LVS, clocks, electrical, routing, gate simulation, bench, coverage and
-the RTL check pass. The rest of the run is under `Not run or not finished`_.
+The run ended::
+
+    FAIL  drc          3 of 4 items passed, 4447 s
+        fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (900.50, 125.11) in oam_egress128, (1042.20, 125.11) in oam_egress128; stock blocks have none
+    FAIL  levels       0 of 1 items passed
+        fail oam_group128: build/signoff/oam_group128/report.json says FAIL
+    SIGNOFF FAIL oam_egress128 (not signed off): 25 passed; failed: equiv, drc, slack, levels, record
+
+Both DRC markers stand at the same place inside a partition, (24.4, 110.0)
+um in partitions 6 and 7; the partition's own drc ran on other sampled
+windows of its die and did not meet it. IR (1.103% against 1.6%, 497.5 mW),
+LVS, clocks, electrical, routing, gate simulation, bench, coverage (99.4%
+lines, 97.6% branches), mutants (26 of 30, 16 of 20 in control), the RTL
+check and the goal of one word a cycle pass.
 The project's checks on the flat design:
 
 .. list-table::
@@ -110,7 +122,12 @@ Causes and next steps
 
 Insertion misses because both trees are the standard part's on a larger
 design (run 047): the trunk has 13 repeaters to each partition pin, and the
-partition tree reaches its latest flop 227.5 ps after the pin. The redesign
+partition tree reaches its latest flop 227.5 ps after the pin. Each copy's
+earliest flop lands 599.5 to 607.6 ps from the clock pin and the partition's
+own earliest is 171.9 ps from its pin, so the routed trunk reaches the
+partition pins at about 428 to 436 ps (478.5 ps on placement estimates in run
+047, 381.4 ps on the standard top). To meet the plan's 570 ps, the two trees
+together must give up about 100 ps. The redesign
 that the plan names (branch points at the ends of full repeater spans, fewer
 partition tree stages) is the next work, and the flat ``rx`` setup miss on
 partition 7 comes from the same late clock at the far partitions. The ``rx``
@@ -127,8 +144,8 @@ commit 06d7c34 (the plan's *128-path derivative*).
 Not run or not finished
 -----------------------
 
-The top's ``signoff`` drc, mutants, levels, goals and record were still
-running or queued when this record was written; `Addendum`_ gives what they
-returned. The top's scan shift simulation and final spare check ran after the
-checks. ``make signoff`` was not run on the derivative, and ``signoff
---record`` was not run at either level (the record rows of a release).
+``make signoff`` was not run on the derivative, so the top built on the
+routed partition views by make has not been judged, and ``signoff --record``
+was not run at either level (the record rows of a release). The top's scan
+shift simulation passed (Verilator, 8 chains, 80,983 flops) and its final
+spare check passed (168 spare cells, all free).

@@ -52,7 +52,8 @@ with their figures.
 | partition tree from its pin, skew, slew | 190 ps (derivative share 170 ps), 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (99 pins) | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
 | partition trunk on M5 and M6, SLVT share | 90%, 32% | 93.2%, 7.0% | 93.6%, 6.5% |
 | partition spare cells | every site within the plan's reach | 100 groups, 1,400 cells, within 13.01 um, all free | 64 groups, within 14.26 um |
-| top `signoff` | SIGNOFF PASS | FAIL: slack (setup -14.0 ps, hold -6.1 ps), equiv tool row; IR, LVS, clocks, electrical pass | OPEN on the equiv tool row |
+| top `signoff` | SIGNOFF PASS | FAIL: 25 passed; slack (setup -14.0 ps, hold -6.1 ps), DRC (2 V1.S.2 markers at one place inside two partition copies), levels (the partition fails), equiv tool row; LVS, clocks, electrical pass | OPEN on the equiv tool row |
+| top power, IR drop | 1.6% IR | 497.5 mW, 1.103% | 466.0 mW, 1.122% |
 | top outline | long rectangle, channels at most 12 um | 1,154.4 by 152.6 um, channels 10.7 um | 1,016.8 by 135.8 um |
 | flat timing across the hierarchy | 0 or better | setup -19.1 ps, hold -6.3 ps FAIL | +3.7 / +6.2 ps |
 | block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 599.5 to 670.0 ps FAIL; AXI up to 682.2 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
@@ -61,7 +62,7 @@ with their figures.
 | top trunk on M6 and M7, SLVT share | 90%, 32% | 93.9%, 7.0% with every copy | 93.8%, 6.6% |
 | latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 at both levels | the same |
 | coverage, mutants (partition bench) | 90%, 26 of 30 | 99.7% lines, 99.6% branches; 29 of 30 and 20 of 20 | 100%, 100% |
-| scan shift, four-state reset | every chain flushes, no unknown control output | partition PASS (8 chains, 9,843 flops); reset check PASS on both tops; top scan: see run 048 | PASS |
+| scan shift, four-state reset | every chain flushes, no unknown control output | PASS at both levels (8 chains, 9,843 and 80,983 flops); reset check PASS on both tops | PASS |
 
 ## Status
 
@@ -86,8 +87,10 @@ Open:
   names the redesign (branch points at the ends of full repeater spans, fewer
   partition tree stages); it is not built yet.
 - Clock slew in the partition's status rows (90.0 ps), 11 data pins over
-  120 ps on one partition net, and the top's setup and hold misses at the
-  far partition's `rx` inputs and the spine's report slices.
+  120 ps on one partition net, two V1 spacing markers at one place in the
+  partition (seen by the top's sampled DRC in two copies), and the top's
+  setup and hold misses at the far partition's `rx` inputs and the spine's
+  report slices.
 - The top of run 048 was built on the partition's clock-tree views; `make
   signoff` on the derivative (which builds it on the routed views) has not
   run.
