@@ -99,9 +99,15 @@ Open:
 - CI on a clean clone of commit 8d7370f failed one step: the floorplan
   check's band asked the 128-path partition's SRAM stacks for 12.9 um at the
   north edge where the plan gives 12 um. Commit 338b9ea takes the band from
-  the plan's figure; CI on it is given under *Using the repository*. On the
-  same run the partition's spare step, which peaks at 23 GB, was killed once
-  for memory while other runs shared the machine.
+  the plan's figure, and `.ci/run` with an empty home on a clean clone of it
+  passed (`ci: 9 passed, 0 failed`, 53 minutes at 10 threads beside run
+  048's sign-off runs); the later commits change only run records, the
+  pending list, the plan's freeze section, the integration notes and this
+  README. In the failed run the partition's spare step, which peaks at 23 GB,
+  was also killed once for memory while other runs shared the machine.
+- CI takes 53 minutes against the 20 that the requirements aim at, most of it
+  the derivative top's mutants (17 minutes) and the derivative partition's
+  flow through placement (20 minutes).
 - Known weaknesses are in the integration guide, *Known weaknesses*.
 
 ## Using the repository
@@ -150,7 +156,8 @@ both levels of both parts, the four-state reset check on both tops, the
 derivative's partition flow through placement with its floorplan, scan,
 supply and spare cell checks, and `signoff --early` on that placed partition
 and on the derivative's synthesized top. It prints one closing line,
-`ci: N passed, N failed`.
+`ci: N passed, N failed`; on a clean clone of commit 338b9ea it printed `ci:
+9 passed, 0 failed` in 53 minutes at 10 threads.
 
 | folder | contents |
 |---|---|
