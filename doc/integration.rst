@@ -380,10 +380,10 @@ pipeline and the register bus handshake. For a core reset that falls in cycle
 *a* and rises in cycle *r*, ``rpt_in_ready`` is low from cycle *a+2*,
 partition *g* is in reset from cycle *a+4+g*, and stream *g* accepts words
 again from cycle *r+4+g* (run 021). The AXI outputs change one AXI cycle after
-the synchronized reset, in cycle *a+3* or *a+4*. The AXI flops stay in reset
-until four core cycles after the later of the release of ``rst_axi_n`` and
-the divider's restart. After an AXI reset alone the slave keeps its ready
-outputs low until any request still in the core domain has answered.
+the synchronized reset, in cycle *a+3* or *a+4*. The plan, *Resets*, gives
+the cycle in which the stretched AXI reset is released. After an AXI reset
+alone the slave keeps its ready outputs low until any request still in the
+core domain has answered.
 
 Test
 ----

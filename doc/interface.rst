@@ -202,7 +202,7 @@ Offsets are bytes within the partition. *p* is the path number, below
      - ``SRC_INTERVAL``
      - RW
      - 256
-     - [9:0] words between inserted basic OAM blocks
+     - [9:0] insertion period in words (0 acts as 1)
    * - ``0x008``
      - ``LOOAM_LIMIT``
      - RW
@@ -480,14 +480,14 @@ sets done and clears busy:
   the end of cycle *c*.
 
 The first edge that captures ends the read, and a later capture changes
-nothing. If neither has happened by the end of cycle *t+1025*, busy is
+nothing. If nothing has been captured by the end of cycle *t+1025*, busy is
 cleared and error is set at that edge, and the data registers keep their old
-values. A capture at that same edge wins over the time-out. A diagnostic read
-and a counter read use separate resources and can enter stage 2 in the same
-cycle. A
-write to ``DIAG_CTRL`` while busy starts a new read and abandons the old one,
-and a capture of the old read at the edge where the write takes effect (the
-end of cycle *t+1*) is dropped.
+values. A capture at that same edge wins over the time-out. A read that enters
+stage 2 after cycle *t+1023* would capture after the time-out, so it ends with
+error. A diagnostic read and a counter read use separate resources and can
+enter stage 2 in the same cycle. A write to ``DIAG_CTRL`` while busy starts a
+new read and abandons the old one, and a capture of the old read at the edge
+where the write takes effect (the end of cycle *t+1*) is dropped.
 
 Reports
 ~~~~~~~
@@ -747,7 +747,8 @@ to partition 0. Only one request is outstanding at a time, so requests and
 responses never pass each other on the spine.
 
 ``rpt_in_ready`` follows the synchronized reset copy, so it is low from cycle
-*a+2* of a core reset that falls in cycle *a*. A report taken in the last
+*a+2* of a core reset that falls in cycle *a*. ``rpt_out_valid`` is low from
+cycle *a+2* too, and a report that it held is lost. A report taken in the last
 cycle before that reaches partition *g* in cycle *a+3+g*, before its
 ``rst_n`` falls, and one taken in the first cycle with ``rpt_in_ready`` high
 again reaches it in the first cycle in which its own ``rst_n`` is high.
@@ -775,10 +776,11 @@ incoming report taken on the report port is steered by ``rpt_in_path[9:7]`` to
 partition *g*, which receives ``rpt_in_path[6:0]`` unchanged on its own
 ``rpt_in_path`` a fixed number of cycles later. Reports taken in order reach
 their partitions in order. A report whose path is ``PATHS`` or more is taken
-and steered like any other, and its partition ignores it. Outgoing reports
-from the eight partitions are merged in round-robin order over the partitions
-that have one to send. Each leaves with the group number in
-``rpt_out_path[9:7]`` and the partition's ``rpt_out_path`` in [6:0], so
-bit 6 follows the partition (see *Paths per partition*). No report is lost,
-duplicated or reordered within a partition. ``rpt_out_valid`` holds a report
-until ``rpt_out_ready`` is high.
+and steered like any other, and its partition ignores it. Outgoing reports from
+the eight partitions are merged in round-robin order over the partitions whose
+report has reached the west block. Each partition can have at most two reports
+on the way there, so under a backlog in every partition the shares are not
+equal. Each leaves with the group number in ``rpt_out_path[9:7]`` and the
+partition's ``rpt_out_path`` in [6:0], so bit 6 follows the partition (see
+*Paths per partition*). No report is lost, duplicated or reordered within a
+partition. ``rpt_out_valid`` holds a report until ``rpt_out_ready`` is high.

@@ -109,9 +109,10 @@ The fold of a block is the 8-bit even parity of the block: the exclusive OR
 of its eight payload bytes, with sync header bits 1 and 0 added into fold bits
 1 and 0. The BIP8 carried in basic OAM block *n* of a path is the exclusive OR
 of the folds of every block of that path between basic OAM block *n-1* and
-block *n*, in stream order, not counting basic OAM blocks. This holds for the
-received stream, which the sink checks, and for the transmitted stream, which
-the source generates.
+block *n*, in stream order, not counting basic OAM blocks. A later basic OAM
+block of a word counts as an ordinary block. This holds for the received
+stream, which the sink checks, and for the transmitted stream, which the source
+generates.
 
 Partition pipeline
 ------------------
@@ -343,8 +344,8 @@ Each path has a source enable flop (``PATH_CONFIG``). With the source
 disabled, the path's words leave as they came, except that a pending carry
 still leaves at the next idle. With the source enabled, the source owns the
 path's basic OAM blocks. A received basic OAM block is rewritten in place with
-fresh BIP8, REI and RDI. When ``SRC_INTERVAL`` words have passed without one,
-a basic OAM block is inserted.
+fresh BIP8, REI and RDI. A basic OAM block is inserted in the
+``SRC_INTERVAL``-th word after the last word with one.
 
 Word cases
 ~~~~~~~~~~
@@ -393,17 +394,17 @@ case when *k < j* and in the shift case when *k < 7*, output lane *k* in the
 other cases, and the carry in the shift case when *k = 7*.
 
 The BIP8 of a rewritten or inserted block is the output accumulator XOR the
-folds of the output lanes ahead of it, and for a block that lands in the
-carry, of all eight output lanes. The accumulator then becomes the XOR of the
-folds of the output lanes after it, which is 0 for a block in the carry. A
-word without a basic OAM block adds the folds of all its output lanes. The
-carried block counts in the word that it leaves in, with the stored carry
-fold, which is 0 for a basic OAM block. A deleted idle never counts. For a
+folds of the output lanes ahead of it, and for a block that lands in the carry,
+of all eight output lanes. The accumulator then becomes the XOR of the folds of
+the output lanes after it, which is 0 for a block in the carry. A word without
+a basic OAM block adds the folds of all its output lanes. The carried block
+counts in the word that it leaves in, with the stored carry fold, which is 0
+for the word's processed basic OAM block. A deleted idle never counts. For a
 stream that keeps to the least spacing of basic OAM blocks, this keeps the
-transmitted stream true to the BIP8 rule above. The accumulator,
-interval count and carry are updated in the same way with the source
-disabled, except that nothing is rewritten or inserted, so that enabling the
-source later sends correct BIP8 from the first interval on.
+transmitted stream true to the BIP8 rule above. The accumulator, interval count
+and carry are updated in the same way with the source disabled, except that
+nothing is rewritten or inserted, so that enabling the source later sends
+correct BIP8 from the first interval on.
 
 The interval count returns to 0 for a word with a basic OAM block (received,
 wherever it lands, or inserted) and otherwise increments. The source enable
@@ -462,9 +463,10 @@ The current defect-second flag is set at every edge after which any defect
 bit of the path is 1. The PM tick moves each path's current flags into its last
 flags and clears the current ones, all in one cycle.
 
-The partition's ``alarm`` output is a register that holds the OR of every
-pending bit of every path as they stand after each edge, so it rises in the
-cycle in which a pending bit is first seen set.
+The partition's ``alarm`` output is a register that holds the OR of the AIS,
+LOOAM, RDI and CSF change bits of every path, and of each APS change bit while
+the APS alarm enable is 1, as they stand after each edge, so it rises in the
+cycle in which such a bit is first seen set.
 
 Reports
 -------
@@ -472,11 +474,11 @@ Reports
 Outgoing reports coalesce per path. REI is added with saturation at 8, RDI is
 the last SF value, and the report pending bit marks a path with news. A report
 is pending after any BIP error and after every change of SF, so the far end
-hears of every RDI change, including those caused by loss of OAM. The report
-sender picks the pending paths in round-robin order, offers one report at a
-time on ``rpt_out_*`` and, when it picks a path, clears its REI and pending
-bit. Incoming reports go straight into the incoming report flops, which never
-refuse one.
+hears of every change of SF that still stands when the path's report is picked,
+including those caused by loss of OAM. The report sender picks the pending
+paths in round-robin order, offers one report at a time on ``rpt_out_*`` and,
+when it picks a path, clears its REI and pending bit. Incoming reports go
+straight into the incoming report flops, which never refuse one.
 
 Register reads and diagnosis
 ----------------------------
@@ -560,10 +562,13 @@ clock may be held. From there, every reset is applied synchronously, because
 no ASAP7 scan flop has an asynchronous reset. The core reset reaches the
 partitions as ``rst_n``, registered in every slice of the spine, so
 partition *g* takes it *g* cycles after partition 0. The AXI flops take their
-reset from the core-domain copy of ``rst_axi_n``, stretched until four core
-cycles after its release, so that they see two AXI edges in reset even when
-the divider restarts one cycle after that release. Every clock gate's enable
-includes the reset, so that a synchronous reset reaches gated flops.
+reset from the core-domain copy of ``rst_axi_n``, stretched so that they see
+two AXI edges in reset even when the divider restarts one cycle after that
+copy's release. For a rise of ``rst_axi_n`` in cycle *r* (sampled high at the
+end of *r*), the stretched AXI reset is released in the first cycle from *r+6*
+on that follows a cycle with ``axi_phase`` 1 (*r+6* or *r+7*), also after a
+divider hold. Every clock gate's enable includes the reset, so that a
+synchronous reset reaches gated flops.
 
 A reset of one domain leaves the other running. While a domain is in reset,
 every port whose logic sits in that domain refuses transfers. During a core
@@ -611,6 +616,10 @@ before either reset never completes a later request.
      - 32 core cycles
      - synchronizer (2), stretch (4 after its release), two AXI
        edges, the register bus handshake
+``rst_axi_n`` resets the AXI host too, which holds its valid outputs low while
+it is low. A request that the slave accepted before ``rst_axi_n`` fell is
+carried out, and its response is dropped.
+
 
 Both resets may be asserted together and released in any order. The first
 cycle after the synchronized release of a reset may carry a transfer.
