@@ -120,6 +120,10 @@ set_output_delay {*}$core -min 0 [get_ports axi_phase]
 # the edges of a divider hold. The divider stays held for one cycle after the hold, without a load, so every
 # change has two core cycles to the next AXI edge, also when the resets overlap for one cycle. An assertion in
 # the slave checks that premise in every bench run. In shift the flops shift on every edge.
+# The edge copies of the reset pins, which force the readies and gate the slave's accept logic, change only at
+# falling edges of cycles that do not end with an AXI edge, so each change has a core cycle and a half to the next
+# AXI edge, at the pins and at the AXI flops alike. Moving their launch back by one core period gives exactly that.
+# An assertion in each chain checks the premise in every bench run.
 if {$mode ne "shift"} {
     set forcing [get_cells {*u_axi_slave.ready_allowed* *u_axi_slave.valid_allowed*}]
     if {[llength $forcing] != 2} {
@@ -127,6 +131,12 @@ if {$mode ne "shift"} {
     }
     set_multicycle_path -setup 2 -start -from $forcing -to $axi_out
     set_multicycle_path -hold 1 -start -from $forcing -to $axi_out
+    set edge_copies [get_cells {*u_reset_sync.u_core_edge_sync.stage2* *u_reset_sync.u_axi_edge_sync.stage2*}]
+    if {[llength $edge_copies] != 2} {
+        error "oam_egress.sdc: expected the two edge copies of the reset pins, found [llength $edge_copies]"
+    }
+    set_multicycle_path -setup 2 -start -from $edge_copies -to [get_clocks $axi_clock]
+    set_multicycle_path -hold 1 -start -from $edge_copies -to [get_clocks $axi_clock]
 }
 
 # Scan ports

@@ -14,6 +14,7 @@
     "rtl/oam_group.sv",
     "rtl/oam_group128.sv",
     "rtl/sync_2ff.sv",
+    "rtl/edge_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/reg_bridge.sv",
@@ -58,12 +59,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=regs",
+      "+test=regs,split_write",
       "+test=rst_core",
       "+test=rst_axi",
       "+test=rst_both",
-      "+test=xfer_core",
-      "+test=xfer_axi",
+      "+test=xfer_core,accept_core",
+      "+test=xfer_axi,accept_axi",
       "+test=reports",
       "+test=irq",
       "+test=pm",

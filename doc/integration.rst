@@ -280,7 +280,9 @@ begins with a rising edge of the AXI clock. When you sample it as 1 at a core
 edge, the next core edge is an AXI rising edge. While both resets are
 asserted the divider is held and ``axi_phase`` is 0, so align your host after
 the resets are released. A reset of one domain alone never stops or shifts
-the AXI clock.
+the AXI clock. Your host can present the address and the data of a write in
+either order and in different cycles, and the slave takes each at its own
+handshake (see the interface, *AXI slave*).
 
 Latency
 ~~~~~~~
@@ -379,8 +381,11 @@ The length covers the synchronizer, the spine stages, the eight-stage
 pipeline and the register bus handshake. For a core reset that falls in cycle
 *a* and rises in cycle *r*, ``rpt_in_ready`` is low from cycle *a+2*,
 partition *g* is in reset from cycle *a+4+g*, and stream *g* accepts words
-again from cycle *r+4+g* (run 021). The AXI outputs change one AXI cycle after
-the synchronized reset, in cycle *a+3* or *a+4*. The plan, *Resets*, gives
+again from cycle *r+4+g* (run 021). The AXI slave accepts no request at an AXI
+edge that ends a cycle from *a+2* on, for either reset, and a request accepted
+at an earlier edge of a core reset ends with SLVERR. Its outputs come back one
+AXI cycle after the synchronized release, in cycle *r+3* or *r+4* (see the
+interface, *Top timing*). The plan, *Resets*, gives
 the cycle in which the stretched AXI reset is released. After an AXI reset
 alone the slave keeps its ready outputs low until any request still in the
 core domain has answered.

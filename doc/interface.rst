@@ -625,15 +625,27 @@ AXI slave
 
 The slave serves one transaction at a time. While it is idle and neither reset
 is asserted, it offers the write channels and the read channel in turn, one
-AXI cycle each: in a write turn ``awready`` and ``wready`` are high together
-and ``arready`` is low, and in a read turn the reverse. The turns alternate
-in every idle AXI cycle, so a waiting request is taken within two AXI cycles
-and a write and a read never meet. A write is accepted at an AXI edge where
-``awready``, ``awvalid`` and ``wvalid`` are high, and a read where ``arready``
-and ``arvalid`` are high. After an accept all three ready outputs are low until the
+AXI cycle each: in a write turn ``awready`` and ``wready`` are high and
+``arready`` is low, and in a read turn the reverse. The turns alternate in
+every idle AXI cycle, so a waiting request is taken within two AXI cycles and
+a write and a read never meet. No ready output depends on a valid input of the
+same cycle.
+
+The address and the data of a write are taken at their own handshakes, in
+either order, at one AXI edge or at different ones. Once one of them has been
+taken, its ready output stays low, the other stays high, and the slave keeps
+the write turn until the write is complete. The write is accepted at the
+handshake that completes it, and a read at an AXI edge where ``arready`` and
+``arvalid`` are high. After an accept all three ready outputs are low until the
 response has been taken (``bvalid`` with ``bready``, or ``rvalid`` with
 ``rready``). ``awprot``, ``arprot`` and ``wstrb`` are ignored, and every write
 writes all 32 bits. A response is held until it is taken.
+
+The ready outputs are low at every AXI edge that ends a cycle in which either
+reset is asserted inside the block, from cycle *a+2* of a reset that falls in
+cycle *a* (see *Top timing*). A half of a write that was taken before a core
+reset is kept, and the write is carried out once its other half has been taken
+after the reset. An AXI reset drops it.
 
 .. list-table::
    :header-rows: 1
@@ -753,19 +765,26 @@ cycle before that reaches partition *g* in cycle *a+3+g*, before its
 ``rst_n`` falls, and one taken in the first cycle with ``rpt_in_ready`` high
 again reaches it in the first cycle in which its own ``rst_n`` is high.
 
-The AXI ready outputs (for either reset) and the valid outputs and ``irq``
-(for an AXI reset) are forced low by two flops that follow the synchronized
-reset copies, which show a pin change of cycle *a* from cycle *a+2* on. A
-divider hold is a run of cycles in which both copies are asserted. The cycle
-after a hold is the extra held cycle, in which the divider stays at 0 and
-``axi_phase`` is 0. The forcing flops load at the end of every cycle of a hold
-and at the end of every other cycle in which ``axi_phase`` is 0, except the
-extra held cycle. A reset that falls in cycle *a* therefore changes the
-outputs in cycle *a+3* or *a+4*, one AXI cycle after the reset copy, and a
-release does the same. The AXI reset's release reaches them through its
-stretched copy (see the plan, *Resets*). A request that the host presents at
-the AXI edge that ends cycle *a+2* or *a+3* of a core reset can therefore
-still be accepted, and it ends with SLVERR.
+The AXI ready outputs are low at every AXI edge that ends a cycle from *a+2*
+on of a reset that falls in cycle *a*, for either reset, so no request is
+accepted from that edge until the reset has ended. A request accepted at the
+edge that ends cycle *a+1* or earlier of a core reset ends with SLVERR. The
+ready outputs can fall a core cycle and a half ahead of the AXI edge that
+samples them, and every other change of an AXI output comes two core cycles or
+more ahead of it.
+
+After a release, the ready outputs rise (and after an AXI reset the valid
+outputs and ``irq`` are freed) through two forcing flops that follow the
+synchronized reset copies, which show a pin change of cycle *r* from cycle
+*r+2* on. A divider hold is a run of cycles in which both copies are asserted.
+The cycle after a hold is the extra held cycle, in which the divider stays at 0
+and ``axi_phase`` is 0. The forcing flops load at the end of every cycle of a
+hold and at the end of every other cycle in which ``axi_phase`` is 0, except
+the extra held cycle. A release in cycle *r* therefore reaches the outputs in
+cycle *r+3* or *r+4*, one AXI cycle after the reset copy. The AXI reset's
+release reaches them through its stretched copy (see the plan, *Resets*). For
+an AXI reset that falls in cycle *a*, the valid outputs and ``irq`` are low
+from cycle *a+3* or *a+4*.
 
 Top reports
 ~~~~~~~~~~~

@@ -536,7 +536,10 @@ Clocks, modes and resets
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1, the clock mux selects ``clk`` for the AXI domain, and
 every flop of the subsystem shifts on one clock. The divider flop is itself
-scanned. The AXI and core domains are synchronous, so their crossings are
+scanned. The second stages of the two edge copies of the reset pins are the
+only negative-edge flops (SDFLx1). Each follows its own first stage in a chain
+and takes that flop's new value half a cycle later, so it adds no shift cycle.
+The AXI and core domains are synchronous, so their crossings are
 timed paths with no synchronizers. Every signal that passes between them is
 held stable for at least two core cycles, so the crossing works at either
 phase of the divider.
@@ -575,17 +578,32 @@ every port whose logic sits in that domain refuses transfers. During a core
 reset the streams drop ``rx*`` words and hold ``tx*_valid`` low, and the
 report port holds ``rpt_in_ready`` and ``rpt_out_valid`` low. The AXI slave
 holds its ready outputs low while either reset is asserted, because the
-registers behind it live in both domains. Its ready outputs are forced low
-after their flops while either core-domain reset copy is asserted, and its
-valid outputs and ``irq`` while the stretched AXI reset is asserted, so that
-they are low from the first core cycles of a reset even while the AXI clock is
-held. The forcing flops load at the end of every cycle of a divider hold and
-at every AXI rising edge, and at no other edge. They do not load at the end of
-the extra held cycle. Every change therefore comes two core cycles or more
-ahead of the next AXI edge, and their paths to the AXI pins take a whole AXI
-period. The accept logic reads a copy taken at the AXI falling edge, which is
-the value that the host saw. A core reset alone leaves the valid outputs free,
-so that the SLVERR of a cut transaction can be given.
+registers behind it live in both domains. A reset copy is asserted from the
+second cycle after the pin is first sampled low, and that cycle can end with an
+AXI edge, so a flop that follows the copy would change too late for a path of
+two core cycles to the pins. Each pin therefore has a second synchronizer
+(``edge_sync``), which samples the pin at the same edges and whose second
+stage loads at the falling edge of every cycle with ``crossing_enable``. At
+each AXI edge it holds the value that the two-flop copy has in the cycle that
+the edge ends, and the ready outputs and the accept logic take the AND of both
+pins' copies. Its changes come a core cycle and a half or more ahead of the
+next AXI edge, so its paths to the pins get a multicycle path of that length,
+whose premise an assertion checks in every bench run.
+
+The release of the ready outputs, and the forcing of the valid outputs and
+``irq`` by the stretched AXI reset, go through two forcing flops. They load at
+the end of every cycle of a divider hold and at every AXI rising edge, and at
+no other edge. They do not load at the end of the extra held cycle. Every
+change therefore comes two core cycles or more ahead of the next AXI edge, and
+their paths to the AXI pins take a whole AXI period. The accept logic reads a
+copy taken at the AXI falling edge, which is the value that the host saw. A
+core reset alone leaves the valid outputs free, so that the SLVERR of a cut
+transaction can be given.
+
+The two synchronizers of a pin can take a change that falls inside a flop's
+sampling window in different cycles. The ready outputs are then forced one
+cycle before the core domain enters reset, or from one AXI edge after it, in
+which case a request accepted at that edge ends with SLVERR.
 
 A core-domain signal that an AXI flop samples changes only at core edges that
 are not AXI rising edges, so that the AXI flops never sample it in the cycle
@@ -600,6 +618,10 @@ outstanding lives in the core domain and is cleared only by a core reset or by
 the response. After an AXI reset alone, the slave keeps its ready outputs low
 until the old response has arrived and been dropped, so a response from
 before either reset never completes a later request.
+
+``rst_axi_n`` resets the AXI host too, which holds its valid outputs low while
+it is low. A request that the slave accepted before ``rst_axi_n`` fell is
+carried out, and its response is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -616,10 +638,6 @@ before either reset never completes a later request.
      - 32 core cycles
      - synchronizer (2), stretch (4 after its release), two AXI
        edges, the register bus handshake
-``rst_axi_n`` resets the AXI host too, which holds its valid outputs low while
-it is low. A request that the slave accepted before ``rst_axi_n`` fell is
-carried out, and its response is dropped.
-
 
 Both resets may be asserted together and released in any order. The first
 cycle after the synchronized release of a reset may carry a transfer.
@@ -634,7 +652,8 @@ Top units
      - work
    * - ``axi_lite_slave``
      - AXI4-Lite slave (AXI domain, 16-bit address, 32-bit data), one
-       transaction at a time
+       transaction at a time, the address and the data of a write held until
+       both have been taken
    * - ``reg_bridge``
      - carries requests to the core domain and responses back, every crossing
        signal held for two core cycles, sequence number and SLVERR rules
@@ -653,7 +672,8 @@ Top units
    * - ``clock_divider``
      - divide-by-2 register behind the clock mux, ``axi_phase``
    * - ``reset_sync``
-     - synchronizers and the AXI reset stretch; the core reset copies sit in
+     - synchronizers, the edge copies of both pins for the AXI ready outputs
+       (``edge_sync``) and the AXI reset stretch; the core reset copies sit in
        the spine's slices
 
 The stream pins connect straight to the partitions' pins, with only a port

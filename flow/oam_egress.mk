@@ -6,6 +6,11 @@
 # config.mk names.
 top_dir := $(CURDIR)/flow/oam_egress
 
+# Keep negative-edge flops off DFFLQx4
+# The tops hold the only negative-edge flops, and DFFLQx4 has no scan twin. Without it the mapper takes DFFLQN,
+# which the scan step swaps for SDFLx1.
+TOP_DONT_USE := $(FLOW_DONT_USE) DFFLQx4_ASAP7_75t_*
+
 define top_stages
 $(1)_work := $(FLOW_BUILD)/$(1)
 $(1)_stamps := $$($(1)_work)/stamps
@@ -18,11 +23,12 @@ $(1)_views := $$($(1)_partition_views)/$(2).lef $$($(1)_partition_views)/$(2)_sl
 	$$($(1)_partition_views)/$(2)_insertion_fast.tsv
 
 # Run ORFS on the top with the partition's views
-$(1)_orfs = $$(call orfs,$(1)) PARTITION_VIEWS=$$($(1)_partition_views) PARTITION_GDS=$$($(1)_partition_gds)
+$(1)_orfs = $$(call orfs,$(1)) PARTITION_VIEWS=$$($(1)_partition_views) PARTITION_GDS=$$($(1)_partition_gds) \
+	DONT_USE_CELLS='$$(TOP_DONT_USE)'
 
 # Hash each stage's inputs
 # The partition's Liberty enters at synthesis, where the black box takes its pins, and its LEF at the floorplan.
-$(1)_synth_hash := $$(call stage_hash,$(1),Libraries,$$($(1)_top_rtl) $$(FLOW_DONT_USE),\
+$(1)_synth_hash := $$(call stage_hash,$(1),Libraries,$$($(1)_top_rtl) $$(TOP_DONT_USE),\
 	$$($(1)_top_rtl) $(CURDIR)/constraints/oam_egress.sdc $(CURDIR)/flow/grade.tcl $(CURDIR)/flow/flow.mk \
 	$(top_dir)/synth.tcl $(top_dir)/scan.tcl $(CURDIR)/scripts/scan_swap.tcl \
 	$$(wildcard $$($(1)_partition_views)/$(2)_*.lib))

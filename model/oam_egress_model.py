@@ -44,6 +44,7 @@ class Timing:
     merge_throttle: int = 1       # the merge moves a report every this many cycles
     first_turn: int = 0           # channel offered first after an AXI reset: 0 write, 1 read
     turn_in_busy: bool = False    # the turn also alternates while the slave is not offering
+    turn_at_accept: bool = False  # the turn also alternates at the edge that accepts a transaction
 
 
 class _Crossing:
@@ -105,6 +106,8 @@ class OamEgress:
         self.slave_resp = OKAY
         self.slave_rdata = 0
         self.turn = self.timing.first_turn
+        self.held_address = None
+        self.held_data = None
         self.generation = 0
         self.inbox = None
         self.irq_flop = 0
@@ -153,6 +156,9 @@ class OamEgress:
     def _ready_enable(self):
         if self.ready_forced or self.ready_hold:
             return False
+        # An AXI edge that ends a cycle with either synchronized copy asserted takes no request
+        if self._core_reset() or self._axi_reset():
+            return False
         if self.slave_state != "idle":
             return False
         # A request from before an AXI reset still owns the core side
@@ -169,7 +175,9 @@ class OamEgress:
         write_turn = ready if self.turn == 0 else 0
         responding = self.slave_state == "resp" and not self.valid_forced
         out = {
-            "s_axi_awready": write_turn, "s_axi_wready": write_turn, "s_axi_arready": ready - write_turn,
+            "s_axi_awready": write_turn if self.held_address is None else 0,
+            "s_axi_wready": write_turn if self.held_data is None else 0,
+            "s_axi_arready": ready - write_turn,
             "s_axi_bvalid": 1 if responding and self.slave_write else 0,
             "s_axi_bresp": self.slave_resp if self.slave_write else 0,
             "s_axi_rvalid": 1 if responding and not self.slave_write else 0,
@@ -399,14 +407,13 @@ class OamEgress:
                 self.inbox = None
                 self.irq_flop = 0
                 self.turn = t.first_turn
+                self.held_address = None
+                self.held_data = None
             else:
                 state = self.slave_state
-                offering = out["s_axi_awready"] or out["s_axi_arready"]
+                offering = out["s_axi_awready"] or out["s_axi_wready"] or out["s_axi_arready"]
                 if state == "idle":
-                    if out["s_axi_awready"] and get("s_axi_awvalid", 0) and get("s_axi_wvalid", 0):
-                        self._accept(1, get("s_axi_awaddr", 0), get("s_axi_wdata", 0))
-                    elif out["s_axi_arready"] and get("s_axi_arvalid", 0):
-                        self._accept(0, get("s_axi_araddr", 0), 0)
+                    self._edge_requests(inputs, out)
                 elif state == "wait":
                     inbox = self.inbox
                     if inbox is not None and inbox[0] <= x:
@@ -419,12 +426,32 @@ class OamEgress:
                     taken = get("s_axi_bready", 0) if self.slave_write else get("s_axi_rready", 0)
                     if taken:
                         self.slave_state = "idle"
-                if (offering and self.slave_state == "idle") or (not offering and t.turn_in_busy):
+                # The slave keeps the write turn while it holds one half of a write
+                holding = self.held_address is not None or self.held_data is not None
+                if not holding and ((offering and (self.slave_state == "idle" or t.turn_at_accept))
+                                    or (not offering and t.turn_in_busy)):
                     self.turn ^= 1
                 self.irq_flop = irq_source
         if self.divider or self._held() or (core_reset and self._axi_reset()):
             self.irq_request = 0 if core_reset else irq_wanted
         self.divider = next_divider
+
+    def _edge_requests(self, inputs, out):
+        get = inputs.get
+        address_taken = out["s_axi_awready"] and get("s_axi_awvalid", 0)
+        data_taken = out["s_axi_wready"] and get("s_axi_wvalid", 0)
+        if address_taken:
+            self.held_address = get("s_axi_awaddr", 0)
+        if data_taken:
+            self.held_data = get("s_axi_wdata", 0)
+
+        # Accept a write at the handshake that completes it
+        if (address_taken or data_taken) and self.held_address is not None and self.held_data is not None:
+            self._accept(1, self.held_address, self.held_data)
+            self.held_address = None
+            self.held_data = None
+        elif out["s_axi_arready"] and get("s_axi_arvalid", 0):
+            self._accept(0, get("s_axi_araddr", 0), 0)
 
     def _accept(self, write, addr, wdata):
         t = self.timing

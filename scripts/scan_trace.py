@@ -7,6 +7,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+FALLING = re.compile(r"^SDFL")
 PASS_CELL = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^(INV|CKINV)")
 PLAIN_STORAGE = re.compile(r"^(DFF|DHL|DLL|ASYNC)\w*_ASAP7_75t_\w+$")
@@ -267,6 +268,9 @@ class Tracer:
 
         # Follow each chain from its scan_in bit
         # A net may pass through buffers and inverters on the way, and must reach exactly one scan input.
+        # A negative-edge flop right after a positive-edge flop loads that flop's new value half a cycle later, so
+        # it adds no shift cycle. Every other flop adds one. scan_in changes between a falling and a rising edge,
+        # which for the first flop counts as a falling-edge source.
         inputs = list(reversed(module.bits("scan_in")))
         chains = []
         used_flops = set()
@@ -275,6 +279,9 @@ class Tracer:
             net = module.root(start)
             parity = 0
             flops = 0
+            cycles = 0
+            edge = "fall"
+            first_edge = None
             segments = []
             last = f"scan_in[{chain}]"
             first_flop = None
@@ -299,6 +306,11 @@ class Tracer:
                         raise TraceError(f"{name} chain {chain} meets {instance_name} a second time")
                     used_flops.add(number)
                     flops += 1
+                    falling = bool(FALLING.match(module.instances[number][0]))
+                    if not (falling and edge == "rise"):
+                        cycles += 1
+                    edge = "fall" if falling else "rise"
+                    first_edge = first_edge or edge
                     if not segments or segments[-1][0] != name:
                         segments.append([name, 0])
                     segments[-1][1] += 1
@@ -318,6 +330,11 @@ class Tracer:
                     used_blocks.add((number, position))
                     inner = self.trace(module.instances[number][0])[position]
                     flops += inner["flops"]
+                    cycles += inner["cycles"]
+                    if inner["first_edge"] == "fall" and edge == "rise":
+                        cycles -= 1
+                    edge = inner["last_edge"] or edge
+                    first_edge = first_edge or inner["first_edge"]
                     parity ^= inner["polarity"]
                     segments.append([instance_name, inner["flops"]])
                     first_flop = first_flop or f"{instance_name}.{inner['first']}"
@@ -326,11 +343,12 @@ class Tracer:
                     if net is None:
                         raise TraceError(f"{name} chain {chain} stops at {instance_name}.scan_out[{position}]")
                 last = instance_name
-            chains.append({"chain": chain, "flops": flops, "polarity": parity, "first": first_flop,
-                           "last": last_flop, "segments": segments})
+            chains.append({"chain": chain, "flops": flops, "cycles": cycles, "polarity": parity,
+                           "first": first_flop, "last": last_flop, "first_edge": first_edge,
+                           "last_edge": edge if flops else None, "segments": segments})
             parts = ", ".join(f"{segment} {count}" for segment, count in segments)
-            print(f"scan_trace: {name} chain {chain}: {flops} flops, {'inverted' if parity else 'direct'}"
-                  f"{f' ({parts})' if len(segments) > 1 else ''}", flush=True)
+            print(f"scan_trace: {name} chain {chain}: {flops} flops, {cycles} shift cycles, "
+                  f"{'inverted' if parity else 'direct'}{f' ({parts})' if len(segments) > 1 else ''}", flush=True)
 
         # Check that every scan flop and every block chain was reached
         loose = [instance[1] for number, instance in enumerate(module.instances)
@@ -394,10 +412,11 @@ def main():
     with open(options.args, "w") as handle:
         handle.write(f"+chains={len(chains)}\n")
         for item in chains:
-            handle.write(f"+length{item['chain']}={item['flops']}\n+polarity{item['chain']}={item['polarity']}\n")
+            handle.write(f"+length{item['chain']}={item['cycles']}\n+polarity{item['chain']}={item['polarity']}\n")
     with open(options.dut, "w") as handle:
         handle.write(dut_instance(modules[options.top]))
-    print(f"scan_trace: {len(chains)} chains, {sum(item['flops'] for item in chains)} flops")
+    print(f"scan_trace: {len(chains)} chains, {sum(item['flops'] for item in chains)} flops, "
+          f"{sum(item['cycles'] for item in chains)} shift cycles")
     return 0
 
 

@@ -56,7 +56,8 @@ set spine {}
 set west {}
 set axi {}
 set divider {}
-foreach entry [placed_scan_flops $block top_scan_stitch] {
+set rising [placed_scan_flops $block top_scan_stitch]
+foreach entry $rising {
     lassign $entry inst x y clock
     if {[string match *u_clock_divider.divider* [$inst getName]]} {
         lappend divider $entry
@@ -74,6 +75,58 @@ if {[llength $divider] != 1} {
 set total [expr {[llength $spine] + [llength $west] + [llength $axi] + 1}]
 puts "top_scan_stitch: $total scan flops, [llength $spine] in the spine, [llength $west] core and\
     [llength $axi] AXI registers in the west block"
+
+# Pair each negative-edge flop with its first stage
+# A negative-edge flop that follows a positive-edge flop in a chain takes that flop's new value half a cycle
+# later and adds no shift cycle. Each one is linked straight after the positive-edge flop of its own unit whose
+# output reaches its D pin within two cells, which is placed beside it and already feeds it.
+proc cone_drivers {net depth} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lappend drivers $inst
+        if {$depth == 0 || [string match SDF* [[$inst getMaster] getName]]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend drivers {*}[cone_drivers [$input getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $drivers
+}
+
+set follower {}
+set falling 0
+foreach inst [$block getInsts] {
+    if {![string match SDFL* [[$inst getMaster] getName]]} continue
+    if {![$inst isPlaced]} {
+        error "top_scan_stitch: [$inst getName] is not placed"
+    }
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+        error "top_scan_stitch: [$inst getName] is stitched already"
+    }
+    regexp {^(.*\.)?[^.]+$} [$inst getName] -> unit
+    set drivers [cone_drivers [[$inst findITerm D] getNet] 2]
+    set leaders {}
+    foreach entry $rising {
+        set leader [lindex $entry 0]
+        if {[string equal -length [string length $unit] $unit [$leader getName]] && $leader in $drivers} {
+            lappend leaders $leader
+        }
+    }
+    if {[llength $leaders] != 1} {
+        error "top_scan_stitch: [$inst getName] has [llength $leaders] positive-edge flops of its unit feeding it"
+    }
+    set leader [lindex $leaders 0]
+    if {[dict exists $follower [$leader getName]]} {
+        error "top_scan_stitch: [$leader getName] feeds two negative-edge flops"
+    }
+    dict set follower [$leader getName] $inst
+    incr falling
+    puts "top_scan_stitch: [$inst getName] follows [$leader getName]"
+}
+puts "top_scan_stitch: $falling negative-edge scan flops"
 
 # Share the spine among the segments
 # Every segment runs the length of the spine from east to west. Dealing the spine flops out in turn from the
@@ -122,7 +175,15 @@ set part($last) $branch
 
 # Link each segment between the last partition and the port buffer
 for {set chain 0} {$chain < $count} {incr chain} {
-    set order [lmap entry [concat $share($chain) $part($chain)] {lindex $entry 0}]
+    set order {}
+    foreach entry [concat $share($chain) $part($chain)] {
+        set inst [lindex $entry 0]
+        lappend order $inst
+        if {[dict exists $follower [$inst getName]]} {
+            lappend order [dict get $follower [$inst getName]]
+            incr falling -1
+        }
+    }
 
     # Keep synchronizer stages off the end
     set order [suitable_end $order "top_scan_stitch: segment $chain"]
@@ -135,5 +196,8 @@ for {set chain 0} {$chain < $count} {incr chain} {
     puts [format "top_scan_stitch: segment %d has %d flops from (%.1f, %.1f) to (%.1f, %.1f) um, ends on %s" \
         $chain [llength $order] [expr {double($first_x) / $dbu}] [expr {double($first_y) / $dbu}] \
         [expr {double($last_x) / $dbu}] [expr {double($last_y) / $dbu}] [[lindex $order end] getName]]
+}
+if {$falling != 0} {
+    error "top_scan_stitch: $falling negative-edge flops were left out"
 }
 puts "top_scan_stitch: done"

@@ -155,8 +155,11 @@ def with_b2b3(lane, b2b3):
 class Entry:
     """One AXI transaction of the bench's master."""
 
-    def __init__(self, issue, write, addr, wdata, ready_delay, limit, note, expect=None, timed=False, field=None):
+    def __init__(self, issue, write, addr, wdata, ready_delay, limit, note, expect=None, timed=False, field=None,
+                 lag=0, data_first=False):
         self.issue = issue
+        self.lag = lag
+        self.data_first = data_first
         self.timed = timed
         self.field = field
         self.write = write
@@ -224,8 +227,10 @@ class Case:
     def read(self, addr, ready_delay=0, limit=FLOP_LIMIT, note="", expect=None, field=None):
         self.entries.append(Entry(self.now, 0, addr, 0, ready_delay, limit, note, expect, field=field))
 
-    def write(self, addr, data, ready_delay=0, limit=FLOP_LIMIT, note="", timed=False):
-        self.entries.append(Entry(self.now, 1, addr, data, ready_delay, limit, note, timed=timed))
+    def write(self, addr, data, ready_delay=0, limit=FLOP_LIMIT, note="", timed=False, lag=0, data_first=False,
+              expect=None):
+        self.entries.append(Entry(self.now, 1, addr, data, ready_delay, limit, note, expect, timed=timed, lag=lag,
+                                  data_first=data_first))
 
     def align(self):
         self.align_next = True
@@ -239,6 +244,10 @@ class Case:
             for back in range(1, 9):
                 if t - back in self.rx and any(r[0] for r in self.rx[t - back]):
                     raise ValueError(f"{self.name}: sync at {t} with words in flight")
+            # A stall repeats the last line's checks, which hold only where the pins have been steady
+            recent = {(line["core"], line["axi"]) for line in self.lines[max(0, t - 3):t]}
+            if recent - {(self.core_pin, self.axi_pin)}:
+                raise ValueError(f"{self.name}: sync at {t} within three lines of a reset pin change")
         offered = None
         if self.reports:
             offered = self.reports[0]
@@ -351,6 +360,9 @@ class Master:
                       "s_axi_wstrb": 0, "s_axi_bready": 0, "s_axi_rready": 0}
         self.wait = 0
         self.accept = 0
+        self.edges = 0
+        self.address_done = False
+        self.data_done = False
         self.first_valid = None
         self.reset_seen = False
         self.outcomes = [None] * len(entries)
@@ -369,7 +381,9 @@ class Master:
         entry = self.entries[self.index] if self.index < len(self.entries) else None
         if self.state == "addr":
             if entry.write:
-                accepted = prev["s_axi_awready"] and prev["s_axi_wready"]
+                self.address_done |= bool(self.drive["s_axi_awvalid"] and prev["s_axi_awready"])
+                self.data_done |= bool(self.drive["s_axi_wvalid"] and prev["s_axi_wready"])
+                accepted = self.address_done and self.data_done
             else:
                 accepted = prev["s_axi_arready"]
             if accepted:
@@ -407,13 +421,25 @@ class Master:
             return
         if self.state == "addr" and not axi_pin:
             self.state = "idle"
+        if self.state == "addr":
+            self.edges += 1
         if (self.state == "idle" and axi_pin and self.index < len(self.entries)
                 and self.entries[self.index].issue <= timeline_now):
             self.state = "addr"
+            self.edges = 0
+            self.address_done = False
+            self.data_done = False
         entry = self.entries[self.index] if self.index < len(self.entries) else None
         d = self.drive
         presenting = self.state == "addr"
-        d["s_axi_awvalid"] = d["s_axi_wvalid"] = 1 if presenting and entry.write else 0
+
+        # Raise the later valid of a split write its lag in AXI cycles after the first, and drop each after its
+        # handshake
+        writing = presenting and entry.write
+        address_due = self.edges >= (entry.lag if writing and entry.data_first else 0)
+        data_due = self.edges >= (0 if not writing or entry.data_first else entry.lag)
+        d["s_axi_awvalid"] = 1 if writing and address_due and not self.address_done else 0
+        d["s_axi_wvalid"] = 1 if writing and data_due and not self.data_done else 0
         d["s_axi_arvalid"] = 1 if presenting and not entry.write else 0
         if presenting:
             if entry.write:
@@ -841,10 +867,14 @@ def write_case(case, results, out_dir, verbose=False):
             second = done[1] if len(done) > 1 else first
             if len(done) > 1:
                 flags |= 4
+            if entry.data_first:
+                flags |= 8
+            if entry.limit >= 1 << 11 or entry.lag >= 8:
+                raise ValueError(f"{case.name}: AXI entry {entry.note} has a limit or lag too large for its field")
             value = 0xE << 188 | entry.issue << 172 | int(entry.timed) << 171 | entry.write << 170 | flags << 166
             value |= entry.addr << 150 | entry.wdata << 118
             value |= first[1] << 116 | first[2] << 84 | second[1] << 82 | second[2] << 50
-            value |= 0xFFFFFFFF << 18 | entry.ready_delay << 14 | entry.limit
+            value |= 0xFFFFFFFF << 18 | entry.ready_delay << 14 | entry.lag << 11 | entry.limit
             f.write(hexline(value, 48) + "\n")
 
     reports = [(g, r) for g in range(GROUPS) for r in base.reports[g]]
@@ -1479,6 +1509,102 @@ def case_xfer(reset):
     return case
 
 
+def case_split_write():
+    case = Case("split_write", 112, "write address and data in different AXI cycles, in both orders")
+    power_up(case)
+
+    # Address of SRC_INTERVAL in partition 1 first, its data two AXI cycles later
+    case.write(partition_address(1, SRC_INTERVAL), 62, lag=2, expect=0, note="data 2 AXI cycles after the address")
+    case.read(partition_address(1, SRC_INTERVAL), expect=62)
+
+    # Sweep the lag in both orders, to every partition and to a top register
+    # The extra AXI cycle of the second round presents each write in the other turn.
+    for shift in (0, 2):
+        for data_first in (False, True):
+            for lag in range(1, 5):
+                g = (lag - 1 + 4 * data_first) % GROUPS
+                offset = LOOAM_LIMIT if shift else SRC_INTERVAL
+                value = 0x200 | g << 4 | lag << 1 | data_first
+                order = "data first" if data_first else "address first"
+                note = f"{order}, lag {lag}"
+                case.sync()
+                case.idle(2 + shift)
+                case.write(partition_address(g, offset), value, lag=lag, data_first=data_first, expect=0, note=note)
+                case.read(partition_address(g, offset), expect=value)
+                case.write(A_IRQ_MASK, value & 0xFF, lag=lag, data_first=data_first, expect=0, note=note)
+                case.read(A_IRQ_MASK, expect=value & 0xFF)
+
+    # Hold one half across a reset
+    # The second valid comes after the reset has taken hold, so the write is accepted only after the reset. A core
+    # reset keeps the half that the slave holds, and the master presents both again after an AXI reset.
+    for reset, label in (("core", "core"), ("axi", "AXI")):
+        for data_first in (False, True):
+            g = 6 + data_first
+            value = 0x300 | (reset == "axi") << 4 | data_first
+            case.sync()
+            case.idle(2)
+            case.write(partition_address(g, LOOAM_LIMIT), value, lag=4, data_first=data_first, expect=0,
+                       note=f"second half after the {label} reset")
+            case.idle(4)
+            case.pins(**{reset: 0})
+            case.idle(32)
+            case.pins(**{reset: 1})
+            case.idle(2)
+            case.read(partition_address(g, LOOAM_LIMIT), expect=value)
+            case.idle(2)
+    case.write(A_IRQ_MASK, 0)
+    finish(case)
+    return case
+
+
+# Cycles from a sync point to the request of a reset sweep, even so that the request is presented at once
+ACCEPT_LEAD = 6
+
+
+def case_accept(reset):
+    label = "core" if reset == "core" else "AXI"
+    case = Case(f"accept_{reset}", 113 if reset == "core" else 114,
+                f"{label} reset falling in each cycle around a request")
+    power_up(case)
+    targets = (
+        ("top register", lambda g: A_IRQ_MASK, FLOP_LIMIT),
+        ("flop register", lambda g: partition_address(g, SRC_INTERVAL), FLOP_LIMIT),
+        ("counter", lambda g: partition_address(g, BIP_ERRORS(5 * g)), COUNTER_LIMIT),
+    )
+
+    # Let the pin fall from four cycles before the request is presented to thirteen after it
+    # Above 64 paths each request is presented at one AXI edge only, because those partitions simulate more
+    # slowly. At 64 paths a second round presents it one AXI cycle later, in the other turn.
+    shifts = (0, 2) if PATHS <= 64 else (0,)
+    count = 0
+    for kind, address, limit in targets:
+        for write in (False, True):
+            for shift in shifts:
+                for fall in range(-4, 14):
+                    g = count % GROUPS
+                    addr = address(g)
+                    value = 0x80 | count & 0x7F
+                    request = ACCEPT_LEAD + shift
+                    note = f"{kind}, {label} reset {fall} cycles after the request"
+                    count += 1
+                    case.sync()
+                    for k in range(request + max(fall, 0) + 36):
+                        if k == request + fall:
+                            case.pins(**{reset: 0})
+                        if k == request + fall + 32:
+                            case.pins(**{reset: 1})
+                        if k == request and write:
+                            case.write(addr, value, limit=limit, note=note)
+                        elif k == request:
+                            case.read(addr, limit=limit, note=note)
+                        case.tick()
+                    if write and kind != "counter":
+                        case.read(addr, note="written or not as the outcome says")
+    case.write(A_IRQ_MASK, 0)
+    finish(case)
+    return case
+
+
 def case_reports():
     case = Case("reports", 108, "report port in and out, rpt_out_ready low for long stretches")
     rng = case.rng
@@ -2055,6 +2181,9 @@ CASES = {
     "overlap": case_overlap,
     "aps_alarm": case_aps_alarm,
     "looam": case_looam,
+    "split_write": case_split_write,
+    "accept_core": lambda: case_accept("core"),
+    "accept_axi": lambda: case_accept("axi"),
 }
 
 
@@ -2088,6 +2217,11 @@ def main():
             if case.exact_alarm:
                 timing = dataclasses.replace(timing, alarm_delay=IRQ_STATUS_DELAY, irq_request=True)
             results[variant] = simulate(case, timing)
+
+            # Run every timing again with the other turn after an accept, because the turn in which a request is
+            # taken decides whether a reset that follows cuts it
+            turned = dataclasses.replace(timing, turn_at_accept=not timing.turn_at_accept)
+            results[f"{variant}_turned"] = simulate(case, turned)
         write_case(case, results, args.out, args.verbose)
         show_exact(case, results["fast"])
         print(f"{name}: done in {time.time() - started:.1f} s", flush=True)

@@ -17,7 +17,7 @@ foreach iterm [$clock_net getITerms] {
     } elseif {![$iterm isInputSignal]} {
         continue
     } elseif {[string match *u_clock_divider.divider* [$inst getName]]
-              || ![string match SDFH* [[$inst getMaster] getName]]} {
+              || ![string match SDF* [[$inst getMaster] getName]]} {
         lappend divider_pins $iterm
     } else {
         lappend register_pins $iterm

@@ -23,6 +23,16 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   end
 endmodule
 
+// The negative-edge scan flop of the top's reset copies
+module SDFLx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(negedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
+endmodule
+
 // Latch the enable while the clock is low
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;

@@ -101,7 +101,7 @@ module scan_shift_tb;
 
     // Report each chain of this shift
     $display("scan_shift_tb: shift %0d results", pass);
-    $display("  chain  flops  polarity  cycles  unknown  result");
+    $display("  chain  length  polarity   delay  unknown  result");
     for (int chain = 0; chain < chains; chain++) begin
       if (mismatches[chain] == 0) begin
         delay[chain] = length[chain];
@@ -132,7 +132,7 @@ module scan_shift_tb;
       if (mismatches[chain] != 0) begin
         verdict = $sformatf("FAIL (%0d bits)", mismatches[chain]);
       end
-      $display("  %5d  %5d  %s  %s  %7d  %s", chain, length[chain], sense, seen_after, unknown[chain], verdict);
+      $display("  %5d  %6d  %s  %s  %7d  %s", chain, length[chain], sense, seen_after, unknown[chain], verdict);
     end
   endtask
 
@@ -159,7 +159,7 @@ module scan_shift_tb;
     cycles = longest + MARGIN;
     sent = new[chains * cycles];
     seen = new[chains * cycles];
-    $display("scan_shift_tb: %0d chains, longest %0d flops, %0d cycles a shift, seed %0d", chains, longest, cycles,
+    $display("scan_shift_tb: %0d chains, longest %0d cycles, %0d cycles a shift, seed %0d", chains, longest, cycles,
              seed);
     void'($urandom(seed));
 
