@@ -31,18 +31,18 @@ oam_egress_eco,timed_endpoints,26952
 oam_egress_eco,wire_length_um,322246
 oam_group,bench_cycles,1169
 oam_group,bench_words_per_cycle,1
-oam_group,cell_area_um2,6825.36
+oam_group,cell_area_um2,6917.36
 oam_group,core_area_um2,12573.4
 oam_group,die_area_um2,13062.4
 oam_group,excepted_endpoints,0
 oam_group,exceptions,4
-oam_group,hold_slack_ns,0.008072
+oam_group,hold_slack_ns,0.005054
 oam_group,period_ns,1
-oam_group,power_mw,57.3931
-oam_group,setup_slack_ns,0.011344
-oam_group,synth_cells,35907
-oam_group,timed_endpoints,33028
-oam_group,wire_length_um,324403
+oam_group,power_mw,57.6115
+oam_group,setup_slack_ns,0.007657
+oam_group,synth_cells,36172
+oam_group,timed_endpoints,33284
+oam_group,wire_length_um,339351
 oam_group_eco,bench_cycles,1169
 oam_group_eco,bench_words_per_cycle,1
 oam_group_eco,cell_area_um2,6825.36
