@@ -430,36 +430,40 @@ so their order and length change with each layout. Take them from the final
 netlists, which ``make scan-oam_egress`` traces into
 ``build/oam_egress/scan/chains.json``.
 
-.. list-table:: Chain lengths in flops (release 2.0, run 042)
+.. list-table:: Chains of main's layouts (run 049): flops in each partition copy, flops in the top segment, shift cycles
    :header-rows: 1
 
    * - chain
-     - each partition
-     - top segment
-     - total
-   * - 0
-     - 970
-     - 279
-     - 8,039
-   * - 1, 2, 4, 5, 6
-     - 970
-     - 280
-     - 8,040
-   * - 3, 7
-     - 971
-     - 280
-     - 8,048
+     - standard
+     - derivative
+   * - 0, 1, 4
+     - 978, 280, 8,104
+     - 1,230, 280, 10,120
+   * - 2, 5
+     - 978, 281, 8,105
+     - 1,231, 281, 10,129
+   * - 3
+     - 979, 280, 8,112
+     - 1,230, 280, 10,120
+   * - 6
+     - 978, 282, 8,104
+     - 1,230, 282, 10,120
+   * - 7
+     - 979, 281, 8,113
+     - 1,231, 281, 10,129
 
-Release 2.0's spare flops are in the chains: 64 in each partition copy and
-12 in the top's segments, so the chains are longer than release 1.2's (7,974
-to 7,983 flops, run 035).
+Segment 6 of the top holds the two falling-edge flops (SDFLx1) of the reset
+block, each right after its own rising-edge first stage. Such a flop takes its
+neighbour's new value half a cycle later and adds no shift cycle, so chain 6
+shifts in two cycles fewer than its flop count.
 
 Every link runs from a flop's QN to the next SI, so a chain with an odd
 number of flops delivers the complement of what you shift in. At 100 MHz the
-longest chain loads in 79.8 us. A chain never ends on a synchronizer's first
-stage, and the top's segments end beside the scan pins, so ``scan_out`` is
-driven from the west block. The scan shift simulation (make ``scan-oam_group``
-and ``scan-oam_egress``) checks that every chain flushes, with zero delay.
+longest chain loads in 81.1 us (standard) or 101.3 us (derivative). A chain
+never ends on a synchronizer's first stage, and the top's segments end beside
+the scan pins, so ``scan_out`` is driven from the west block. The scan shift
+simulation (make ``scan-oam_group`` and ``scan-oam_egress``) checks that every
+chain flushes, with zero delay.
 
 Power
 -----
@@ -700,9 +704,9 @@ bench covers every row.
 Known weaknesses
 ----------------
 
-The weaknesses below are known in release 2.1 (runs 044 and 045). None of
-them fails a check but the equiv row, and each one limits what a check or a
-figure shows.
+The weaknesses below are known on main (runs 044 to 049). None of them fails
+a check but the equiv row, and each one limits what a check or a figure
+shows.
 
 .. list-table::
    :header-rows: 1
@@ -723,6 +727,38 @@ figure shows.
        paths with the exception, so it would not report that.
      - A formal proof of the assertion over every reset sequence and
        divider phase would close it.
+   * - The edge copies of the reset pins (``u_core_edge_sync`` and
+       ``u_axi_edge_sync``) reach the AXI pins and flops under a multicycle
+       of a core cycle and a half, whose premise the assertion
+       ``edge_copy_steady_before_axi_edge`` checks in every top bench run.
+     - The premise follows from the second stage's enable and the divider,
+       but no proof covers it, as for the forcing flops above.
+     - A formal proof over every reset sequence and divider phase would
+       close it.
+   * - Each reset pin enters two synchronizers, whose first stages sample it
+       at the same edges (run 049).
+     - A pin change inside a flop's sampling window can reach them one cycle
+       apart. The readies are then forced one cycle early, or one AXI edge
+       late, when a request can still be accepted in the first cycle of a
+       core reset and ends with SLVERR. Zero-delay simulation cannot show it.
+     - One first stage feeding both second stages would close it, but the
+       crossings check of sign-off rejects a first stage that feeds two
+       flops.
+   * - The 128-path top bench presents each request of its reset sweeps
+       (``accept_core``, ``accept_axi``) at one AXI edge only, to stay within
+       the bench's time (run 049).
+     - Each request meets one turn of the slave at 128 paths. The reset fall
+       still covers every cycle and both divider phases, and the 64-path
+       bench presents each request at two edges.
+     - A longer bench outside CI would close it.
+   * - The top's synthesis hook finds the edge copies' first stages by the
+       front end's cell name (``$driver$stage1``) to keep them apart from
+       the synchronizers' first stages.
+     - If the front end names them otherwise, synthesis merges each pair
+       again. The crossings check and the scan stitch then stop the run, so
+       it cannot pass unseen.
+     - A keep attribute in the RTL would close it, if the front end passes it
+       to the cell.
    * - The lost reset of the partition's ``u_source.state_forward1_taken``
        survives as a mutant in the control draw and has no test (run 021).
      - The partition scores 95% (19 of 20) on control mutants. The flop is

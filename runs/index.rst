@@ -435,3 +435,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0
      - 75,062 partition cells, 17,155 um2 partition die, 176,097 um2 top die
+   * - 049 both products again with the AXI slave mend (commit 8733a48)
+     - GDS, ``signoff`` and the project's checks at all four levels
+     - +7.7 and +11.2 (standard partition and top), +7.2 and +0.9 (derivative)
+     - 0
+     - +5.1 and +7.3 (standard), +7.9 and +6.2 (derivative)
+     - 0
+     - 0 (standard), 2 V1.S.2 markers inside two partition copies (derivative top)
+     - 51,700 and 75,062 partition cells; 21,089 and 23,799 top cells

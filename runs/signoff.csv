@@ -1,19 +1,34 @@
 name,figure,value
 oam_egress,bench_words_per_cycle,1
-oam_egress,cell_area_um2,2499.22
+oam_egress,cell_area_um2,2502.32
 oam_egress,core_area_um2,136843
 oam_egress,die_area_um2,138087
-oam_egress,excepted_endpoints,20
-oam_egress,exceptions,9
-oam_egress,hold_slack_ns,0.006171
+oam_egress,excepted_endpoints,214
+oam_egress,exceptions,11
+oam_egress,hold_slack_ns,0.007274
 oam_egress,max_delays_ns,0.5
 oam_egress,multicycles,3
 oam_egress,period_ns,1
-oam_egress,power_mw,466.016
-oam_egress,setup_slack_ns,0.003714
-oam_egress,synth_cells,6734
-oam_egress,timed_endpoints,26952
-oam_egress,wire_length_um,322246
+oam_egress,power_mw,467.727
+oam_egress,setup_slack_ns,0.011226
+oam_egress,synth_cells,6707
+oam_egress,timed_endpoints,26976
+oam_egress,wire_length_um,321342
+oam_egress128,bench_words_per_cycle,1
+oam_egress128,cell_area_um2,2729.58
+oam_egress128,core_area_um2,174687
+oam_egress128,die_area_um2,176097
+oam_egress128,excepted_endpoints,214
+oam_egress128,exceptions,10
+oam_egress128,hold_slack_ns,0.006212
+oam_egress128,max_delays_ns,0.5
+oam_egress128,multicycles,3
+oam_egress128,period_ns,1
+oam_egress128,power_mw,497.452
+oam_egress128,setup_slack_ns,0.000883
+oam_egress128,synth_cells,6691
+oam_egress128,timed_endpoints,26992
+oam_egress128,wire_length_um,347009
 oam_egress_eco,bench_words_per_cycle,1
 oam_egress_eco,cell_area_um2,2499.22
 oam_egress_eco,core_area_um2,136843
@@ -43,6 +58,20 @@ oam_group,setup_slack_ns,0.007657
 oam_group,synth_cells,36172
 oam_group,timed_endpoints,33284
 oam_group,wire_length_um,339351
+oam_group128,bench_cycles,1920
+oam_group128,bench_words_per_cycle,1
+oam_group128,cell_area_um2,9789.07
+oam_group128,core_area_um2,16593.8
+oam_group128,die_area_um2,17155
+oam_group128,excepted_endpoints,0
+oam_group128,exceptions,4
+oam_group128,hold_slack_ns,0.007927
+oam_group128,period_ns,1
+oam_group128,power_mw,61.2559
+oam_group128,setup_slack_ns,0.007204
+oam_group128,synth_cells,52096
+oam_group128,timed_endpoints,41542
+oam_group128,wire_length_um,573551
 oam_group_eco,bench_cycles,1169
 oam_group_eco,bench_words_per_cycle,1
 oam_group_eco,cell_area_um2,6825.36

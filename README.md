@@ -14,11 +14,13 @@ trunks on upper layers).
 
 Two products share the RTL. The standard part (`oam_group` and `oam_egress`,
 64 paths per group) was released up to 2.1 and rebuilds from its release
-commits. **Main now builds the 128-path derivative** (`oam_group128` and
-`oam_egress128`), with release 2.1's function in the RTL. The derivative has
-had its first full pass at both levels (run 048) and is **not signed off**.
+commits. **Main builds the 128-path derivative** (`oam_group128` and
+`oam_egress128`) with `make signoff`, and the standard part with `make
+signoff-standard`, both with release 2.1's function and the AXI slave mend
+below. Neither product is signed off on main: the standard top ends SIGNOFF
+OPEN on a tool row alone, and both have project-check misses (run 049).
 
-![oam_group128 from the first full pass, run 048](runs/oam_group128_layout.png)
+![oam_egress128 from run 049](runs/oam_egress128_layout.png)
 
 ## Releases of the standard part
 
@@ -30,84 +32,76 @@ had its first full pass at both levels (run 048) and is **not signed off**.
 | 2.0 | 47fcc4a | release 1.2's function in the RTL, spare cells at both levels; partition signed off, top SIGNOFF OPEN on the equiv tool row (run 042) | a clone at that commit, `make signoff` |
 | 2.1 | e953e28 | a `LOOAM_LIMIT` of 0 turns LOOAM off, as a metal-only ECO on release 2.0's partition (11 spares, 27 nets); partition signed off with `--release`, top SIGNOFF OPEN on the equiv tool row (run 045) | a clone at that commit, `make signoff` (`make signoff-base` there for 2.0) |
 
-Release 2.1's figures are in run 045's record. On main, `make signoff-standard`
-builds the standard part from main's scripts, which are no longer release
-2.1's.
+Every release, 1.0 to 2.1, has both faults of the AXI slave that main mends
+(commit b6c06d8): a write whose address and data handshakes come at different
+AXI edges is dropped and the host waits for its response for ever, and a
+request can be accepted at the AXI edge that ends cycle *a+2* or *a+3* of a
+core reset that falls in cycle *a*, after the register bridge has entered
+reset (it then ends with SLVERR). A host that presents AWVALID and WVALID
+together and issues no access around a core reset does not meet them.
 
-## The 128-path derivative: targets and results
+The scripts, patches and sign-off configurations of the two ECOs (release
+1.2's and release 2.1's) are kept in `eco/`, outside the build and CI. They
+run in clones at c5d7301 and e953e28, where they were written.
 
-Figures are from run 048 (the first full pass, scripts of commit 8d7370f, the
-RTL frozen at 06d7c34), with release 2.1's standard part (run 045) beside
-them. The top of run 048 was built on the partition's clock-tree views and
-judged on its routed views (see the run record). Insertion and skew are late
-arrivals at the slow corner with the grade. Misses stand in `signoff/pending`
-with their figures.
+## Targets and results
 
-| target | limit | derivative (run 048) | standard, release 2.1 (run 045) |
-|---|---|---|---|
-| partition `signoff` | SIGNOFF PASS | FAIL: 26 passed; data slew (11 pins, 177.3 ps), clock slew (3 pins at TT, 74.7 ps), no record row | PASS, and `--release` |
-| partition size | 52% starting utilization, square | 52,100 synthesized cells; 131.0 by 131.0 um die, start 53.5%, final 65.8% | 35,911 cells; 114.4 by 114.2 um |
-| partition setup / hold | 0 or better | +7.2 / +7.9 ps | +11.3 / +8.1 ps |
-| partition power, IR drop | 0.4% IR | 61.3 mW, 0.338% | 57.4 mW, 0.283% |
-| partition tree from its pin, skew, slew | 190 ps (derivative share 170 ps), 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (99 pins) | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
-| partition trunk on M5 and M6, SLVT share | 90%, 32% | 93.2%, 7.0% | 93.6%, 6.5% |
-| partition spare cells | every site within the plan's reach | 100 groups, 1,400 cells, within 13.01 um, all free | 64 groups, within 14.26 um |
-| top `signoff` | SIGNOFF PASS | FAIL: 25 passed; slack (setup -14.0 ps, hold -6.1 ps), DRC (2 V1.S.2 markers at one place inside two partition copies), levels (the partition fails), equiv tool row; LVS, clocks, electrical pass | OPEN on the equiv tool row |
-| top power, IR drop | 1.6% IR | 497.5 mW, 1.103% | 466.0 mW, 1.122% |
-| top outline | long rectangle, channels at most 12 um | 1,154.4 by 152.6 um, channels 10.7 um | 1,016.8 by 135.8 um |
-| flat timing across the hierarchy | 0 or better | setup -19.1 ps, hold -6.3 ps FAIL | +3.7 / +6.2 ps |
-| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 599.5 to 670.0 ps FAIL; AXI up to 682.2 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
-| block-wide skew, flat | 100 ps | 82.7 ps | 85.6 ps |
-| clock slew, flat | 60 ps | 792 pins over (the partition's 99 in each copy) FAIL | 56.8 ps |
-| top trunk on M6 and M7, SLVT share | 90%, 32% | 93.9%, 7.0% with every copy | 93.8%, 6.6% |
-| latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 at both levels | the same |
-| coverage, mutants (partition bench) | 90%, 26 of 30 | 99.7% lines, 99.6% branches; 29 of 30 and 20 of 20 | 100%, 100% |
-| scan shift, four-state reset | every chain flushes, no unknown control output | PASS at both levels (8 chains, 9,843 and 80,983 flops); reset check PASS on both tops | PASS |
+Figures are from run 049 (both products built from an empty build folder by
+make with the scripts of commit 8733a48), with release 2.1 (run 045) beside
+them. Insertion and skew are late arrivals at the slow corner with the grade.
+Misses stand in `signoff/pending` with their figures.
+
+| target | limit | derivative (run 049) | standard (run 049) | standard, release 2.1 (run 045) |
+|---|---|---|---|---|
+| partition `signoff` | SIGNOFF PASS | FAIL: 26 passed; data slew (11 pins, 177.3 ps) and clock slew (74.7 ps at TT) open; record failed on a stale pending row, since removed | PASS | PASS, and `--release` |
+| partition setup / hold | 0 or better | +7.2 / +7.9 ps | +7.7 / +5.1 ps | +11.3 / +8.1 ps |
+| partition power, IR drop | 0.4% IR | 61.3 mW, 0.338% | 57.6 mW, 0.292% | 57.4 mW, 0.283% |
+| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (99 pins) | 145.6 to 192.2 ps FAIL, 46.6 ps, PASS | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
+| partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5%, final 65.8% | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
+| top `signoff` | SIGNOFF PASS | first run FAIL only on two pending rows that the layout no longer needed (slack, record), since removed; open: equiv tool row, DRC (2 V1.S.2 markers at one place inside partitions 6 and 7), levels | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
+| top setup / hold | 0 or better | +0.9 / +6.2 ps | +11.2 / +7.3 ps | +3.7 / +6.2 ps |
+| top power, IR drop | 1.6% IR | 497.5 mW, 1.103% | 467.7 mW, 1.127% | 466.0 mW, 1.122% |
+| flat timing across the hierarchy | 0 or better | +0.9 / +7.1 ps | +11.2 / +5.0 ps | +3.7 / +6.2 ps |
+| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 576.3 to 656.0 ps FAIL; AXI up to 664.9 ps | 489.8 to 565.8 ps; AXI up to 598.7 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
+| block-wide skew, flat | 100 ps | 88.6 ps | 108.9 ps FAIL | 85.6 ps |
+| clock slew, flat | 60 ps | 792 pins over (the partition's 99 in each copy) FAIL | 64.6 ps at the divider's leaf buffer FAIL | 56.8 ps |
+| model against flat timing | 5 ps at the inputs | FAIL: partition 0's `rx` slacks 5.4 to 6.1 ps apart (5) | FAIL: five `rx_valid` slacks 5.0 to 5.2 ps apart | PASS |
+| latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 | the same | the same |
+| top bench: coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines; 26 of 30, 16 of 20 | 99.5% lines; 28 of 30, 20 of 20 | 100% |
+| scan shift, four-state reset | every chain flushes, no unknown control output | chains traced (8 chains, 80,989 flops in 80,987 shift cycles), shift simulation and reset check running | PASS (8 chains, 64,853 flops in 64,851 shift cycles); PASS | PASS |
 
 ## Status
 
 Closed:
-- Release 2.1's function is in the RTL on main, and the 64-path benches with
-  every case, coverage and mutants pass at both levels, as do the 128-path
-  benches (`make ci`).
-- The derivative's specification: the interface at 128 paths, the plan's
-  *128-path derivative* with its sizes, outlines, pins, spare grid, power and
-  insertion budget, and the review of that text (design review D-1 to D-10).
-- First synthesis at 128 paths (51,780 cells against the plan's estimate of
-  about 52,000), both outlines derived at 52%, placed timing within 5% of the
-  period after one RTL change (run 046), and the RTL freeze.
-- The first full pass at both levels (run 048): both routed to GDS with no
-  overflow and no DRC violation, `signoff` in both modes at both levels,
-  flat timing and every project check run.
+- The AXI slave takes the address and the data of a write at their own
+  handshakes, and accepts no request at an AXI edge from cycle *a+2* of
+  either reset (commit b6c06d8). The top bench's split writes and reset
+  sweeps fail on the old RTL and pass on the mended one in both products, and
+  lock, design, bench, coverage and mutants pass at all four levels.
+- Both products laid out again with the mend from an empty build folder
+  (run 049). The standard top is SIGNOFF OPEN on the equiv tool row alone,
+  with crossings, slack, electrical, DRC and LVS passing; the standard
+  partition is SIGNOFF PASS. The derivative top now meets setup and hold in
+  signoff and in flat timing, being built on the routed partition's views.
+- The specification says one thing in each of nine passages that were open
+  or untrue (report merge, diagnostic time-out, AXI reset release, the AXI
+  host's reset, `rpt_out_valid` in a core reset, `SRC_INTERVAL`, RDI
+  reports, the alarm OR, a later basic OAM block).
 
 Open:
-- Clock insertion: the standard trunk needs 13 repeaters on the longer strip
-  and the standard partition tree reaches 227.5 ps, so the far partitions'
-  flops land at up to 670.0 ps against 600 ps (runs 047 and 048). The plan
-  names the redesign (branch points at the ends of full repeater spans, fewer
-  partition tree stages); it is not built yet.
-- Clock slew in the partition's status rows (90.0 ps), 11 data pins over
-  120 ps on one partition net, two V1 spacing markers at one place in the
-  partition (seen by the top's sampled DRC in two copies), and the top's
-  setup and hold misses at the far partition's `rx` inputs and the spine's
-  report slices.
-- The top of run 048 was built on the partition's clock-tree views; `make
-  signoff` on the derivative (which builds it on the routed views) has not
-  run.
-- The top's equiv row (`spare_8_sdfhx1` undecided), a tool fault, as on the
-  standard top; neither top is signed off.
-- CI on a clean clone of commit 8d7370f failed one step: the floorplan
-  check's band asked the 128-path partition's SRAM stacks for 12.9 um at the
-  north edge where the plan gives 12 um. Commit 338b9ea takes the band from
-  the plan's figure, and `.ci/run` with an empty home on a clean clone of it
-  passed (`ci: 9 passed, 0 failed`, 53 minutes at 10 threads beside run
-  048's sign-off runs); the later commits change only run records, the
-  pending list, the plan's freeze section, the integration notes and this
-  README. In the failed run the partition's spare step, which peaks at 23 GB,
-  was also killed once for memory while other runs shared the machine.
-- CI takes 53 minutes against the 20 that the requirements aim at, most of it
-  the derivative top's mutants (17 minutes) and the derivative partition's
-  flow through placement (20 minutes).
+- Both tops' equiv rows (`spare_8_sdfhx1` undecided), a tool fault, tried
+  again in run 049 with the same result; neither top is signed off.
+- Standard part built from main's scripts (run 049): the partition tree's
+  latest flop is 192.2 ps from its pin against 190 ps, the top's block skew is
+  108.9 ps (two spine registers early at 489.8 ps), the divider leaf buffer's
+  input slew is 64.6 ps, and five `rx_valid` slacks differ by just over 5 ps
+  between the partition's Liberty and flat timing. Release 2.1, built with
+  its own scripts, passed all four.
+- Derivative: insertion up to 656.0 ps against 570 ps (the trunk and the
+  partition tree are the standard part's, runs 047 to 049), clock slew in the
+  partition's status rows (90.0 ps), 11 data pins over 120 ps on one
+  partition net, two V1 spacing markers at one place inside partitions 6 and 7 (seen by the top's sampled DRC), and the view comparison (partition 0's `rx` slacks up to 6.1 ps apart).
+- CI takes about 53 minutes against the 20 that the requirements aim at.
 - Known weaknesses are in the integration guide, *Known weaknesses*.
 
 ## Using the repository
