@@ -68,7 +68,7 @@ Misses stand in `signoff/pending` with their figures.
 | model against flat timing | 5 ps at the inputs | FAIL: partition 0's `rx` slacks 5.4 to 6.1 ps apart (5) | FAIL: five `rx_valid` slacks 5.0 to 5.2 ps apart | PASS |
 | latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 | the same | the same |
 | top bench: coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines; 26 of 30, 16 of 20 | 99.5% lines; 28 of 30, 20 of 20 | 100% |
-| scan shift, four-state reset | every chain flushes, no unknown control output | chains traced (8 chains, 80,989 flops in 80,987 shift cycles), shift simulation and reset check running | PASS (8 chains, 64,853 flops in 64,851 shift cycles); PASS | PASS |
+| scan shift, four-state reset | every chain flushes, no unknown control output | PASS (8 chains, 80,989 flops in 80,987 shift cycles); PASS | PASS (8 chains, 64,853 flops in 64,851 shift cycles); PASS | PASS |
 
 ## Status
 
