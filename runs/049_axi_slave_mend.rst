@@ -111,10 +111,11 @@ passed; setup +7.7 ps, hold +5.1 ps, IR 0.292%, 57.6 mW), and its figures
 were written to ``runs/signoff.csv``. ``oam_group128`` repeats run 048 to
 the cell (75,062 cells, setup +7.2 ps, hold +7.9 ps, IR 0.338%, 61.3 mW):
 its data slews (11 pins, 177.3 ps) and its status-row clock slew (74.7 ps at
-the typical corner) stay open in the pending list. The run also failed its
-record check on the pending row that said no record row was written; the row
-was taken out after the run, so the verdict of a new run is OPEN on the two
-slew rows.
+the typical corner) stay open in the pending list. The ``--record`` run
+failed its record check on the pending row that said no record row was
+written. With the row taken out, a second whole run ended::
+
+    SIGNOFF OPEN oam_group128 (not signed off): 27 passed; open: clocks, electrical
 
 The project's checks on the partitions: the standard partition's tree now
 reaches its latest flop 192.2 ps after its pin (145.6 ps earliest, skew
