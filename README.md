@@ -101,7 +101,9 @@ Open:
   partition tree are the standard part's, runs 047 to 049), clock slew in the
   partition's status rows (90.0 ps), 11 data pins over 120 ps on one
   partition net, two V1 spacing markers at one place inside partitions 6 and 7 (seen by the top's sampled DRC), and the view comparison (partition 0's `rx` slacks up to 6.1 ps apart).
-- CI takes about 53 minutes against the 20 that the requirements aim at.
+- CI takes about 53 minutes at 10 threads against the 20 that the requirements
+  aim at, most of it the top benches' mutants and the derivative partition's
+  flow through placement.
 - Known weaknesses are in the integration guide, *Known weaknesses*.
 
 ## Using the repository
@@ -150,8 +152,11 @@ both levels of both parts, the four-state reset check on both tops, the
 derivative's partition flow through placement with its floorplan, scan,
 supply and spare cell checks, and `signoff --early` on that placed partition
 and on the derivative's synthesized top. It prints one closing line,
-`ci: N passed, N failed`; on a clean clone of commit 338b9ea it printed `ci:
-9 passed, 0 failed` in 53 minutes at 10 threads.
+`ci: N passed, N failed`. `.ci/run` with an empty home on a clean clone of
+commit 8733a48 printed `ci: 9 passed, 0 failed`, in 91 minutes at 4 threads
+beside run 049's sign-off runs (53 minutes at 10 threads on a quieter machine
+in the previous pass); the later commits change only documents, run records,
+the pending list and `eco/`, which the build does not read.
 
 | folder | contents |
 |---|---|
