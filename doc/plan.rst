@@ -587,8 +587,8 @@ stage loads at the falling edge of every cycle with ``crossing_enable``. At
 each AXI edge it holds the value that the two-flop copy has in the cycle that
 the edge ends, and the ready outputs and the accept logic take the AND of both
 pins' copies. Its changes come a core cycle and a half or more ahead of the
-next AXI edge, so its paths to the pins get a multicycle path of that length,
-whose premise an assertion checks in every bench run.
+next AXI edge, so its paths to the AXI pins and flops get a multicycle path of
+that length, whose premise an assertion checks in every bench run.
 
 The release of the ready outputs, and the forcing of the valid outputs and
 ``irq`` by the stretched AXI reset, go through two forcing flops. They load at
