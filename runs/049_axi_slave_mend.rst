@@ -61,7 +61,7 @@ Before and after at the tops
      - OPEN on the equiv tool row
      - OPEN on the equiv tool row, 28 passed
      - FAIL
-     - FAIL on two stale pending rows; open: equiv, DRC, levels
+     - FAIL on record alone (see below); open: equiv, DRC, levels
    * - top setup / hold (signoff)
      - +3.7 / +6.2 ps
      - +11.2 / +7.3 ps
@@ -135,9 +135,21 @@ What failed or was not run
   comparison (five ``rx_valid`` setup slacks 5.0 to 5.2 ps apart between the
   partition's Liberty and flat timing). Release 2.1's top passed all three.
 - Derivative: insertion (core registers 576.3 to 656.0 ps against 570 ps), clock slew (the partition's 99 pins in each copy), the view comparison (partition 0's ``rx_valid`` and four ``rx_data`` slacks 5.4 to 6.1 ps apart), DRC (two V1.S.2 markers at (24.4, 110.0) um inside partitions 6 and 7, as in run 048) and the levels check (the partition is not a pass).
-- The derivative top's signoff read the pending row for its run 048 setup
-  miss, which this layout no longer has, so its slack item failed on the
-  stale row; ``--only slack`` after the row was removed: ``PASS slack 30 of 30 items`` (setup +0.9 ps, hold +6.2 ps).
+- The derivative top's first signoff read the pending rows for its run 048
+  setup miss and record, which this layout no longer needs, so its slack and
+  record items failed on the stale rows; ``--only slack`` after the rows were
+  removed: ``PASS slack 30 of 30 items`` (setup +0.9 ps, hold +6.2 ps). Its
+  second whole run, started with the rows removed, ended::
+
+      SIGNOFF FAIL oam_egress128 (not signed off): 26 passed; failed: record; open: equiv, drc, levels
+
+  Its record miss is a power of 7.4 mW: the partition's second whole run,
+  started beside it in the partition's sign-off folder, had emptied that
+  folder when the top's power check read the partition's report, so the top
+  counted no partition power, and its levels check found no partition run.
+  ``--only power,ir,levels,record`` afterwards gave ``PASS power``, ``PASS
+  ir`` (1.103%, 497.5 mW), ``OPEN levels`` (the partition is OPEN) and ``PASS
+  record 2 of 2``. A whole top run after the partition's has not been made.
 - ``make signoff`` and ``make signoff-standard`` were not run as single
   commands; their steps ran one by one in the same build folder, in the
   order that they give.

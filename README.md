@@ -58,7 +58,7 @@ Misses stand in `signoff/pending` with their figures.
 | partition power, IR drop | 0.4% IR | 61.3 mW, 0.338% | 57.6 mW, 0.292% | 57.4 mW, 0.283% |
 | partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (99 pins) | 145.6 to 192.2 ps FAIL, 46.6 ps, PASS | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
 | partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5%, final 65.8% | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
-| top `signoff` | SIGNOFF PASS | first run FAIL only on two pending rows that the layout no longer needed (slack, record), since removed; open: equiv tool row, DRC (2 V1.S.2 markers at one place inside partitions 6 and 7), levels | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
+| top `signoff` | SIGNOFF PASS | FAIL on record alone (26 passed; open: equiv tool row, DRC with 2 V1.S.2 markers at one place inside partitions 6 and 7, levels); the record miss is a power of 7.4 mW read while the partition's report was being rewritten, and power, IR, levels and record run again give 497.5 mW, record PASS, levels OPEN | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
 | top setup / hold | 0 or better | +0.9 / +6.2 ps | +11.2 / +7.3 ps | +3.7 / +6.2 ps |
 | top power, IR drop | 1.6% IR | 497.5 mW, 1.103% | 467.7 mW, 1.127% | 466.0 mW, 1.122% |
 | flat timing across the hierarchy | 0 or better | +0.9 / +7.1 ps | +11.2 / +5.0 ps | +3.7 / +6.2 ps |
