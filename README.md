@@ -100,7 +100,15 @@ Open:
 - Derivative: insertion up to 656.0 ps against 570 ps (the trunk and the
   partition tree are the standard part's, runs 047 to 049), clock slew in the
   partition's status rows (90.0 ps), 11 data pins over 120 ps on one
-  partition net, two V1 spacing markers at one place inside partitions 6 and 7 (seen by the top's sampled DRC), and the view comparison (partition 0's `rx` slacks up to 6.1 ps apart).
+  partition net (the partition ends SIGNOFF OPEN on these two), two V1
+  spacing markers at one place inside partitions 6 and 7 (seen by the top's
+  sampled DRC), and the view comparison (partition 0's `rx` slacks up to
+  6.1 ps apart).
+- The derivative top's last whole sign-off run ended FAIL on its record
+  alone, because its power check read the partition's report while the
+  partition's own run was rewriting it; power, IR, levels and record run again
+  afterwards pass but for levels (OPEN). A whole top run after the
+  partition's has not been made.
 - CI takes about 53 minutes at 10 threads against the 20 that the requirements
   aim at, most of it the top benches' mutants and the derivative partition's
   flow through placement.
