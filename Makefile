@@ -24,6 +24,7 @@ vectors:
 # Each step runs on its own, so that one failure does not hide the others, and the runner prints one closing line.
 CI_THREADS ?= 12
 CI_STEPS := ci-bench-oam_group ci-bench-oam_egress ci-bench-oam_group128 ci-bench-oam_egress128 reset-x reset-x-128 \
+	reset-skew reset-skew-128 \
 	ci-flow-oam_group128 ci-early-oam_group128 ci-early-oam_egress128
 
 ci:
@@ -87,15 +88,40 @@ reset-x-128:
 	vvp -n $(RESET_X_128_OUT)/reset_x.vvp | tee $(RESET_X_128_OUT)/run.log
 	grep -q "^reset_x: PASS" $(RESET_X_128_OUT)/run.log
 
+# Reset synchronizer skew check of the top in Icarus
+# The bench holds one first stage of a reset pin at its old value over the edge at which the other takes a change,
+# in both orders, and checks that no AXI ready output is high at an AXI edge at which the logic behind the slave
+# is in reset. It reaches inside the design, which the sign-off bench may not, so it runs here. The derivative's
+# run names the wrapper's instance of the top.
+define reset_skew
+.PHONY: $(1)
+$(1):
+	@mkdir -p $(FLOW_BUILD)/$(2)
+	sed 's/^  oam_egress dut ($$$$/  $(3) dut (/' tests/reset_skew_tb.sv > $(FLOW_BUILD)/$(2)/reset_skew_tb.sv
+	test "$$$$(grep -c '^  $(3) dut ($$$$' $(FLOW_BUILD)/$(2)/reset_skew_tb.sv)" = 1 \
+		|| { echo "reset_skew: FAIL the bench has no single oam_egress instance to replace"; false; }
+	cd $(CURDIR) && iverilog -g2012 -o $(FLOW_BUILD)/$(2)/reset_skew.vvp -s reset_skew_tb -DEGRESS=$(4) \
+		$$$$($(PYTHON) -c "import json; print(' '.join('-D' + name for name in json.load(open('$(5)')).get('defines') or []))") \
+		$$$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(5)'))['files']))") \
+		tb/fakeregfile_128x64.sv $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(FLOW_BUILD)/$(2)/reset_skew_tb.sv \
+		2> $(FLOW_BUILD)/$(2)/compile.log || { cat $(FLOW_BUILD)/$(2)/compile.log; false; }
+	vvp -n $(FLOW_BUILD)/$(2)/reset_skew.vvp | tee $(FLOW_BUILD)/$(2)/run.log
+	grep -q "^reset_skew: PASS" $(FLOW_BUILD)/$(2)/run.log
+endef
+$(eval $(call reset_skew,reset-skew,reset_skew,oam_egress,dut,design.json))
+$(eval $(call reset_skew,reset-skew-128,reset_skew_128,oam_egress128,dut.u_egress,designs/oam_egress128.json))
+
 # Build both levels and sign them off
 # The partition's whole run must come first, because the top's levels check reads its verdict, and the top's stage
 # stamps hash the partition's views when its make starts. Every step runs even after a failure, and the runner
 # prints one closing line. signoff builds the 128-path derivative and signoff-standard the 64-path part.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_STEPS := signoff-oam_group128 checks-oam_group128 check-spares-final-oam_group128 scan-oam_group128 \
-	signoff-oam_egress128 checks-oam_egress128 check-spares-final-oam_egress128 scan-oam_egress128 reset-x-128
+	signoff-oam_egress128 checks-oam_egress128 check-spares-final-oam_egress128 scan-oam_egress128 reset-x-128 \
+	reset-skew-128
 STANDARD_SIGNOFF_STEPS := signoff-oam_group checks-oam_group check-spares-final-oam_group scan-oam_group \
-	signoff-oam_egress checks-oam_egress check-spares-final-oam_egress scan-oam_egress reset-x
+	signoff-oam_egress checks-oam_egress check-spares-final-oam_egress scan-oam_egress reset-x reset-skew
 
 signoff:
 	RUN_LABEL=signoff bash scripts/run_ci.sh $(SIGNOFF_STEPS)

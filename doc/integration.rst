@@ -379,13 +379,14 @@ domain alone, and the other keeps running.
 
 The length covers the synchronizer, the spine stages, the eight-stage
 pipeline and the register bus handshake. For a core reset that falls in cycle
-*a* and rises in cycle *r*, ``rpt_in_ready`` is low from cycle *a+2*,
-partition *g* is in reset from cycle *a+4+g*, and stream *g* accepts words
-again from cycle *r+4+g* (run 021). The AXI slave accepts no request at an AXI
-edge that ends a cycle from *a+2* on, for either reset, and a request accepted
-at an earlier edge of a core reset ends with SLVERR. Its outputs come back one
-AXI cycle after the synchronized release, in cycle *r+3* or *r+4* (see the
-interface, *Top timing*). The plan, *Resets*, gives
+*a* and rises in cycle *r*, the logic is in reset from cycle *a+3*,
+``rpt_in_ready`` is low from cycle *a+3*, partition *g* is in reset from cycle
+*a+5+g*, and stream *g* accepts words again from cycle *r+5+g*. The AXI slave
+accepts no request at an AXI edge that ends a cycle from *a+2* on, for either
+reset, which is a cycle before the logic behind it enters reset, and a request
+still outstanding in cycle *a+3* of a core reset ends with SLVERR. Its outputs
+come back one AXI cycle after the logic's release, in cycle *r+4* or *r+5*
+(see the interface, *Top timing*). The plan, *Resets*, gives
 the cycle in which the stretched AXI reset is released. After an AXI reset
 alone the slave keeps its ready outputs low until any request still in the
 core domain has answered.
@@ -735,15 +736,6 @@ shows.
        but no proof covers it, as for the forcing flops above.
      - A formal proof over every reset sequence and divider phase would
        close it.
-   * - Each reset pin enters two synchronizers, whose first stages sample it
-       at the same edges (run 049).
-     - A pin change inside a flop's sampling window can reach them one cycle
-       apart. The readies are then forced one cycle early, or one AXI edge
-       late, when a request can still be accepted in the first cycle of a
-       core reset and ends with SLVERR. Zero-delay simulation cannot show it.
-     - One first stage feeding both second stages would close it, but the
-       crossings check of sign-off rejects a first stage that feeds two
-       flops.
    * - The 128-path top bench presents each request of its reset sweeps
        (``accept_core``, ``accept_axi``) at one AXI edge only, to stay within
        the bench's time (run 049).

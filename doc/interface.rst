@@ -741,8 +741,8 @@ cycle *a*" when its value sampled at the end of cycle *a* is the new one.
    * - event
      - seen at partition *g*
    * - ``rst_core_n`` falls or rises in cycle *a*
-     - ``rst_n`` takes the new value in cycle *a+4+g*, so stream *g* drops
-       words from cycle *a+4+g* and accepts them again from cycle *r+4+g* for
+     - ``rst_n`` takes the new value in cycle *a+5+g*, so stream *g* drops
+       words from cycle *a+5+g* and accepts them again from cycle *r+5+g* for
        a rise in cycle *r*
    * - an incoming report taken on the report port in cycle *c*
      - on the partition's ``rpt_in_*`` in cycle *c+2+g*
@@ -758,33 +758,38 @@ the bridge, so an access to partition 7 takes 14 core cycles longer than one
 to partition 0. Only one request is outstanding at a time, so requests and
 responses never pass each other on the spine.
 
-``rpt_in_ready`` follows the synchronized reset copy, so it is low from cycle
-*a+2* of a core reset that falls in cycle *a*. ``rpt_out_valid`` is low from
-cycle *a+2* too, and a report that it held is lost. A report taken in the last
-cycle before that reaches partition *g* in cycle *a+3+g*, before its
+``rpt_in_ready`` follows the core reset inside the block, so it is low from
+cycle *a+3* of a core reset that falls in cycle *a*. ``rpt_out_valid`` is low
+from cycle *a+3* too, and a report that it held is lost. A report taken in the
+last cycle before that reaches partition *g* in cycle *a+4+g*, before its
 ``rst_n`` falls, and one taken in the first cycle with ``rpt_in_ready`` high
 again reaches it in the first cycle in which its own ``rst_n`` is high.
 
-The AXI ready outputs are low at every AXI edge that ends a cycle from *a+2*
-on of a reset that falls in cycle *a*, for either reset, so no request is
-accepted from that edge until the reset has ended. A request accepted at the
-edge that ends cycle *a+1* or earlier of a core reset ends with SLVERR. The
-ready outputs can fall a core cycle and a half ahead of the AXI edge that
-samples them, and every other change of an AXI output comes two core cycles or
-more ahead of it.
+The AXI ready outputs are low at every AXI edge that ends a cycle from *a+2* on
+of a reset that falls in cycle *a*, for either reset, so no request is accepted
+from that edge until the reset has ended. The logic behind the slave enters
+reset in cycle *a+3*, a cycle later. A pin change that the pin's two
+synchronizers take in different cycles, as they can for a change inside a
+sampling window, moves one of the two by a cycle: the ready outputs are then
+low from *a+3*, or the logic enters reset in *a+4*. Either way no request is
+accepted at an AXI edge at which the logic behind the slave is in reset. A core
+reset ends a request that is still outstanding when the logic enters reset with
+SLVERR. The ready outputs can fall a core cycle and a half ahead of the AXI
+edge that samples them, and every other change of an AXI output comes two core
+cycles or more ahead of it.
 
 After a release, the ready outputs rise (and after an AXI reset the valid
-outputs and ``irq`` are freed) through two forcing flops that follow the
-synchronized reset copies, which show a pin change of cycle *r* from cycle
-*r+2* on. A divider hold is a run of cycles in which both copies are asserted.
+outputs and ``irq`` are freed) through two forcing flops that follow the reset
+copies that the logic uses, which show a pin change of cycle *r* from cycle
+*r+3* on. A divider hold is a run of cycles in which both copies are asserted.
 The cycle after a hold is the extra held cycle, in which the divider stays at 0
 and ``axi_phase`` is 0. The forcing flops load at the end of every cycle of a
 hold and at the end of every other cycle in which ``axi_phase`` is 0, except
 the extra held cycle. A release in cycle *r* therefore reaches the outputs in
-cycle *r+3* or *r+4*, one AXI cycle after the reset copy. The AXI reset's
+cycle *r+4* or *r+5*, one AXI cycle after the reset copy. The AXI reset's
 release reaches them through its stretched copy (see the plan, *Resets*). For
 an AXI reset that falls in cycle *a*, the valid outputs and ``irq`` are low
-from cycle *a+3* or *a+4*.
+from cycle *a+4* or *a+5*.
 
 Top reports
 ~~~~~~~~~~~

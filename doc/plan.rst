@@ -568,8 +568,8 @@ partition *g* takes it *g* cycles after partition 0. The AXI flops take their
 reset from the core-domain copy of ``rst_axi_n``, stretched so that they see
 two AXI edges in reset even when the divider restarts one cycle after that
 copy's release. For a rise of ``rst_axi_n`` in cycle *r* (sampled high at the
-end of *r*), the stretched AXI reset is released in the first cycle from *r+6*
-on that follows a cycle with ``axi_phase`` 1 (*r+6* or *r+7*), also after a
+end of *r*), the stretched AXI reset is released in the first cycle from *r+7*
+on that follows a cycle with ``axi_phase`` 1 (*r+7* or *r+8*), also after a
 divider hold. Every clock gate's enable includes the reset, so that a
 synchronous reset reaches gated flops.
 
@@ -578,7 +578,7 @@ every port whose logic sits in that domain refuses transfers. During a core
 reset the streams drop ``rx*`` words and hold ``tx*_valid`` low, and the
 report port holds ``rpt_in_ready`` and ``rpt_out_valid`` low. The AXI slave
 holds its ready outputs low while either reset is asserted, because the
-registers behind it live in both domains. A reset copy is asserted from the
+registers behind it live in both domains. A two-flop copy is asserted from the
 second cycle after the pin is first sampled low, and that cycle can end with an
 AXI edge, so a flop that follows the copy would change too late for a path of
 two core cycles to the pins. Each pin therefore has a second synchronizer
@@ -590,6 +590,16 @@ pins' copies. Its changes come a core cycle and a half or more ahead of the
 next AXI edge, so its paths to the AXI pins and flops get a multicycle path of
 that length, whose premise an assertion checks in every bench run.
 
+The logic takes each reset from one more flop after the two-flop copy, so it
+enters reset a cycle after the edge copy forces the ready outputs. The two
+first stages of a pin sample it on their own and can take a change a cycle
+apart, for a change inside a sampling window or between the arrival times at
+the two flops. The extra flop covers that cycle, so the ready outputs are low
+at every AXI edge at which the logic behind the slave is in reset, whichever
+stage takes the change first. On a release the ready outputs follow the logic's
+copy through the forcing flops, so they rise only after the logic has left
+reset.
+
 The release of the ready outputs, and the forcing of the valid outputs and
 ``irq`` by the stretched AXI reset, go through two forcing flops. They load at
 the end of every cycle of a divider hold and at every AXI rising edge, and at
@@ -599,11 +609,6 @@ their paths to the AXI pins take a whole AXI period. The accept logic reads a
 copy taken at the AXI falling edge, which is the value that the host saw. A
 core reset alone leaves the valid outputs free, so that the SLVERR of a cut
 transaction can be given.
-
-The two synchronizers of a pin can take a change that falls inside a flop's
-sampling window in different cycles. The ready outputs are then forced one
-cycle before the core domain enters reset, or from one AXI edge after it, in
-which case a request accepted at that edge ends with SLVERR.
 
 A core-domain signal that an AXI flop samples changes only at core edges that
 are not AXI rising edges, so that the AXI flops never sample it in the cycle
@@ -672,7 +677,8 @@ Top units
    * - ``clock_divider``
      - divide-by-2 register behind the clock mux, ``axi_phase``
    * - ``reset_sync``
-     - synchronizers, the edge copies of both pins for the AXI ready outputs
+     - synchronizers, the flops that apply both resets a cycle after the edge
+       copies, the edge copies of both pins for the AXI ready outputs
        (``edge_sync``) and the AXI reset stretch; the core reset copies sit in
        the spine's slices
 
@@ -1386,6 +1392,21 @@ every cycle with the model's expected values, which the model writes into
 ``tests/cases/``. Each bench has a sustained workload that holds ``rx_valid``
 high in every cycle with random paths, prints ``FIGURE words_per_cycle`` and
 gives the activity for power.
+
+Two more top benches reach inside the block, which the sign-off benches do
+not, and run in Icarus on the RTL of both products (``make reset-x``,
+``make reset-skew`` and their ``-128`` twins). ``reset_x_tb`` starts every
+flop unknown and checks that no control output is unknown once both resets
+have been held. ``reset_skew_tb`` forces the first stage of one of a reset
+pin's two synchronizers (``u_core_sync`` or ``u_core_edge_sync``,
+``u_axi_sync`` or ``u_axi_edge_sync``) to take a fall or a rise one cycle
+after the other stage, in both orders. Around each core reset, which it
+places at 24 offsets after a handshake, the host presents a write and a read
+at every AXI edge, and the bench fails on any handshake at an edge at which
+the register bridge or the top registers are in reset. Around each AXI reset,
+at both divider phases, the host holds its valids low, and the bench fails
+on a ready output that is high at an edge at which the slave's flops or the
+bridge are in reset.
 
 RTL freeze
 ----------

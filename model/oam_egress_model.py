@@ -87,8 +87,10 @@ class OamEgress:
         self.cycle = 0
 
         # Reset synchronizers and the spine's reset chain, taken as asserted at power-up
-        self.core_sync = [0, 0]
-        self.axi_sync = [0, 0]
+        # Each list holds the two synchronizer stages and the flop that applies the reset a cycle after the edge
+        # copy, which the AXI ready outputs follow.
+        self.core_sync = [0, 0, 0]
+        self.axi_sync = [0, 0, 0]
         self.core_spine = [0] * (GROUPS + 1)
         self.held_history = [True] * 4
         self.divider = 0
@@ -141,10 +143,13 @@ class OamEgress:
 
     # Reset and clock views during the current cycle
     def _core_reset(self):
-        return not self.core_sync[1]
+        return not self.core_sync[2]
 
     def _axi_reset(self):
-        return not self.axi_sync[1]
+        return not self.axi_sync[2]
+
+    def _edge_copy_reset(self):
+        return not self.core_sync[1] or not self.axi_sync[1]
 
     def _held(self):
         t = self.timing
@@ -156,8 +161,8 @@ class OamEgress:
     def _ready_enable(self):
         if self.ready_forced or self.ready_hold:
             return False
-        # An AXI edge that ends a cycle with either synchronized copy asserted takes no request
-        if self._core_reset() or self._axi_reset():
+        # An AXI edge that ends a cycle with either edge copy asserted takes no request
+        if self._edge_copy_reset():
             return False
         if self.slave_state != "idle":
             return False
@@ -468,8 +473,8 @@ class OamEgress:
             self.inbox = (when, resp, rdata, crossing.generation)
 
     def _held_after(self):
-        core = not self.core_sync[1]
-        axi = not self.axi_sync[1]
+        core = not self.core_sync[2]
+        axi = not self.axi_sync[2]
         history = [core and axi] + self.held_history[:-1]
         return any(history[:1 + self.timing.divider_delay])
 
@@ -493,6 +498,6 @@ class OamEgress:
         elif self.ready_hold:
             self.ready_hold -= 1
         self.held_history = [core_reset and axi_reset] + self.held_history[:-1]
-        self.core_spine = [self.core_sync[1]] + self.core_spine[:-1]
-        self.core_sync = [inputs.get("rst_core_n", 1) & 1, self.core_sync[0]]
-        self.axi_sync = [inputs.get("rst_axi_n", 1) & 1, self.axi_sync[0]]
+        self.core_spine = [self.core_sync[2]] + self.core_spine[:-1]
+        self.core_sync = [inputs.get("rst_core_n", 1) & 1] + self.core_sync[:2]
+        self.axi_sync = [inputs.get("rst_axi_n", 1) & 1] + self.axi_sync[:2]

@@ -245,13 +245,13 @@ class Case:
                 if t - back in self.rx and any(r[0] for r in self.rx[t - back]):
                     raise ValueError(f"{self.name}: sync at {t} with words in flight")
             # A stall repeats the last line's checks, which hold only where the pins have been steady
-            recent = {(line["core"], line["axi"]) for line in self.lines[max(0, t - 3):t]}
+            recent = {(line["core"], line["axi"]) for line in self.lines[max(0, t - 4):t]}
             if recent - {(self.core_pin, self.axi_pin)}:
-                raise ValueError(f"{self.name}: sync at {t} within three lines of a reset pin change")
+                raise ValueError(f"{self.name}: sync at {t} within four lines of a reset pin change")
         offered = None
         if self.reports:
             offered = self.reports[0]
-            ready = self.core_pin if t < 2 else self.lines[t - 2]["core"]
+            ready = self.core_pin if t < 3 else self.lines[t - 3]["core"]
             if ready:
                 self.reports.pop(0)
         self.lines.append({"core": self.core_pin, "axi": self.axi_pin, "report": offered,
@@ -374,7 +374,7 @@ class Master:
         return self.index >= len(self.entries) or self.entries[self.index].issue > t
 
     def observe(self, x, top, prev, axi_pins):
-        if x >= 3 and axi_pins[x - 3] == 0:
+        if x >= 4 and axi_pins[x - 4] == 0:
             self.reset_seen = True
         if not top["axi_phase"] or prev is None:
             return
@@ -562,9 +562,9 @@ def reset_windows(lines):
     axi = [line["axi"] for line in lines]
 
     def sync_asserted(pins, t):
-        if t < 2:
+        if t < 3:
             return None
-        return pins[t - 2] == 0
+        return pins[t - 3] == 0
 
     def held(t):
         c = sync_asserted(core, t)
@@ -589,9 +589,9 @@ def reset_windows(lines):
         if low and start is None:
             start = t
         if not low and start is not None:
-            for u in range(start + 2, min(n, t + 5)):
+            for u in range(start + 3, min(n, t + 6)):
                 core_active[u] = 1
-            for u in range(start + 5, min(n, t + 5)):
+            for u in range(start + 6, min(n, t + 6)):
                 out_low[u] = 1
             start = None
     return phase, out_low, core_active
@@ -826,7 +826,7 @@ def write_case(case, results, out_dir, verbose=False):
             if report is not None:
                 value |= 1 << 40 | report[0] << 30 | report[1] << 26 | report[2] << 25
             value |= line["out_ready"] << 24
-            if t >= 2:
+            if t >= 3:
                 value |= (2 | ready) << 22
             value |= phase[t] << 20 | irq[t] << 18
             value |= int(t in pulse_lines) << 17 | int(line["align"]) << 16

@@ -76,8 +76,15 @@ Closed:
 - The AXI slave takes the address and the data of a write at their own
   handshakes, and accepts no request at an AXI edge from cycle *a+2* of
   either reset (commit b6c06d8). The top bench's split writes and reset
-  sweeps fail on the old RTL and pass on the mended one in both products, and
-  lock, design, bench, coverage and mutants pass at all four levels.
+  sweeps fail on the old RTL and pass on the mended one in both products.
+- The logic behind the AXI slave takes each reset from one more flop after
+  the two-flop synchronizer, so it enters reset a cycle after the edge copy
+  forces the ready outputs low. A pin change that the pin's two synchronizers
+  take a cycle apart no longer lets a request in while the register bridge
+  or the top registers are in reset. `make reset-skew` and `make
+  reset-skew-128` force one first stage a cycle late in both orders, around
+  core resets at 24 offsets and AXI resets at both divider phases: they fail
+  on the RTL before the mend (3 failures in each product) and pass on it.
 - Both products laid out again with the mend from an empty build folder
   (run 049). The standard top is SIGNOFF OPEN on the equiv tool row alone,
   with crossings, slack, electrical, DRC and LVS passing; the standard
@@ -130,6 +137,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make check-spares-oam_group128 # the spare cell check on the placed partition
     make scan-oam_egress128        # scan shift through every chain of the final top
     make reset-x-128               # the four-state reset check on the derivative (reset-x: the 64-path part)
+    make reset-skew-128            # the reset synchronizer skew bench on the derivative (reset-skew: the 64-path part)
     make vectors                   # regenerate the test vectors in tests/cases/
 
 Every level has the same targets under its own name: `oam_group` and
