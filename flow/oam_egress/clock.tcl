@@ -239,8 +239,8 @@ puts "clock: [llength $register_pins] registers on [llength $taps] taps"
 # clock, and landed about 90 ps after the core registers' mean when the branch left the end of the west run
 # (run 028: divider at 457.1 ps, AXI registers 184.1 ps after it). The branch therefore leaves the west run one
 # repeater earlier, beside its last repeater, so that it still scales over the corners as the taps do, and
-# post_cts.tcl adds delay if it comes early. The branch buffer drives the wire to the divider's leaf alone, about
-# 125 um, which the trunk's rule gives a BUFx16f.
+# post_cts.tcl adds delay if it comes early. The branch buffer drives the wire to the divider's leaf buffer alone,
+# about 100 um in the standard top, which the trunk's rule gives a BUFx16f.
 foreach iterm $divider_pins {
     if {[string match *u_clock_divider.* [[$iterm getInst] getName]]} {
         set divider $iterm
@@ -264,30 +264,36 @@ set branch_x [expr {double($x) / $dbu}]
 lassign [[$divider getInst] getLocation] x y
 set leaf_x [expr {double($x) / $dbu}]
 set leaf_y [expr {double($y) / $dbu}]
-set branch_length [expr {abs($branch_x - $leaf_x) + abs($leaf_y - ($trunk_y - 1.0))}]
-puts [format "clock: the divider branch leaves %s at %.1f um and runs %.1f um" [$west_last getName] $branch_x \
-    $branch_length]
-set divider_branch [clock_buffer clk_branch_divider BUFx16f_ASAP7_75t_SL $branch_x [expr {$trunk_y - 1.0}] \
-    $divider_feed]
+# Stand the divider's leaf buffer on the branch's vertical run, short of the divider
+# One BUFx16f that drove 127.7 um of branch to a BUFx6f beside the divider gave 64.6 ps of slew at that buffer's
+# input once routed, against the 60 ps limit (run 049), while a repeater half way up the strip put the AXI
+# registers 16 ps later at the tree stage. A BUFx12f 25 um short of the divider, where the strip allows, takes
+# that much wire off the branch for 0.5 ps more AXI clock delay, and drives the divider and the clock mux, 25 and
+# 46 um up, at about 26 ps of slew (estimates on a tree-stage database of the standard top).
+set run_y [expr {$trunk_y - 1.0}]
+set leaf_drop [expr {min(25.0, abs($leaf_y - $run_y))}]
+set leaf_y [expr {$leaf_y > $run_y ? $leaf_y - $leaf_drop : $leaf_y + $leaf_drop}]
+set branch_length [expr {abs($branch_x - $leaf_x) + abs($leaf_y - $run_y)}]
+puts [format "clock: the divider branch leaves %s at %.1f um and runs %.1f um to the leaf buffer, %.1f um short of\
+    the divider" [$west_last getName] $branch_x $branch_length $leaf_drop]
+set divider_branch [clock_buffer clk_branch_divider BUFx16f_ASAP7_75t_SL $branch_x $run_y $divider_feed]
 
 # Repeat a long branch half way up the strip
-# One BUFx16f drives at most 130 um of the trunk's rule. The 128-path top's taller strip puts the divider about
-# 142 um from the branch point, so a second BUFx16f stands on the branch's vertical run, where the wire turns up
-# the strip.
-if {$branch_length > 260.0} {
-    error [format "clock: the divider branch would run %.1f um, over the 260 um that two repeaters drive" \
+# One BUFx16f drives at most 105 um of branch. The 128-path top's taller strip puts its leaf buffer about 117 um
+# from the branch point, so a second BUFx16f stands on the branch's vertical run, where the wire turns up the
+# strip.
+if {$branch_length > 210.0} {
+    error [format "clock: the divider branch would run %.1f um, over the 210 um that two repeaters drive" \
         $branch_length]
 }
-if {$branch_length > 130.0} {
-    set turn_y [expr {($trunk_y - 1.0) + ($branch_length - abs($branch_x - $leaf_x)) / 2.0}]
+if {$branch_length > 105.0} {
+    set turn_y [expr {$run_y + ($leaf_y - $run_y) / 2.0}]
     set divider_branch [clock_buffer clk_branch_divider_repeat BUFx16f_ASAP7_75t_SL $leaf_x $turn_y $divider_branch]
     puts [format "clock: the divider branch takes a second repeater at %.1f um up" $turn_y]
 }
 
-# Repeat the branch beside the divider
-# The divider stands about 50 um up the strip, and the branch buffer's own load would leave the clock mux with
-# too much slew.
-set divider_leaf [clock_buffer clk_leaf_divider BUFx6f_ASAP7_75t_SL $leaf_x $leaf_y $divider_branch]
+# Give the divider and the clock mux their leaf buffer
+set divider_leaf [clock_buffer clk_leaf_divider BUFx12f_ASAP7_75t_SL $leaf_x $leaf_y $divider_branch]
 foreach iterm $divider_pins {
     $iterm disconnect
     $iterm connect $divider_leaf

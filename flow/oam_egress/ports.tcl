@@ -38,6 +38,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: [llength $buffers] port buffers"
 
+# Sharpen the edge at each partition's rx_valid pin
+# The partition's model is written with ideal edges at its pins, and rx_valid enters through a hold buffer whose
+# delay follows the edge. Behind a BUFx2 the pin saw 16.2 ps, and flat timing read 5.0 to 5.3 ps less setup slack
+# than the model (run 049). A BUFx4f brings that to 3.0 to 3.2 ps.
+set valid_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set sharpened 0
+foreach entry $buffers {
+    lassign $entry bterm inst
+    if {[regexp {^rx[0-7]_valid$} [$bterm getName]]} {
+        $inst swapMaster $valid_buffer
+        incr sharpened
+    }
+}
+puts "ports: $sharpened rx_valid buffers are BUFx4f"
+
 # Map the free sites
 # Rows are indexed by their height, sites by their x. Only fixed cells (taps, endcaps, the partitions) hold
 # sites, since the new buffers still stand where buffer_ports left them. The flow

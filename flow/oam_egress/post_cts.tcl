@@ -308,6 +308,92 @@ foreach entry $halves {
 puts "post_cts: $half_count nets below the taps halved, $whole_count left whole under a weak driver"
 report_taps $taps "after the halving"
 
+# Bring the shallow registers below each tap to the tap's depth
+# The tree builder hangs a few leaf nets a level above the rest of their tap's tree, and the spine split's copies
+# keep that depth. Two spine registers of slice 5 stood one buffer higher than the other registers of their tap
+# and were the block's earliest clock pins, 23 ps before the next (run 049: 489.8 ps, and block-wide skew 108.9
+# ps against the 100 ps limit), and 42 registers of partition 3's tap came 13 to 25 ps before the rest of it. The
+# depth that holds most of a tap's registers is the tap's own. A net that clocks registers fewer buffers below
+# its tap hands them to a copy of its driver at their centre, once for each missing level, so that its driver then
+# feeds one buffer input. A deeper net is left alone: the spine split's buffers in series make those on purpose.
+proc register_nets {tap} {
+    set found {}
+    set nets [list [list 0 [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry depth net
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets [list [expr {$depth + 1}] $output]
+                }
+            } elseif {[$master isSequential]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers]} {
+            lappend found [list $depth $net $registers]
+        }
+    }
+    return $found
+}
+set deepened 0
+set deepened_registers 0
+foreach tap $taps {
+    set leaves [register_nets $tap]
+    set counts {}
+    foreach leaf $leaves {
+        dict incr counts [lindex $leaf 0] [llength [lindex $leaf 2]]
+    }
+    set usual [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    foreach leaf $leaves {
+        lassign $leaf depth net registers
+        if {$depth >= $usual} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver getMaster]
+            : [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]}]
+        set xs {}
+        set ys {}
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set input $net
+        for {set level $depth} {$level < $usual} {incr level} {
+            set inst [odb::dbInst_create $block $master clk_depth_$deepened]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $input
+            set output [odb::dbNet_create $block clk_depth_${deepened}_net]
+            $output setSigType CLOCK
+            [$inst findITerm Y] connect $output
+            set input $output
+            incr deepened
+        }
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        puts [format "post_cts: %d registers on %s go from %d to %d buffers below %s" [llength $registers] \
+            [$net getName] $depth $usual $tap]
+        incr deepened_registers [llength $registers]
+    }
+}
+puts "post_cts: $deepened buffers added so that $deepened_registers registers stand as deep below their taps as most"
+estimate_parasitics -placement
+report_taps $taps "with equal depths"
+
 # Bring the top's registers to the partitions' flops
 # The top's own registers are the reference of every port budget, and the partitions' budgets count from their
 # own flops, which sit the partition's tree below their clock pins. Each tap gets a delay chain that brings its

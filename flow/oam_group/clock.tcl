@@ -12,7 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Tree settings
 # A leaf buffer takes at most 16 flops within 20 um, a large gate at most 12 leaves, and a branch buffer at most 8
 # gates or leaf buffers. A small gate whose flops span more than 25 um is an ICGx5, because an ICGx4 read 60.7 ps
-# routed at the far flops of such a gate (run 019). The trunk has two roots under the pin buffer and eight taps under each.
+# routed at the far flops of such a gate (run 019). A small gate of more than 12 flops whose box measures more
+# than 45 um across and up is split in two (see below). The trunk has two roots under the pin buffer and eight
+# taps under each.
 set ::clock_tree [dict create \
     leaf_size 16 \
     leaf_span 20 \
@@ -22,6 +24,8 @@ set ::clock_tree [dict create \
     direct_gate 16 \
     gate_leaves 12 \
     wide_span 25 \
+    split_flops 12 \
+    split_perimeter 45 \
     trunk_fanouts {2 8} \
     pin_buffer BUFx16f_ASAP7_75t_SL \
     root_buffer BUFx24_ASAP7_75t_SL \
@@ -120,6 +124,15 @@ proc span {sinks} {
     return [expr {double(max($dx, $dy)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Measure a group's box across and up in um
+proc perimeter {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {double($dx + $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 proc sink_of {iterm} {
     lassign [[$iterm getInst] getLocation] x y
     return [list $x $y $iterm]
@@ -151,19 +164,40 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock: [llength $gates] clock gates and [llength $flops] ungated flops on the clock pin"
 
+# Copy a clock gate onto its own clock, enable and test enable nets
+proc copy_gate {gate name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$name]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clkgate_copy_${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $copy setPlacementStatus PLACED
+    lappend ::gate_copies $copy
+    return $copy
+}
+
 # Give the large gated branches one level of leaf buffers
 # A gate of more than 16 flops drives leaf buffers and stands at their centre. A leaf group more than 30 um from
 # the gate's flops gets a BUFx12f half way to the gate instead, because one gate has 7 of its flops 70 um from
 # the rest and either net alone broke the clock slew there (run 019). A gate with more than 12 leaves is copied,
 # on its own clock, enable and test enable nets, and each copy drives half of them, because 17 leaves over 39 by
 # 29 um on one gate read up to 61.7 ps (release 2.0's first build). A smaller gate drives its flops itself, so a
-# branch buffer stands above it to keep the depth equal.
+# branch buffer stands above it to keep the depth equal. A small gate of more than 12 flops whose box measures
+# more than 45 um across and up is copied as well, and each copy drives the half of its flops on one side. Six
+# per-path status rows, 13 flops over boxes of 49 to 59 um on one ICGx5, held the partition's latest registers
+# in run 049, 44 to 48 ps after the gate's clock where a leaf buffer takes 18 to 25 ps (placement estimates on
+# that run's tree). Copying every gate wider than 25 um, 80 of them, put 10 more branch buffers on the trunk and
+# brought every tap 4 to 5 ps later, which made the latest register later than before.
 set branch_sinks {}
 set small_gates {}
 set ::gate_copies {}
 set leaves 0
 set far 0
 set wide 0
+set split 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated {}
@@ -172,12 +206,31 @@ foreach gate $gates {
     }
     set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
     if {[llength $gated] <= [dict get $::clock_tree direct_gate]} {
-        set kind [expr {[span $gated] > [dict get $::clock_tree wide_span] ? "wide_gate" : "small_gate"}]
-        if {$kind eq "wide_gate"} { incr wide }
-        $gate swapMaster [[ord::get_db] findMaster [dict get $::clock_tree $kind]]
-        lassign [centre $gated] x y
-        $gate setLocation [expr {int($x)}] [expr {int($y)}]
-        lappend small_gates [sink_of [$gate findITerm CLK]]
+        set parts [list $gated]
+        if {[llength $gated] > [dict get $::clock_tree split_flops]
+            && [perimeter $gated] > [dict get $::clock_tree split_perimeter]} {
+            set parts [split_sinks $gated [expr {int(ceil([llength $gated] / 2.0))}]]
+            incr split
+        }
+        set driver $gate
+        foreach part $parts {
+            if {$driver eq ""} {
+                set driver [copy_gate $gate $name]
+                set copy_net [[$driver findITerm GCLK] getNet]
+                foreach sink $part {
+                    set iterm [lindex $sink 2]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+            }
+            set kind [expr {[span $part] > [dict get $::clock_tree wide_span] ? "wide_gate" : "small_gate"}]
+            if {$kind eq "wide_gate"} { incr wide }
+            $driver swapMaster [[ord::get_db] findMaster [dict get $::clock_tree $kind]]
+            lassign [centre $part] x y
+            $driver setLocation [expr {int($x)}] [expr {int($y)}]
+            lappend small_gates [sink_of [$driver findITerm CLK]]
+            set driver ""
+        }
         continue
     }
     $gate swapMaster [[ord::get_db] findMaster [dict get $::clock_tree large_gate]]
@@ -203,15 +256,8 @@ foreach gate $gates {
     set driver $gate
     foreach half $halves {
         if {$driver eq ""} {
-            set driver [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$name]
-            foreach pin {CLK ENA SE} {
-                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set gated_net [odb::dbNet_create $block clkgate_copy_${name}_net]
-            $gated_net setSigType CLOCK
-            [$driver findITerm GCLK] connect $gated_net
-            $driver setPlacementStatus PLACED
-            lappend ::gate_copies $driver
+            set driver [copy_gate $gate $name]
+            set gated_net [[$driver findITerm GCLK] getNet]
         }
         foreach sink $half {
             set iterm [lindex $sink 2]
@@ -225,8 +271,8 @@ foreach gate $gates {
         set driver ""
     }
 }
-puts "clock: [expr {[llength $gates] - [llength $small_gates]}] gates drive $leaves leaf buffers, $far of them half way to\
-    a far group, with [llength $::gate_copies] gates copied"
+puts "clock: [expr {[llength $gates] - [llength $small_gates] + $split}] gates drive $leaves leaf buffers, $far of them\
+    half way to a far group, with [expr {[llength $::gate_copies] - $split}] gates copied"
 
 # Hang the small gates from branch buffers
 set index 0
@@ -234,8 +280,9 @@ foreach group [split_sinks $small_gates [dict get $::clock_tree branch_size]] {
     lappend branch_sinks [drive_sinks [dict get $::clock_tree branch_buffer] clkbranch_gates_$index $group]
     incr index
 }
-puts "clock: [llength $small_gates] small gates under $index branch buffers, $wide of them wider than\
-    [dict get $::clock_tree wide_span] um as [dict get $::clock_tree wide_gate]"
+puts "clock: [llength $small_gates] small gates under $index branch buffers, $split of them copies for flops over\
+    [dict get $::clock_tree split_perimeter] um, $wide wider than [dict get $::clock_tree wide_span] um as\
+    [dict get $::clock_tree wide_gate]"
 
 # Cluster the ungated flops
 # Their leaf buffers hang from branch buffers, which stand where a gate stands on a gated branch.
