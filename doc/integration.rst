@@ -431,23 +431,32 @@ so their order and length change with each layout. Take them from the final
 netlists, which ``make scan-oam_egress`` traces into
 ``build/oam_egress/scan/chains.json``.
 
-.. list-table:: Chains of main's layouts (run 049): flops in each partition copy, flops in the top segment, shift cycles
+.. list-table:: Chains of main's layouts: flops in each partition copy, flops in the top segment, shift cycles (standard: run 050; derivative: run 049)
    :header-rows: 1
 
    * - chain
      - standard
      - derivative
-   * - 0, 1, 4
+   * - 0
      - 978, 280, 8,104
      - 1,230, 280, 10,120
-   * - 2, 5
+   * - 1
      - 978, 281, 8,105
+     - 1,230, 280, 10,120
+   * - 2
+     - 978, 280, 8,104
      - 1,231, 281, 10,129
    * - 3
-     - 979, 280, 8,112
+     - 979, 281, 8,113
      - 1,230, 280, 10,120
+   * - 4
+     - 978, 281, 8,105
+     - 1,230, 280, 10,120
+   * - 5
+     - 978, 280, 8,104
+     - 1,231, 281, 10,129
    * - 6
-     - 978, 282, 8,104
+     - 978, 283, 8,105
      - 1,230, 282, 10,120
    * - 7
      - 979, 281, 8,113

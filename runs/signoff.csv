@@ -1,19 +1,19 @@
 name,figure,value
 oam_egress,bench_words_per_cycle,1
-oam_egress,cell_area_um2,2502.32
+oam_egress,cell_area_um2,2543.64
 oam_egress,core_area_um2,136843
 oam_egress,die_area_um2,138087
 oam_egress,excepted_endpoints,214
 oam_egress,exceptions,11
-oam_egress,hold_slack_ns,0.007274
+oam_egress,hold_slack_ns,0.00326
 oam_egress,max_delays_ns,0.5
 oam_egress,multicycles,3
 oam_egress,period_ns,1
-oam_egress,power_mw,467.727
-oam_egress,setup_slack_ns,0.011226
-oam_egress,synth_cells,6707
-oam_egress,timed_endpoints,26976
-oam_egress,wire_length_um,321342
+oam_egress,power_mw,468.199
+oam_egress,setup_slack_ns,0.008266
+oam_egress,synth_cells,6703
+oam_egress,timed_endpoints,26984
+oam_egress,wire_length_um,322443
 oam_egress128,bench_words_per_cycle,1
 oam_egress128,cell_area_um2,2729.58
 oam_egress128,core_area_um2,174687
@@ -46,32 +46,32 @@ oam_egress_eco,timed_endpoints,26952
 oam_egress_eco,wire_length_um,322246
 oam_group,bench_cycles,1169
 oam_group,bench_words_per_cycle,1
-oam_group,cell_area_um2,6917.36
+oam_group,cell_area_um2,6924.73
 oam_group,core_area_um2,12573.4
 oam_group,die_area_um2,13062.4
 oam_group,excepted_endpoints,0
 oam_group,exceptions,4
-oam_group,hold_slack_ns,0.005054
+oam_group,hold_slack_ns,0.008239
 oam_group,period_ns,1
-oam_group,power_mw,57.6115
-oam_group,setup_slack_ns,0.007657
+oam_group,power_mw,57.6546
+oam_group,setup_slack_ns,0.008978
 oam_group,synth_cells,36172
-oam_group,timed_endpoints,33284
-oam_group,wire_length_um,339351
+oam_group,timed_endpoints,33304
+oam_group,wire_length_um,339771
 oam_group128,bench_cycles,1920
 oam_group128,bench_words_per_cycle,1
-oam_group128,cell_area_um2,9789.07
+oam_group128,cell_area_um2,9845.61
 oam_group128,core_area_um2,16593.8
 oam_group128,die_area_um2,17155
 oam_group128,excepted_endpoints,0
 oam_group128,exceptions,4
-oam_group128,hold_slack_ns,0.007927
+oam_group128,hold_slack_ns,0.006694
 oam_group128,period_ns,1
-oam_group128,power_mw,61.2559
-oam_group128,setup_slack_ns,0.007204
+oam_group128,power_mw,61.4847
+oam_group128,setup_slack_ns,0.006264
 oam_group128,synth_cells,52096
-oam_group128,timed_endpoints,41542
-oam_group128,wire_length_um,573551
+oam_group128,timed_endpoints,41612
+oam_group128,wire_length_um,578380
 oam_group_eco,bench_cycles,1169
 oam_group_eco,bench_words_per_cycle,1
 oam_group_eco,cell_area_um2,6825.36

@@ -16,11 +16,12 @@ Two products share the RTL. The standard part (`oam_group` and `oam_egress`,
 64 paths per group) was released up to 2.1 and rebuilds from its release
 commits. **Main builds the 128-path derivative** (`oam_group128` and
 `oam_egress128`) with `make signoff`, and the standard part with `make
-signoff-standard`, both with release 2.1's function and the AXI slave mend
-below. Neither product is signed off on main: the standard top ends SIGNOFF
-OPEN on a tool row alone, and both have project-check misses (run 049).
+signoff-standard`, both with release 2.1's function and the AXI slave and
+reset mends below. Neither product is signed off on main: the standard top
+ends SIGNOFF OPEN on a tool row alone and misses one project check, and the
+derivative has more misses (runs 049 and 050).
 
-![oam_egress128 from run 049](runs/oam_egress128_layout.png)
+![oam_egress from run 050](runs/oam_egress_layout.png)
 
 ## Releases of the standard part
 
@@ -46,29 +47,32 @@ run in clones at c5d7301 and e953e28, where they were written.
 
 ## Targets and results
 
-Figures are from run 049 (both products built from an empty build folder by
-make with the scripts of commit 8733a48), with release 2.1 (run 045) beside
-them. Insertion and skew are late arrivals at the slow corner with the grade.
-Misses stand in `signoff/pending` with their figures.
+The standard part's figures are from run 050 (both partitions rebuilt from
+their clock tree stage and the standard top from synthesis, by make with the
+scripts of commit db335eb); the derivative top's are from run 049 (commit
+8733a48), because its run 050 sign-off had not finished, and the derivative
+partition's sign-off figures are from run 050. Release 2.1 (run 045) stands
+beside them. Insertion and skew are late arrivals at the slow corner with the
+grade. Misses stand in `signoff/pending` with their figures.
 
-| target | limit | derivative (run 049) | standard (run 049) | standard, release 2.1 (run 045) |
+| target | limit | derivative | standard (run 050) | standard, release 2.1 (run 045) |
 |---|---|---|---|---|
-| partition `signoff` | SIGNOFF PASS | OPEN: 27 passed; data slew (11 pins, 177.3 ps) and clock slew (74.7 ps at TT) open | PASS | PASS, and `--release` |
-| partition setup / hold | 0 or better | +7.2 / +7.9 ps | +7.7 / +5.1 ps | +11.3 / +8.1 ps |
-| partition power, IR drop | 0.4% IR | 61.3 mW, 0.338% | 57.6 mW, 0.292% | 57.4 mW, 0.283% |
-| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (99 pins) | 145.6 to 192.2 ps FAIL, 46.6 ps, PASS | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
-| partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5%, final 65.8% | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
-| top `signoff` | SIGNOFF PASS | FAIL on record alone (26 passed; open: equiv tool row, DRC with 2 V1.S.2 markers at one place inside partitions 6 and 7, levels); the record miss is a power of 7.4 mW read while the partition's report was being rewritten, and power, IR, levels and record run again give 497.5 mW, record PASS, levels OPEN | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
-| top setup / hold | 0 or better | +0.9 / +6.2 ps | +11.2 / +7.3 ps | +3.7 / +6.2 ps |
-| top power, IR drop | 1.6% IR | 497.5 mW, 1.103% | 467.7 mW, 1.127% | 466.0 mW, 1.122% |
-| flat timing across the hierarchy | 0 or better | +0.9 / +7.1 ps | +11.2 / +5.0 ps | +3.7 / +6.2 ps |
-| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 576.3 to 656.0 ps FAIL; AXI up to 664.9 ps | 489.8 to 565.8 ps; AXI up to 598.7 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
-| block-wide skew, flat | 100 ps | 88.6 ps | 108.9 ps FAIL | 85.6 ps |
-| clock slew, flat | 60 ps | 792 pins over (the partition's 99 in each copy) FAIL | 64.6 ps at the divider's leaf buffer FAIL | 56.8 ps |
-| model against flat timing | 5 ps at the inputs | FAIL: partition 0's `rx` slacks 5.4 to 6.1 ps apart (5) | FAIL: five `rx_valid` slacks 5.0 to 5.2 ps apart | PASS |
+| partition `signoff` | SIGNOFF PASS | OPEN: 27 passed; data slew open (8 pins, 140.1 ps) (run 050) | PASS, 28 passed | PASS, and `--release` |
+| partition setup / hold | 0 or better | +6.3 / +6.7 ps (run 050) | +9.0 / +8.2 ps | +11.3 / +8.1 ps |
+| partition power, IR drop | 0.4% IR | 61.5 mW, 0.299% (run 050) | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
+| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (run 049; the status rows' slew passes in run 050's sign-off) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
+| partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5% (run 049) | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
+| top `signoff` | SIGNOFF PASS | FAIL on record alone in run 049 (open: equiv tool row, DRC, levels) | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
+| top setup / hold | 0 or better | +0.9 / +6.2 ps (run 049) | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
+| top power, IR drop | 1.6% IR | 497.5 mW, 1.103% (run 049) | 468.2 mW, 1.128% | 466.0 mW, 1.122% |
+| flat timing across the hierarchy | 0 or better | +0.9 / +7.1 ps (run 049) | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
+| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 576.3 to 656.0 ps FAIL; AXI up to 664.9 ps (run 049) | 514.0 to 560.4 ps; AXI up to 602.3 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
+| block-wide skew, flat | 100 ps | 88.6 ps (run 049) | 88.3 ps | 85.6 ps |
+| clock slew, flat | 60 ps | 792 pins over FAIL (run 049) | 58.8 ps | 56.8 ps |
+| model against flat timing | 5 ps at the inputs, 20 ps on control paths | FAIL: partition 0's `rx` slacks 5.4 to 6.1 ps apart (run 049) | FAIL: `rx` within 3.1 ps, but the control group's worst setup slack 22.4 ps apart | PASS |
 | latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 | the same | the same |
-| top bench: coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines; 26 of 30, 16 of 20 | 99.5% lines; 28 of 30, 20 of 20 | 100% |
-| scan shift, four-state reset | every chain flushes, no unknown control output | PASS (8 chains, 80,989 flops in 80,987 shift cycles); PASS | PASS (8 chains, 64,853 flops in 64,851 shift cycles); PASS | PASS |
+| top bench: coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines; 26 of 30, 16 of 20 (run 050) | 99.5% lines; 28 of 30, 20 of 20 | 100% |
+| scan shift, four-state reset, reset skew | every chain flushes, no unknown control output, no request in reset | PASS (run 049); PASS; PASS | PASS (8 chains, 64,855 flops in 64,853 shift cycles); PASS; PASS | PASS; PASS; not run |
 
 ## Status
 
@@ -79,17 +83,20 @@ Closed:
   sweeps fail on the old RTL and pass on the mended one in both products.
 - The logic behind the AXI slave takes each reset from one more flop after
   the two-flop synchronizer, so it enters reset a cycle after the edge copy
-  forces the ready outputs low. A pin change that the pin's two synchronizers
-  take a cycle apart no longer lets a request in while the register bridge
-  or the top registers are in reset. `make reset-skew` and `make
-  reset-skew-128` force one first stage a cycle late in both orders, around
-  core resets at 24 offsets and AXI resets at both divider phases: they fail
-  on the RTL before the mend (3 failures in each product) and pass on it.
-- Both products laid out again with the mend from an empty build folder
-  (run 049). The standard top is SIGNOFF OPEN on the equiv tool row alone,
-  with crossings, slack, electrical, DRC and LVS passing; the standard
-  partition is SIGNOFF PASS. The derivative top now meets setup and hold in
-  signoff and in flat timing, being built on the routed partition's views.
+  forces the ready outputs low (commit 36a81be). A pin change that the pin's
+  two synchronizers take a cycle apart no longer lets a request in while the
+  register bridge or the top registers are in reset. `make reset-skew` and
+  `make reset-skew-128` force one first stage a cycle late in both orders,
+  around core resets at 24 offsets and AXI resets at both divider phases:
+  they fail on the RTL before the mend (3 failures in each product) and pass
+  on it. Lock, design, bench, coverage and mutants pass at all four levels
+  (run 050).
+- Standard part laid out again (run 050): the partition is SIGNOFF PASS and
+  its tree reaches its flops 185.2 ps after its pin; the top is SIGNOFF OPEN
+  on the equiv tool row alone, with block-wide skew 88.3 ps, clock slew
+  58.8 ps and the `rx_valid` slacks within 3.1 ps of the partition's model.
+- The derivative partition's status-row clock slew passes in its sign-off
+  (run 050), and its data slew misses fell to 8 pins and 140.1 ps.
 - The specification says one thing in each of nine passages that were open
   or untrue (report merge, diagnostic time-out, AXI reset release, the AXI
   host's reset, `rpt_out_valid` in a core reset, `SRC_INTERVAL`, RDI
@@ -97,28 +104,20 @@ Closed:
 
 Open:
 - Both tops' equiv rows (`spare_8_sdfhx1` undecided), a tool fault, tried
-  again in run 049 with the same result; neither top is signed off.
-- Standard part built from main's scripts (run 049): the partition tree's
-  latest flop is 192.2 ps from its pin against 190 ps, the top's block skew is
-  108.9 ps (two spine registers early at 489.8 ps), the divider leaf buffer's
-  input slew is 64.6 ps, and five `rx_valid` slacks differ by just over 5 ps
-  between the partition's Liberty and flat timing. Release 2.1, built with
-  its own scripts, passed all four.
-- Derivative: insertion up to 656.0 ps against 570 ps (the trunk and the
-  partition tree are the standard part's, runs 047 to 049), clock slew in the
-  partition's status rows (90.0 ps), 11 data pins over 120 ps on one
-  partition net (the partition ends SIGNOFF OPEN on these two), two V1
-  spacing markers at one place inside partitions 6 and 7 (seen by the top's
-  sampled DRC), and the view comparison (partition 0's `rx` slacks up to
-  6.1 ps apart).
-- The derivative top's last whole sign-off run ended FAIL on its record
-  alone, because its power check read the partition's report while the
-  partition's own run was rewriting it; power, IR, levels and record run again
-  afterwards pass but for levels (OPEN). A whole top run after the
-  partition's has not been made.
-- CI takes about 53 minutes at 10 threads against the 20 that the requirements
-  aim at, most of it the top benches' mutants and the derivative partition's
-  flow through placement.
+  again on the standard top in run 050 with the same result; neither top is
+  signed off.
+- Standard top (run 050): the view comparison fails on the control group,
+  whose worst setup slack is 228.4 ps with the partition's Liberty and
+  206.0 ps flat (`u_group5/rpt_in_path[6]`, 72.3 ps of slew at the pin),
+  22.4 ps apart against 20 ps. Flat hold is +3.3 ps, against run 049's
+  +5.0 ps.
+- Derivative: its top's run 050 sign-off and project checks had not finished
+  when these figures were written, so its top figures are run 049's: insertion
+  up to 656.0 ps against 570 ps, clock slew (792 pins), two V1 spacing
+  markers inside partitions 6 and 7, the view comparison, and levels, which
+  fails while the partition is OPEN on its data slew (8 pins, 140.1 ps).
+- CI on a clean clone was last run at commit 8733a48 (see below); it has not
+  been run on this pass's commits.
 - Known weaknesses are in the integration guide, *Known weaknesses*.
 
 ## Using the repository
@@ -164,15 +163,16 @@ where WIDTH and HEIGHT are the die size in um that the top's floorplan step
 prints.
 
 `make ci` runs `signoff` with lock, design, bench, coverage and mutants at
-both levels of both parts, the four-state reset check on both tops, the
-derivative's partition flow through placement with its floorplan, scan,
-supply and spare cell checks, and `signoff --early` on that placed partition
-and on the derivative's synthesized top. It prints one closing line,
-`ci: N passed, N failed`. `.ci/run` with an empty home on a clean clone of
-commit 8733a48 printed `ci: 9 passed, 0 failed`, in 91 minutes at 4 threads
-beside run 049's sign-off runs (53 minutes at 10 threads on a quieter machine
-in the previous pass); the later commits change only documents, run records,
-the pending list and `eco/`, which the build does not read.
+both levels of both parts, the four-state reset check and the reset skew
+bench on both tops, the derivative's partition flow through placement with
+its floorplan, scan, supply and spare cell checks, and `signoff --early` on
+that placed partition and on the derivative's synthesized top. It prints one
+closing line, `ci: N passed, N failed`. `.ci/run` with an empty home on a
+clean clone of commit 8733a48 printed `ci: 9 passed, 0 failed`, in 91 minutes
+at 4 threads. Commits 36a81be and later change the RTL, the tests and the
+flow, and add the two reset skew steps; `.ci/run` has not been run on them.
+Their steps were run one by one in this pass's build folder: the four
+`signoff` bench runs and the reset skew benches pass (run 050).
 
 | folder | contents |
 |---|---|
