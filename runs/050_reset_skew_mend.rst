@@ -10,7 +10,7 @@ registers had entered reset, so a request could be accepted there. The mend
 copy, so the logic enters reset in cycle *a+3*, a cycle after the edge copy
 forces the ready outputs low, and on a release the ready outputs follow the
 new copies. Only the tops' netlists change (two flops). The flow changes of
-commit db335eb rebuild both partitions from their clock tree stage and both
+commit 660ecfb rebuild both partitions from their clock tree stage and both
 tops from synthesis. Every level was judged with ``signoff run --record`` and
 the project's checks, each top after its partition's run had finished.
 

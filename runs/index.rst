@@ -443,7 +443,7 @@ Area is standard cells and SRAMs.
      - 0
      - 0 (standard), 2 V1.S.2 markers inside two partition copies (derivative top)
      - 51,700 and 75,062 partition cells; 21,089 and 23,799 top cells
-   * - 050 both resets a cycle after the edge copies; both partitions and the standard top again (commit db335eb)
+   * - 050 both resets a cycle after the edge copies; both partitions and the standard top again (commit 660ecfb)
      - GDS, ``signoff`` and the project's checks at three levels; the derivative top built, its sign-off unfinished
      - +9.0 and +8.3 (standard partition and top), +6.3 (derivative partition)
      - 0

@@ -49,7 +49,7 @@ run in clones at c5d7301 and e953e28, where they were written.
 
 The standard part's figures are from run 050 (both partitions rebuilt from
 their clock tree stage and the standard top from synthesis, by make with the
-scripts of commit db335eb); the derivative top's are from run 049 (commit
+scripts of commit 660ecfb); the derivative top's are from run 049 (commit
 8733a48), because its run 050 sign-off had not finished, and the derivative
 partition's sign-off figures are from run 050. Release 2.1 (run 045) stands
 beside them. Insertion and skew are late arrivals at the slow corner with the
