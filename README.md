@@ -60,7 +60,7 @@ grade. Misses stand in `signoff/pending` with their figures.
 | partition `signoff` | SIGNOFF PASS | OPEN: 27 passed; data slew open (8 pins, 140.1 ps) (run 050) | PASS, 28 passed | PASS, and `--release` |
 | partition setup / hold | 0 or better | +6.3 / +6.7 ps (run 050) | +9.0 / +8.2 ps | +11.3 / +8.1 ps |
 | partition power, IR drop | 0.4% IR | 61.5 mW, 0.299% (run 050) | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
-| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 171.9 to 227.5 ps FAIL, 55.6 ps, 90.0 ps FAIL (run 049; the status rows' slew passes in run 050's sign-off) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
+| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 176.2 to 223.9 ps FAIL, 47.7 ps, 67.7 ps FAIL (42 pins, worst at the trunk root) (run 050) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
 | partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5% (run 049) | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
 | top `signoff` | SIGNOFF PASS | FAIL on record alone in run 049 (open: equiv tool row, DRC, levels) | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
 | top setup / hold | 0 or better | +0.9 / +6.2 ps (run 049) | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
@@ -96,7 +96,9 @@ Closed:
   on the equiv tool row alone, with block-wide skew 88.3 ps, clock slew
   58.8 ps and the `rx_valid` slacks within 3.1 ps of the partition's model.
 - The derivative partition's status-row clock slew passes in its sign-off
-  (run 050), and its data slew misses fell to 8 pins and 140.1 ps.
+  (run 050), and its data slew misses fell to 8 pins and 140.1 ps. Its
+  project checks still miss the tree (223.9 ps against 190 ps) and clock
+  slew (42 pins, worst 67.7 ps at the trunk root).
 - The specification says one thing in each of nine passages that were open
   or untrue (report merge, diagnostic time-out, AXI reset release, the AXI
   host's reset, `rpt_out_valid` in a core reset, `SRC_INTERVAL`, RDI
