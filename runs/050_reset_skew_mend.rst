@@ -123,8 +123,11 @@ What failed or was not run
   tops' ECO stage, was not tried in this run.
 - The derivative top's ``signoff`` and its project checks were started after
   its partition's second whole run and had not finished when this record was
-  written; the derivative's figures in the pending list are those of runs
-  048 and 049.
+  written; the derivative top's figures in the pending list are those of
+  runs 048 and 049. The derivative partition's project checks of this run
+  miss its tree (176.2 to 223.9 ps after its pin, against 190 ps) and clock
+  slew (42 pins over 60 ps, worst 67.7 ps at the trunk root ``clktrunk_1``;
+  99 pins in run 049); layout, latency, spare cells and scan shift pass.
 - ``make signoff`` and ``make signoff-standard`` were not run as single
   commands; their steps ran one by one in the same build folder.
 - CI on a clean clone was not run in this pass.
