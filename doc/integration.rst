@@ -431,7 +431,7 @@ so their order and length change with each layout. Take them from the final
 netlists, which ``make scan-oam_egress`` traces into
 ``build/oam_egress/scan/chains.json``.
 
-.. list-table:: Chains of main's layouts: flops in each partition copy, flops in the top segment, shift cycles (standard: run 050; derivative: run 049)
+.. list-table:: Chains of main's layouts: flops in each partition copy, flops in the top segment, shift cycles (run 051)
    :header-rows: 1
 
    * - chain
@@ -442,22 +442,22 @@ netlists, which ``make scan-oam_egress`` traces into
      - 1,230, 280, 10,120
    * - 1
      - 978, 281, 8,105
-     - 1,230, 280, 10,120
+     - 1,230, 281, 10,121
    * - 2
      - 978, 280, 8,104
-     - 1,231, 281, 10,129
+     - 1,231, 280, 10,128
    * - 3
      - 979, 281, 8,113
-     - 1,230, 280, 10,120
+     - 1,230, 281, 10,121
    * - 4
      - 978, 281, 8,105
-     - 1,230, 280, 10,120
+     - 1,230, 281, 10,121
    * - 5
      - 978, 280, 8,104
-     - 1,231, 281, 10,129
+     - 1,231, 280, 10,128
    * - 6
      - 978, 283, 8,105
-     - 1,230, 282, 10,120
+     - 1,230, 283, 10,121
    * - 7
      - 979, 281, 8,113
      - 1,231, 281, 10,129
@@ -701,15 +701,17 @@ The plan gives the derivative's sizes and derives its partition and top
 outlines from its own netlist. The figures elsewhere in these notes are the
 standard part's.
 
-The derivative is not signed off. Its first full pass (run 048) misses the
-600 ps clock insertion at the far partitions (up to 670.0 ps), the 60 ps
-clock slew in the partition's status rows, the 120 ps data slew on one
-partition net, and setup and hold by up to 19.1 ps and 6.3 ps in flat timing.
-Its timing views are that pass's and carry those misses. Its 128-path top
-bench sweeps the per-path registers over part of the paths of each group, to
-stay within the bench's time, and four of the 30 drawn mutants and four of
-the 20 control mutants survive there (the bars are 26 and 14); the partition
-bench covers every row.
+The derivative is not signed off (run 051). Its partition misses the 120 ps
+data slew on 8 pins (140.1 ps), its 190 ps tree budget (223.9 ps) and the 60
+ps clock slew at 42 pins, and the top misses the core insertion (up to 659.6
+ps against 570 ps), the clock slew at the copies' pins, and the 5 ps agreement
+between the partition's model and flat timing at the ``rx`` pins (up to 9.6
+ps). Setup, hold and IR drop pass at both levels, and block-wide skew and the
+AXI registers at the top. Its timing views are that run's and carry those
+misses. Its 128-path top bench sweeps the per-path registers over part of the
+paths of each group, to stay within the bench's time, and four of the 30 drawn
+mutants and four of the 20 control mutants survive there (the bars are 26 and
+14); the partition bench covers every row.
 
 Known weaknesses
 ----------------

@@ -451,3 +451,11 @@ Area is standard cells and SRAMs.
      - 0
      - 0 (standard)
      - 51,759 standard partition cells; 21,680 standard top cells
+   * - 051 sharper edges at the partitions' inputs; both products from an empty build (commit 962439c)
+     - GDS, ``signoff`` and the project's checks at all four levels
+     - +9.0 and +8.3 (standard partition and top), +6.3 and +9.7 (derivative)
+     - 0
+     - +8.2 and +3.3 (standard), +6.7 and +5.1 (derivative)
+     - 0
+     - 0
+     - 51,759 and 75,535 partition cells; 21,680 and 23,455 top cells

@@ -15,20 +15,20 @@ oam_egress,synth_cells,6703
 oam_egress,timed_endpoints,26984
 oam_egress,wire_length_um,322443
 oam_egress128,bench_words_per_cycle,1
-oam_egress128,cell_area_um2,2729.58
+oam_egress128,cell_area_um2,2702.51
 oam_egress128,core_area_um2,174687
 oam_egress128,die_area_um2,176097
 oam_egress128,excepted_endpoints,214
 oam_egress128,exceptions,10
-oam_egress128,hold_slack_ns,0.006212
+oam_egress128,hold_slack_ns,0.005064
 oam_egress128,max_delays_ns,0.5
 oam_egress128,multicycles,3
 oam_egress128,period_ns,1
-oam_egress128,power_mw,497.452
-oam_egress128,setup_slack_ns,0.000883
-oam_egress128,synth_cells,6691
-oam_egress128,timed_endpoints,26992
-oam_egress128,wire_length_um,347009
+oam_egress128,power_mw,499.193
+oam_egress128,setup_slack_ns,0.009685
+oam_egress128,synth_cells,6790
+oam_egress128,timed_endpoints,27000
+oam_egress128,wire_length_um,346790
 oam_egress_eco,bench_words_per_cycle,1
 oam_egress_eco,cell_area_um2,2499.22
 oam_egress_eco,core_area_um2,136843

@@ -18,10 +18,10 @@ commits. **Main builds the 128-path derivative** (`oam_group128` and
 `oam_egress128`) with `make signoff`, and the standard part with `make
 signoff-standard`, both with release 2.1's function and the AXI slave and
 reset mends below. Neither product is signed off on main: the standard top
-ends SIGNOFF OPEN on a tool row alone and misses one project check, and the
-derivative has more misses (runs 049 and 050).
+ends SIGNOFF OPEN on a tool row alone and passes every project check, and the
+derivative has more misses (run 051).
 
-![oam_egress from run 050](runs/oam_egress_layout.png)
+![oam_egress from run 051](runs/oam_egress_layout.png)
 
 ## Releases of the standard part
 
@@ -47,32 +47,31 @@ run in clones at c5d7301 and e953e28, where they were written.
 
 ## Targets and results
 
-The standard part's figures are from run 050 (both partitions rebuilt from
-their clock tree stage and the standard top from synthesis, by make with the
-scripts of commit 660ecfb); the derivative top's are from run 049 (commit
-8733a48), because its run 050 sign-off had not finished, and the derivative
-partition's sign-off figures are from run 050. Release 2.1 (run 045) stands
-beside them. Insertion and skew are late arrivals at the slow corner with the
-grade. Misses stand in `signoff/pending` with their figures.
+Every figure below is from run 051: both products built by make from an empty
+build folder with the scripts of commit 962439c, each level judged by
+`signoff` and the project's checks, each top after its own partition. Release
+2.1 (run 045) stands beside them. Insertion and skew are late arrivals at the
+slow corner with the grade. Misses stand in `signoff/pending` with their
+figures.
 
-| target | limit | derivative | standard (run 050) | standard, release 2.1 (run 045) |
+| target | limit | derivative (run 051) | standard (run 051) | standard, release 2.1 (run 045) |
 |---|---|---|---|---|
-| partition `signoff` | SIGNOFF PASS | OPEN: 27 passed; data slew open (8 pins, 140.1 ps) (run 050) | PASS, 28 passed | PASS, and `--release` |
-| partition setup / hold | 0 or better | +6.3 / +6.7 ps (run 050) | +9.0 / +8.2 ps | +11.3 / +8.1 ps |
-| partition power, IR drop | 0.4% IR | 61.5 mW, 0.299% (run 050) | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
-| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 176.2 to 223.9 ps FAIL, 47.7 ps, 67.7 ps FAIL (42 pins, worst at the trunk root) (run 050) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
-| partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5% (run 049) | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
-| top `signoff` | SIGNOFF PASS | FAIL on record alone in run 049 (open: equiv tool row, DRC, levels) | OPEN on the equiv tool row, 28 passed | OPEN on the equiv tool row |
-| top setup / hold | 0 or better | +0.9 / +6.2 ps (run 049) | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
-| top power, IR drop | 1.6% IR | 497.5 mW, 1.103% (run 049) | 468.2 mW, 1.128% | 466.0 mW, 1.122% |
-| flat timing across the hierarchy | 0 or better | +0.9 / +7.1 ps (run 049) | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
-| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 576.3 to 656.0 ps FAIL; AXI up to 664.9 ps (run 049) | 514.0 to 560.4 ps; AXI up to 602.3 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
-| block-wide skew, flat | 100 ps | 88.6 ps (run 049) | 88.3 ps | 85.6 ps |
-| clock slew, flat | 60 ps | 792 pins over FAIL (run 049) | 58.8 ps | 56.8 ps |
-| model against flat timing | 5 ps at the inputs, 20 ps on control paths | FAIL: partition 0's `rx` slacks 5.4 to 6.1 ps apart (run 049) | FAIL: `rx` within 3.1 ps, but the control group's worst setup slack 22.4 ps apart | PASS |
+| partition `signoff` | SIGNOFF PASS | OPEN: 28 passed; data slew open (8 pins, 140.1 ps) | PASS, 29 passed | PASS, and `--release` |
+| partition setup / hold | 0 or better | +6.3 / +6.7 ps | +9.0 / +8.2 ps | +11.3 / +8.1 ps |
+| partition power, IR drop | 0.4% IR | 61.5 mW, 0.299% | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
+| partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 176.2 to 223.9 ps FAIL, 47.7 ps, 67.7 ps FAIL (42 pins, worst at the trunk root) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
+| partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5%, final 66.1% | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
+| top `signoff` | SIGNOFF PASS | FAIL on DRC alone, a stale pending row: no marker found where run 049 had two (open: equiv tool row, levels); 26 passed | OPEN on the equiv tool row, 29 passed | OPEN on the equiv tool row |
+| top setup / hold | 0 or better | +9.7 / +5.1 ps | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
+| top power, IR drop | 1.6% IR | 499.2 mW, 1.107% | 468.2 mW, 1.128% | 466.0 mW, 1.122% |
+| flat timing across the hierarchy | 0 or better | +8.5 / +5.1 ps | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
+| block insertion, flat | 600 ps (715 ps through the divider), less the plan's 30 ps | core registers 586.7 to 659.6 ps FAIL; AXI up to 679.9 ps | 514.0 to 560.4 ps; AXI up to 602.3 ps | 514.8 to 563.5 ps; AXI up to 600.4 ps |
+| block-wide skew, flat | 100 ps | 93.1 ps | 88.3 ps | 85.6 ps |
+| clock slew, flat | 60 ps | 336 pins over FAIL (67.6 ps at each copy's trunk root) | 58.8 ps | 56.8 ps |
+| model against flat timing | 5 ps at the inputs, 20 ps on control paths | FAIL: 1,299 `rx` slacks over 5 ps, up to 9.6 ps; control within 12.5 ps | PASS: `rx` within 3.1 ps, control within 14.7 ps | PASS |
 | latency, throughput | 8 cycles, 1.0 word a cycle | exactly 8, 1.000 | the same | the same |
-| top bench: coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines; 26 of 30, 16 of 20 (run 050) | 99.5% lines; 28 of 30, 20 of 20 | 100% |
-| scan shift, four-state reset, reset skew | every chain flushes, no unknown control output, no request in reset | PASS (run 049); PASS; PASS | PASS (8 chains, 64,855 flops in 64,853 shift cycles); PASS; PASS | PASS; PASS; not run |
+| top bench: coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines; 26 of 30, 16 of 20 | 99.5% lines; 28 of 30, 20 of 20 | 100% |
+| scan shift, four-state reset, reset skew | every chain flushes, no unknown control output, no request in reset | PASS (80,991 flops in 80,989 shift cycles); PASS; PASS | PASS (64,855 flops in 64,853 shift cycles); PASS; PASS | PASS; PASS; not run |
 
 ## Status
 
@@ -83,22 +82,22 @@ Closed:
   sweeps fail on the old RTL and pass on the mended one in both products.
 - The logic behind the AXI slave takes each reset from one more flop after
   the two-flop synchronizer, so it enters reset a cycle after the edge copy
-  forces the ready outputs low (commit 36a81be). A pin change that the pin's
-  two synchronizers take a cycle apart no longer lets a request in while the
-  register bridge or the top registers are in reset. `make reset-skew` and
+  forces the ready outputs low (commit 36a81be). `make reset-skew` and
   `make reset-skew-128` force one first stage a cycle late in both orders,
   around core resets at 24 offsets and AXI resets at both divider phases:
   they fail on the RTL before the mend (3 failures in each product) and pass
-  on it. Lock, design, bench, coverage and mutants pass at all four levels
-  (run 050).
-- Standard part laid out again (run 050): the partition is SIGNOFF PASS and
-  its tree reaches its flops 185.2 ps after its pin; the top is SIGNOFF OPEN
-  on the equiv tool row alone, with block-wide skew 88.3 ps, clock slew
-  58.8 ps and the `rx_valid` slacks within 3.1 ps of the partition's model.
-- The derivative partition's status-row clock slew passes in its sign-off
-  (run 050), and its data slew misses fell to 8 pins and 140.1 ps. Its
-  project checks still miss the tree (223.9 ps against 190 ps) and clock
-  slew (42 pins, worst 67.7 ps at the trunk root).
+  on it and on run 051's builds. Every level's layout of run 051 holds the
+  mend.
+- Standard part (run 051): the partition is SIGNOFF PASS; the top is SIGNOFF
+  OPEN on the equiv tool row alone and passes every project check, the view
+  comparison among them, since the tops' ECO stage gives every partition
+  input with more than 50 ps of slew a faster driver flavour (commit
+  962439c).
+- Derivative (run 051): flat setup and hold, block-wide skew, the AXI
+  registers, IR drop, scan shift, four-state reset and the reset skew bench
+  pass at the top; sign-off's DRC finds no marker, where run 049 had two V1
+  spacing markers inside partitions 6 and 7; clock slew misses fell from 792
+  pins to 336.
 - The specification says one thing in each of nine passages that were open
   or untrue (report merge, diagnostic time-out, AXI reset release, the AXI
   host's reset, `rpt_out_valid` in a core reset, `SRC_INTERVAL`, RDI
@@ -106,20 +105,17 @@ Closed:
 
 Open:
 - Both tops' equiv rows (`spare_8_sdfhx1` undecided), a tool fault, tried
-  again on the standard top in run 050 with the same result; neither top is
-  signed off.
-- Standard top (run 050): the view comparison fails on the control group,
-  whose worst setup slack is 228.4 ps with the partition's Liberty and
-  206.0 ps flat (`u_group5/rpt_in_path[6]`, 72.3 ps of slew at the pin),
-  22.4 ps apart against 20 ps. Flat hold is +3.3 ps, against run 049's
-  +5.0 ps.
-- Derivative: its top's run 050 sign-off and project checks had not finished
-  when these figures were written, so its top figures are run 049's: insertion
-  up to 656.0 ps against 570 ps, clock slew (792 pins), two V1 spacing
-  markers inside partitions 6 and 7, the view comparison, and levels, which
-  fails while the partition is OPEN on its data slew (8 pins, 140.1 ps).
-- CI on a clean clone was last run at commit 8733a48 (see below); it has not
-  been run on this pass's commits.
+  again in run 051 with the same result; neither top is signed off.
+- Derivative partition: data slew (8 pins, 140.1 ps), tree insertion
+  (223.9 ps against 190 ps) and clock slew (42 pins, 67.7 ps at the trunk
+  root), as in run 050. The top's levels check fails with it.
+- Derivative top: core insertion up to 659.6 ps against 570 ps, 3.6 ps later
+  than run 049's 656.0 ps at the latest register; clock slew (336 pins); and
+  the view comparison, worse than run 049: 1,299 `rx` slacks over 5 ps, up to
+  9.6 ps, where run 049 had five at 5.4 to 6.1 ps. The difference grows with
+  the slew at the pin behind each `rx` port buffer (BUFx2, up to 43 ps),
+  which the ECO stage's 50 ps limit leaves alone, on top of about 3 ps that
+  does not follow the slew.
 - Known weaknesses are in the integration guide, *Known weaknesses*.
 
 ## Using the repository
@@ -170,11 +166,10 @@ bench on both tops, the derivative's partition flow through placement with
 its floorplan, scan, supply and spare cell checks, and `signoff --early` on
 that placed partition and on the derivative's synthesized top. It prints one
 closing line, `ci: N passed, N failed`. `.ci/run` with an empty home on a
-clean clone of commit 8733a48 printed `ci: 9 passed, 0 failed`, in 91 minutes
-at 4 threads. Commits 36a81be and later change the RTL, the tests and the
-flow, and add the two reset skew steps; `.ci/run` has not been run on them.
-Their steps were run one by one in this pass's build folder: the four
-`signoff` bench runs and the reset skew benches pass (run 050).
+clean clone of commit ee050d8 printed `ci: 11 passed, 0 failed`, in 63 minutes
+at 4 threads beside run 051's flows. The commits after it change the tops' ECO
+stage, the pending list, the run records and the documents, none of which
+`make ci` runs.
 
 | folder | contents |
 |---|---|
