@@ -29,7 +29,8 @@ the flow's fixed thread counts (four to the clock tree, eight for routing and
 finishing), then ``make signoff-LEVEL`` (``signoff run`` with 8 cores) and
 each level's project checks, each top's sign-off after its own partition's.
 The partitions' scripts did not change since run 050, and both partitions came
-out with run 050's figures to the last digit.
+out with run 050's slack, slew, tree and power figures; the derivative
+partition's IR drop reads 0.302%, against 0.299% in run 050.
 
 ECO stage
 ---------
@@ -116,7 +117,7 @@ second whole run made (see below).
    * - partition ``signoff``
      - OPEN on data slew and clock slew
      - OPEN on data slew alone, 28 passed: 8 pins over 120 ps, worst
-       140.1 ps; setup +6.3 ps, hold +6.7 ps, IR 0.299%, 61.5 mW
+       140.1 ps; setup +6.3 ps, hold +6.7 ps, IR 0.302%, 61.5 mW
    * - partition tree from its pin (190 ps), clock slew (60 ps)
      - 227.5 ps, 99 pins over
      - 176.2 to 223.9 ps FAIL, 42 pins over FAIL (67.7 ps at the trunk
@@ -161,21 +162,27 @@ Two of the derivative top's listed misses came out worse than in run 049:
   trunk was not measured.
 - View comparison. The ECO step leaves pins at 50 ps or less alone, and every
   ``rx`` pin is under that: each stands behind a BUFx2 port buffer (eight of
-  them LVT, the ``rx_valid`` ones BUFx4f) at up to 43 ps, 3,068
-  of the 4,288 pins above 20 ps. For each pin the setup difference, model
-  minus flat, was read from the check's slack tables at the slow corner and
-  set beside the pin's slew from a session on the final database: it averages
-  4.2 ps for pins under 20 ps (1,220 pins), 5.6 ps at 20 to 30 ps (2,796), 7.1
-  ps at 30 to 40 ps (264) and 9.5 ps above 40 ps (8). The part that does not
-  follow the slew is about 3 ps. Behind the trunk's 10.9 ps edge at its pin,
-  each copy's tree reaches its flops 3.4 ps sooner than in the partition's own
-  checks behind a 24.9 ps edge, which moves captures earlier in flat timing;
-  the edge that the partition's model was written with was not read, so how
-  much of the 3 ps this explains is not established. Run 049's derivative,
-  with the partition tree before commit 660ecfb, had its ``rx`` differences
-  under 5 ps but at five pins. The standard top's ``rx`` pins, behind the same
-  buffers on a shorter partition, stay within 3.1 ps. Stronger ``rx`` port
-  buffers, as commit 660ecfb gave ``rx_valid``, were not tried in this run.
+  them LVT, the ``rx_valid`` ones BUFx4f) at up to 43 ps, 3,068 of the 4,288
+  pins above 20 ps. For each pin the setup difference, model minus flat, was
+  read from the check's slack tables at the slow corner and set beside the
+  pin's slew from a session on the final database: it averages 4.2 ps for pins
+  under 20 ps (1,220 pins), 5.6 ps at 20 to 30 ps (2,796), 7.1 ps at 30 to 40
+  ps (264) and 9.5 ps above 40 ps (8). The part that does not follow the slew
+  is about 3 ps. Behind the trunk's 10.9 ps edge at its pin, each copy's tree
+  reaches its flops 3.4 ps sooner than in the partition's own checks behind a
+  24.9 ps edge, which moves captures earlier in flat timing; the edge that the
+  partition's model was written with was not read, so how much of the 3 ps
+  this explains is not established. Run 049's derivative, with the partition
+  tree before commit 660ecfb, had its ``rx`` differences under 5 ps but at
+  five pins. The standard top's ``rx`` pins, behind the same buffers on a
+  shorter partition, stay within 3.1 ps. Stronger ``rx`` port buffers, as
+  commit 660ecfb gave ``rx_valid``, were not built in this run. A what-if on
+  the final database (the 4,224 ``rx_data`` drivers swapped in a timing
+  session, wires unchanged) read the pins' slew at the slow corner: 23.5 ps
+  median, 43.3 ps at most and 3,028 pins over 20 ps as built; 16.8 ps, 37.4 ps
+  and 507 with SLVT drivers; 14.8 ps, 29.8 ps and 99 with BUFx4f drivers.
+  Neither takes every pin under 20 ps, where the differences above still
+  average 4.2 ps.
 
 What failed or was not run
 --------------------------

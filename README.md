@@ -58,7 +58,7 @@ figures.
 |---|---|---|---|---|
 | partition `signoff` | SIGNOFF PASS | OPEN: 28 passed; data slew open (8 pins, 140.1 ps) | PASS, 29 passed | PASS, and `--release` |
 | partition setup / hold | 0 or better | +6.3 / +6.7 ps | +9.0 / +8.2 ps | +11.3 / +8.1 ps |
-| partition power, IR drop | 0.4% IR | 61.5 mW, 0.299% | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
+| partition power, IR drop | 0.4% IR | 61.5 mW, 0.302% | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
 | partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 176.2 to 223.9 ps FAIL, 47.7 ps, 67.7 ps FAIL (42 pins, worst at the trunk root) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
 | partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5%, final 66.1% | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
 | top `signoff` | SIGNOFF PASS | FAIL on DRC alone, a stale pending row: no marker found where run 049 had two (open: equiv tool row, levels); 26 passed | OPEN on the equiv tool row, 29 passed | OPEN on the equiv tool row |
