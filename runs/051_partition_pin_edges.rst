@@ -104,9 +104,10 @@ Results, derivative
 
 The derivative top's layout now holds the reset mend. Its first whole
 ``signoff`` run (``--record``) ended FAIL on DRC alone, with the equiv tool
-row and levels open: sign-off's DRC found no marker, so the pending row of
-run 049's two V1.S.2 markers failed as stale. The row was removed and a
-second whole run made (see below).
+row and levels open: sign-off's DRC found no marker, so the pending row of run
+049's two V1.S.2 markers failed as stale. The row was removed, and the second
+whole run ended SIGNOFF OPEN, 28 passed, open on the equiv tool row and on
+levels, which fails while the partition is OPEN.
 
 .. list-table::
    :header-rows: 1

@@ -61,7 +61,7 @@ figures.
 | partition power, IR drop | 0.4% IR | 61.5 mW, 0.302% | 57.7 mW, 0.292% | 57.4 mW, 0.283% |
 | partition tree from its pin, skew, slew | 190 ps, 80 ps, 60 ps | 176.2 to 223.9 ps FAIL, 47.7 ps, 67.7 ps FAIL (42 pins, worst at the trunk root) | 146.0 to 185.2 ps, 39.2 ps, 52.8 ps | 154.4 to 188.3 ps, 34.0 ps, 51.7 ps |
 | partition size | 52% starting utilization, square | 131.0 by 131.0 um, start 53.5%, final 66.1% | 114.4 by 114.2 um, start 53.2%, final 64.0% | 114.4 by 114.2 um |
-| top `signoff` | SIGNOFF PASS | FAIL on DRC alone, a stale pending row: no marker found where run 049 had two (open: equiv tool row, levels); 26 passed | OPEN on the equiv tool row, 29 passed | OPEN on the equiv tool row |
+| top `signoff` | SIGNOFF PASS | OPEN on the equiv tool row and levels, 28 passed | OPEN on the equiv tool row, 29 passed | OPEN on the equiv tool row |
 | top setup / hold | 0 or better | +9.7 / +5.1 ps | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
 | top power, IR drop | 1.6% IR | 499.2 mW, 1.107% | 468.2 mW, 1.128% | 466.0 mW, 1.122% |
 | flat timing across the hierarchy | 0 or better | +8.5 / +5.1 ps | +8.3 / +3.3 ps | +3.7 / +6.2 ps |
@@ -93,9 +93,10 @@ Closed:
   comparison among them, since the tops' ECO stage gives every partition
   input with more than 50 ps of slew a faster driver flavour (commit
   962439c).
-- Derivative (run 051): flat setup and hold, block-wide skew, the AXI
-  registers, IR drop, scan shift, four-state reset and the reset skew bench
-  pass at the top; sign-off's DRC finds no marker, where run 049 had two V1
+- Derivative (run 051): the top is SIGNOFF OPEN on the equiv tool row and
+  on levels, which fails while the partition is OPEN; flat setup and hold,
+  block-wide skew, the AXI registers, IR drop, scan shift, four-state reset
+  and the reset skew bench pass at the top; sign-off's DRC finds no marker, where run 049 had two V1
   spacing markers inside partitions 6 and 7; clock slew misses fell from 792
   pins to 336.
 - The specification says one thing in each of nine passages that were open
